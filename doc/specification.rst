@@ -1,0 +1,494 @@
+============================
+Skip Predictor Specification
+============================
+
+1. Design
+=========
+
+The skip predictor (``skip_predictor``) is the hierarchical motion early-skip predictor of one encode pipe of an 8K120
+encoder. It searches each 64 x 64 CTU at quarter resolution, where the CTU is a block of 16 x 16 pixels of 8-bit luma,
+and tells the full-resolution search in a 64-bit decision record which quadrants it can skip. The block is closed on
+ASAP7 at 1.06 GHz (943 ps) at the SS corner (0.63 V, 100 C, 5% OCV), with hold also checked at FF. The encoder chip
+carries two instances, one per encode pipe.
+
+The block is built from one hardened partition, the SAD tile (``sad_tile``), placed twelve times under a top that
+holds the window and block buffers, the decision buffer and the control. The planned size is 304,000 cells, twelve
+tiles of 24,000 cells and 16,000 cells of the top's own. These counts are estimates. A count of the top's units
+gives 18,000 to 19,000 cells, so both planned sizes are corrected from the first synthesis, and the outline is
+derived from the measured cell area at RTL freeze (section 11.6).
+
+The search covers horizontal offsets -48 to +47 and vertical offsets -32 to +31 around the search centre. Each tile
+evaluates C horizontally adjacent candidates, one 16-pixel row per cycle, so the twelve tiles cover the 12C = 96
+horizontal offsets of one vertical offset in a round of 16 cycles. A CTU takes 64 rounds, run back to back.
+
+C is the sizing parameter ``CANDIDATES``. The accepted values are 6, 7, 8, 9 and 10, and 8 is planned. C is set once,
+after trial synthesis, to the value that brings the tile nearest 24,000 cells. The horizontal range (12C offsets from
+-6C), the window width and the number of window banks follow C, and the CTU rate does not change. Sizes in this
+document are given for C = 8 unless a table gives them per C.
+
+What is seen at the ports and registers, including every format, is specified in Skip Predictor Interface and is
+not repeated here.
+
+2. Data flow
+============
+
+Each CTU is announced by a 64-bit descriptor carrying its position, its merge-predictor vector and the frame-start,
+row-start, last-row and row-end flags. The window of a CTU is the quarter-resolution area that its search reads,
+111 x 79 pixels, held as seven columns of 16 pixels by 80 rows. At a row start the search centre becomes the CTU
+position plus its predictor, rounded to whole quarter-resolution pixels, and the stream delivers all seven columns.
+Every other CTU of the row slides the window by one column, keeps the row's centre offset and receives one new
+column. The CTU's 16 x 16 block follows its columns. A CTU whose own predictor differs from the row's is searched
+around the kept centre, and its predictor SADs are taken where the predictor falls, or marked invalid when that lies
+outside the range. A recentre in mid-row is not offered, because it would cost a full preload (Design Review,
+DR-1).
+
+The stream intake steers column beats into the refilling window bank and block beats into the block buffer. The
+search sequencer starts a CTU when its columns, its block and its decision buffer entry are ready. In every cycle of
+a round the window buffer reads one row from each of the seven read banks (896 bits) and the block buffer gives one
+block row (128 bits). These 1,024 bits are the operand broadcast, which is registered at the entry of each leg of
+tiles. Tile t receives window pixels Ct to Ct+C+14 of the row and the block row.
+
+A tile forms 16 absolute differences per candidate, sums each half row in an 8-input adder tree, and adds the half
+sums into the four 8 x 8 quadrant accumulators of each candidate. At the end of a round it compares the whole and
+quadrant SADs of its candidates with its running bests. After round 63 each tile returns its best whole SAD, its four
+best quadrant SADs, each with candidate and round, and the four quadrant SADs of the predictor when it holds the
+predictor's candidate.
+
+The top reduces the twelve results to one, classifies the four quadrants against the scaled skip and split
+thresholds, and writes the decision record into the decision buffer. The wavefront scheduler issues records in pairs
+of CTU rows, the odd row trailing the even row by two CTUs, and every Nth predicted skip of a frame goes out as a
+check. Check results return with the frame tag of their decision, and the threshold controller counts them per frame
+and moves the skip threshold.
+
+SADs are unsigned. Among equal SADs the lowest vertical offset wins, then the lowest horizontal offset. Rounds run in
+increasing vertical offset and the candidates of a tile in increasing horizontal offset, so a running best changes
+only on a strictly smaller SAD, and the reduction compares (SAD, vertical offset, horizontal offset) in that order.
+
+3. Units
+========
+
+The units of the top are listed in the table below. Each is one module, or a few, in files of its own.
+
+.. table:: Units of the top
+
+   =====================  ============================  ================================================================
+   Unit                   Modules                       Function
+   =====================  ============================  ================================================================
+   Stream intake          ``stream_intake``             Accepts descriptors and pixel beats and steers beats to the
+                                                        refilling bank or the block buffer
+   Window buffer          ``window_buffer``,            Window banks of 256 x 128, seven read each cycle and one
+                          ``window_bank``               refilling at C = 8, with the rotation that maps banks to window
+                                                        columns
+   Block buffer           ``block_buffer``,             One 64 x 256 holding two current blocks, two rows to a word
+                          ``block_ram``
+   Search sequencer       ``search_sequencer``          Starts a CTU when its columns, block and decision entry are
+                                                        ready, and issues rows, rounds and the predictor capture
+   Operand broadcast      ``operand_broadcast``         Registered distribution of the operand and its valid to both
+                                                        legs, one stage at each leg entry
+   Result reduction       ``result_reduction``          Twelve-way minimum with the tie rule, merged by column, by leg,
+                                                        then across legs
+   Skip classifier        ``skip_classifier``           Scales the two thresholds by ``rc_scale`` and gives a 2-bit
+                                                        class per quadrant
+   Wavefront scheduler    ``wavefront_scheduler``,      Holds two CTU rows of records in a 256 x 64, issues them at a
+                          ``decision_ram``              two-CTU lag and marks every Nth predicted skip as a check
+   Threshold controller   ``threshold_controller``      Counts outstanding checks and misses per frame and adapts the
+                                                        pending skip threshold
+   Register file          ``register_file``,            APB3 slave on ``pclk``, with four-phase handshake crossings to
+                          ``config_crossing``,          and from ``clk``
+                          ``status_crossing``
+   Reset synchronizers    ``reset_synchronizer``,       Two-stage synchronizer of each reset in its own domain
+                          ``sync_cell``
+   Clock gates            ``clock_gate``                Wrapper of the kit's integrated clock gate
+   =====================  ============================  ================================================================
+
+The control units from the classifier to the register file are grouped under ``skip_control``, which exchanges a
+start request and grant with the search sequencer and receives one reduced result per CTU.
+
+The tile is one pipeline of seven register stages. Its units and the stage that each one ends in are listed below.
+
+.. table:: Units of the tile
+
+   ======================  ===========================  =====  ===================================================
+   Unit                    Module                       Stage  Function
+   ======================  ===========================  =====  ===================================================
+   Input stage             ``sad_tile``                 S1     Registers every input but ``clk`` and ``scan_en``
+   Difference lanes        ``sad_lane``                 S2     Sixteen absolute differences per candidate
+   Adder trees             ``sad_lane``                 S3     Two 8-input half-row sums per candidate, 11 bits
+                                                               each
+   Quadrant accumulators   ``quadrant_accumulators``    S4     Four 14-bit add-and-clear accumulators per
+                                                               candidate
+   Whole sums              ``quadrant_accumulators``    S5     Whole SAD per candidate, quadrant sums held for
+                                                               the minimum
+   Candidate minimum       ``candidate_minimum``        S6     Minimum over the C candidates of the whole SAD and
+                                                               of each quadrant, with index
+   Running best            ``best_select``              S7     Compare-and-select against the running bests, and
+                                                               the result registers
+   Predictor capture       ``predictor_capture``        S7     Quadrant sums of the predictor's candidate in the
+                                                               predictor's round
+   ======================  ===========================  =====  ===================================================
+
+4. Pipeline and latency
+=======================
+
+The latency from the last reference-row read of a CTU to the write of its decision record must be at most 16 cycles.
+The pipeline takes 14, as the table below counts.
+
+.. table:: Latency budget
+
+   =======================================  ======  ==========
+   Stage                                    Cycles  Cumulative
+   =======================================  ======  ==========
+   Bank read and rotation                   1       1
+   Leg entry register                       1       2
+   Tile input register (S1)                 1       3
+   Absolute differences, half sums (S2-S3)  2       5
+   Quadrant accumulate (S4)                 1       6
+   Whole sums, candidate minimum (S5-S6)    2       8
+   Running best (S7)                        1       9
+   Column merge, then leg merge             2       11
+   Merge across legs                        1       12
+   Classifier                               1       13
+   Decision write                           1       14
+   =======================================  ======  ==========
+
+The tile's part is seven cycles. Its ``res_valid`` is high in the seventh cycle after the cycle in which
+``op_ctu_last`` is at its pins. The two spare cycles can take one more register stage on the broadcast and one on the
+return, if the routed legs need them.
+
+Rounds and CTUs run back to back. Row 0 of the next round follows row 15 in the next cycle, and the first row of the
+next CTU can follow the last row of the previous one. Bubbles fall only between CTUs.
+
+5. Throughput
+=============
+
+A round takes 16 cycles, one per block row, and a CTU takes 64 rounds, so a CTU takes 1,024 cycles of search. The
+stream needs 96 beats per CTU in mid-row (one column of 80 rows and a block of 16 rows), well inside the 1,024 cycles
+of the CTU before it. At a row start the CTU needs 7 x 80 + 16 = 576 beats. Its first column loads into the refilling
+bank while the previous row's last CTU is still searched, so 6 x 80 + 16 = 496 cycles of preload fall after that CTU.
+
+The derivation below gives the rates at 1.06 GHz.
+
+.. table:: Throughput at 1.06 GHz, C = 8
+
+   ==========================================  ==============================================  =====================
+   Case                                        Derivation                                      Result
+   ==========================================  ==============================================  =====================
+   Search alone                                1.06 GHz / 1,024 cycles                         1.035 M CTUs/s
+   8K120 requirement                           120 x 68 CTUs x 120 frames/s                    979,200 CTUs/s
+   One 8K row with its preload                 (120 x 1,024 + 496) / 120                       1,028.1 cycles/CTU
+   Rate with row-start preloads                1.06 GHz / 1,028.1 cycles                       1.031 M CTUs/s
+   One frame                                   68 x (120 x 1,024 + 496)                        8,389,568 cycles
+   Frame budget at 120 frames/s                1.06 GHz / 120                                  8,833,333 cycles
+   40 CTUs in steady state, one row start      (40 x 1,024 + 496) / 40                         1,036.4 cycles/CTU
+   40 CTUs, two row starts                     (40 x 1,024 + 2 x 496) / 40                     1,048.8 cycles/CTU
+   ==========================================  ==============================================  =====================
+
+The steady-state figure ``cycles_per_ctu`` must be at most 1,040 over 40 CTUs. It meets that with one row start in
+the 40 CTUs and misses it with two, so the workload run uses rows of at least 40 CTUs, as an 8K row of 120 CTUs is.
+The same figure at C = 9 and C = 10, where 576 cycles of preload fall after the last CTU, is 1,038.4. The figure
+assumes that the decision receiver keeps ``dec_ready`` high and returns checks within a frame, because a full
+decision entry or a frame held for the evaluation of the frame two before it stalls the search.
+
+6. Memories
+===========
+
+Every SRAM stands behind a wrapper module and has a behavioural model of the project's own for simulation, because
+the kit's models are either empty or combine a write with the stored word by OR. The instances at C = 8 are listed below. The sizes are those of the kit's abstract
+views, and the power figures are the ones the specification sets for the IR-drop analysis.
+
+.. table:: SRAMs at C = 8
+
+   ===============  ===================  =====  =============  ======  ================================================
+   Instance         Macro                Count  Size (um)      Power   Use
+   ===============  ===================  =====  =============  ======  ================================================
+   Window banks     ``fakeram_256x128``  8      16.72 x 84.00  4 mW    One 16-pixel column of 80 rows each, address =
+                                                                       window row
+   Block buffer     ``fakeram7_64x256``  1      33.25 x 46.80  3 mW    Two blocks of 8 words, read every other cycle
+                                                                       and written in the free cycles
+   Decision buffer  ``fakeram_256x64``   1      16.72 x 42.00  1.5 mW  Two CTU rows of decision records, entry
+                                                                       128 x (y mod 2) + x
+   ===============  ===================  =====  =============  ======  ================================================
+
+The macros are single-ported, with a read latency of one cycle. The refilling bank is never read, and a bank leaves
+the read set only after the last read of the CTU that used it. The block buffer is read in the first cycle of each
+pair of block rows and written in the second. In the decision buffer a write wins a same-cycle conflict with an issue
+read, which then follows one cycle later. The outcome wherever two requests meet on one of these resources is given
+in Skip Predictor Interface, section 13.
+
+The kit provides these macros with typical-only timing views (0.7 V, 25 C) and abstract layout views only. Every
+figure that rests on them, the SRAM timing at SS and FF and the SRAM share of the IR drop included, is an estimate.
+All pins of the three macros lie on their west edges, on M4.
+
+7. Clocks, resets and modes
+===========================
+
+The two clocks are listed below. They have no fixed phase relation, and configuration and status cross between them
+by four-phase handshakes with two-stage synchronizers.
+
+.. table:: Clocks
+
+   ======================  ========  ===========================  ===============================================
+   Clock                   Port      Period                       Use
+   ======================  ========  ===========================  ===============================================
+   Core clock              ``clk``   943 ps (10 ns in shift)      Everything but the register file
+   Configuration clock     ``pclk``  5 ns (10 ns in shift)        APB3 register file
+   ======================  ========  ===========================  ===============================================
+
+``rst_n`` and ``presetn`` are asynchronous and active low. Each passes a two-stage synchronizer in its own domain,
+after which the logic is reset synchronously, because the kit's scan flops have no asynchronous reset. Datapath
+registers are not reset. No port accepts a transfer while the logic behind it is in reset.
+
+A reset of one domain alone leaves the other domain running. A core reset drops all CTUs in progress, the buffers'
+contents, the unissued decisions and the frame and check counts, restarts both crossings and the frame tag, and then
+reloads the whole configuration from the register file before ``desc_ready`` rises. The first descriptor after it must
+start a frame. A register file reset returns the registers to their reset values, which reach the core and apply
+from the next frame start. Skip Predictor Interface, section 2.2, states both cases in full.
+
+The two modes are listed below. The setup uncertainty is 28 ps and the hold uncertainty 8 ps in both.
+
+.. table:: Modes
+
+   =========  ==========================  ===========  ===================================================
+   Mode       Clocks                      ``scan_en``  Use
+   =========  ==========================  ===========  ===================================================
+   ``func``   ``clk`` at 1.06 GHz,        Low          Normal operation
+              ``pclk`` at 200 MHz
+   ``shift``  Both at 100 MHz             High         Scan shift through the 17 chains
+   =========  ==========================  ===========  ===================================================
+
+8. Floorplan
+============
+
+8.1 Outline and slots
+---------------------
+
+The outline is an L. The rate-control partition owns the northeast corner, 40% of the width by 50% of the height.
+The outline is divided into a grid of five slot columns (0 to 4, west to east) by four slot rows (0 to 3, south to
+north), each slot one tile and its channel, so the notch is slot columns 3 and 4 of slot rows 2 and 3. The remaining
+sixteen slots form the regions below.
+
+.. table:: Regions
+
+   ================  ============  =========  ===========================================
+   Region            Slot columns  Slot rows  Contents
+   ================  ============  =========  ===========================================
+   Southwest block   0-1           0-1        SRAMs and the top's logic
+   North leg         0-2           2-3        Tiles 0-5
+   East leg          2-4           0-1        Tiles 6-11
+   ================  ============  =========  ===========================================
+
+Each leg is two rows of three tiles around a middle channel. The tile's pins lie on its north edge, and the upper
+row of each leg is mirrored about the channel (MX), so both rows face the channel with their pins. Column k of a leg
+holds tiles 2k and 2k+1 of that leg. Plain channels between tiles are at most 12 um wide.
+
+8.2 Buses
+---------
+
+The north leg takes window pixels 0 to 6C+14 and the east leg pixels 6C to 12C+14, each with the block row, so each
+leg's operand bus carries about 640 bits (section 11.3). The bus leaves the banks in the southwest block, enters the
+east leg at the west end of its middle channel, and turns north through a channel of slot row 2 into the north leg.
+It runs over the tiles on M6 and M7, and its registers and repeaters stand in the channels. Results return the same
+way, and the column merge stands beside its column, so each leg returns three merged results.
+
+The banks are paired back to back, one of each pair mirrored, so that their pin edges face channels that hold the
+read multiplexers and the hold buffers.
+
+8.3 Pins
+--------
+
+The top's pins are placed by side as listed below.
+
+.. table:: Pins by side
+
+   =========================  ====================================================================================
+   Side                       Pins
+   =========================  ====================================================================================
+   West, southwest block      ``pix_*``, ``desc_*``, the APB3 group, ``clk``, ``pclk``, ``rst_n``, ``presetn``,
+                              ``scan_en``, ``scan_in``
+   South, southwest block     ``dec_*``, ``chk_*``, ``scan_out``
+   Notch edges                ``rc_*``, near the inner corner
+   =========================  ====================================================================================
+
+The rate-control pins are served by registers in the channel between the legs, within the 330 ps budget of the port.
+
+8.4 Layers and utilization
+--------------------------
+
+Tiles route on M1 to M5, and the top on M1 to M7. M8 and M9 carry the top's power mesh. The starting utilization is
+58% in the tile and 52% in the top, counted on the area that the macros, their halos and the notch leave. The outline
+is fixed at RTL freeze and then joins the specification's limits.
+
+9. Clock, scan and power structure
+==================================
+
+9.1 Clock
+---------
+
+The core clock enters on the west edge and its tree is balanced to the tiles' clock pins, the SRAMs and the top's
+registers. Each tile's clock pin is clocked early by the tile's own insertion delay, so the registers on both sides
+of a tile boundary see one arrival. The SRAMs are clocked with the registers that read them, not with the tiles.
+
+Wide register groups are gated by the wrapper ``clock_gate``, which holds the kit's integrated clock gate
+(``ICGx1_ASAP7_75t_R``) with its test enable on ``scan_en``. In the ``shift`` mode every gate is therefore open.
+
+9.2 Scan
+--------
+
+Every register is on a scan chain, and no chain crosses from one clock to the other or ends on the first stage of a
+synchronizer. A tile has four chains of about 750 flops. The top stitches three tile chains and a share of its own
+``clk`` flops into each of chains 0 to 15, so a chain holds about 2,500 flops, an estimate. Chain 16 holds the
+register file's ``pclk`` flops alone.
+
+``scan_en`` is registered nowhere. It reaches every scan flop and every clock gate's test enable through a buffer tree,
+because a registered copy would be on a chain and would toggle with the scan data (Design Review, DR-5).
+
+9.3 Power
+---------
+
+The static IR drop is limited to 3% per rail, shared as 1% in the tile and 2% at the top, because the drops of the two
+levels add. The top's M8-M9 mesh is fed at bump sites. The SRAMs count 4 mW per 256 x 128, 3 mW for the 64 x 256
+and 1.5 mW for the 256 x 64. The twelve tiles hold about 95% of the cells, so the top's analysis applies each tile's
+own power at its supply pins, taken from its routed netlist and the workload run's activity, and the mesh and the
+connections down to the tiles' M5 supply pins are sized for that load.
+
+9.4 Threshold voltage
+---------------------
+
+SLVT cells are at most 35% of the cells at each level, and LVT cells are open.
+
+10. Hazards
+===========
+
+10.1 One-cycle loops
+--------------------
+
+Two loops must close in one cycle at 943 ps, because rounds run back to back. Each quadrant accumulator's
+add-and-clear feeds its own output back through a 14-bit adder, and each running best's compare-and-select feeds the
+best back through a 16-bit comparator and a multiplexer. Both loops lie inside every tile instance, and the flat-timing
+report gives the worst slack of each in all twelve instances at SS.
+
+10.2 Stall-free valid
+---------------------
+
+There is no global stall. A stall enable from the top would have to reach every accumulator of all twelve tiles
+within one cycle. Instead the operand valid travels with the operand through the broadcast registers and down the
+tile's own pipeline, and each register group (differences, half sums, accumulators, whole sums and minimum, bests) is
+gated by the valid of its own stage. A CTU starts only when its columns, block and decision entry are ready, so bubbles
+fall between CTUs and never inside a round.
+
+A gate driven by the input stage's valid alone would close once the valid falls, while rows 14 and 15 and the
+round-63 best update are still in the pipeline. Offset +31 would then never be searched for the last CTU before a
+bubble (Design Review, DR-3).
+
+10.3 Distance
+-------------
+
+The operand broadcast and the twelve-way reduction each cross up to three slots of a leg. Both are registered at the
+leg entry and in the channels, inside the latency budget of section 4.
+
+10.4 Crossings
+--------------
+
+Only configuration and status cross between ``pclk`` and ``clk``, each by a four-phase handshake with two-stage
+synchronizers. A write takes effect at the first frame start that comes at least 20 ``pclk`` cycles after its access
+phase, and the core applies configuration only at a frame start, so the configuration of a frame never changes while
+the frame runs.
+
+11. Sizes and margins
+=====================
+
+11.1 Window
+-----------
+
+The search reads 12C + 15 = 111 pixels per row and 64 + 15 = 79 rows. The window is held as the smallest number of
+16-pixel columns that covers 111 pixels, seven, by 80 rows. Row 79 is stored but never read. Tile t reads the slice of
+C + 15 = 23 pixels starting at pixel Ct.
+
+11.2 Banks per C
+----------------
+
+The window columns, the bank count and the preload follow C as the table below gives. There are enough refilling
+banks that at most seven columns load after the last CTU of a row, so the preload stays at 576 cycles or less. At
+C = 10 nine columns are read, and with one refilling bank eight columns and the block (656 cycles) would load after
+the last CTU. C = 10 therefore has eleven banks, two of them refilling (Design Review, DR-2).
+
+.. table:: Sizes per C
+
+   ==  ==========  ======  ==========  ===========  =====  =======  =========  ======  ===========
+   C   Offsets     Window  Columns     Banks        Slice  Leg bus  Preload    SRAMs   SRAM area
+                   width   read        (refilling)  (px)   (bits)   (cycles)           (um\ :sup:`2`)
+   ==  ==========  ======  ==========  ===========  =====  =======  =========  ======  ===========
+   6   -36..+35    87      6 (96 px)   7 (1)        21     536      416        9       12,090
+   7   -42..+41    99      7 (112 px)  8 (1)        22     584      496        10      13,494
+   8   -48..+47    111     7 (112 px)  8 (1)        23     632      496        10      13,494
+   9   -54..+53    123     8 (128 px)  9 (1)        24     680      576        11      14,899
+   10  -60..+59    135     9 (144 px)  11 (2)       25     728      576        13      17,708
+   ==  ==========  ======  ==========  ===========  =====  =======  =========  ======  ===========
+
+The SRAM area is the sum of the abstract views' areas without halos.
+
+11.3 Bus widths
+---------------
+
+Each leg's operand carries 6C + 15 window pixels and the block row, 8 x 63 + 128 = 632 bits at C = 8, with the
+valid and four row markers beside it, about 640 bits. Each tile also gets its own 11 predictor wires. A tile returns
+180 result bits. At C = 8 the tile has 335 input pins and 184 output pins, all on its north edge.
+
+11.4 SAD widths
+---------------
+
+A half-row sum is at most 8 x 255 = 2,040 and fits 11 bits. A quadrant SAD is at most 64 x 255 = 16,320 and fits 14
+bits. A whole SAD is at most 256 x 255 = 65,280 and fits 16 bits. None of the sums can overflow, so none saturates.
+
+11.5 Latency
+------------
+
+The latency is 14 cycles against the bound of 16, a margin of two cycles (section 4).
+
+11.6 Cell counts and outline
+----------------------------
+
+The cell counts of section 1 are estimates and are corrected from the first synthesis. The top's own size is
+neither padded nor cut to meet the planned 16,000 cells. The outline is derived at RTL freeze from the measured cell
+area in three steps.
+
+1. The tile's area is its measured cell area divided by 0.58. Its aspect ratio gives the north edge room for its
+   pins.
+2. A slot is the tile plus a channel of at most 12 um on each axis. The L is five slots by four, less the notch.
+3. The southwest block's four slots must hold the SRAMs of the chosen C with their halos and the top's cells. The
+   top's utilization on the area that is left is checked against 52%.
+
+The outline is an estimate until then, and no figure in this document is a measured result.
+
+12. Settled cases
+=================
+
+The cases below had no defined outcome in an earlier form of the plan and are settled as stated. Each is also listed
+in Design Review, section 2.
+
+.. table:: Settled cases
+
+   ==============================  ===================================================================  ==========
+   Case                            Settlement                                                           Review
+   ==============================  ===================================================================  ==========
+   A frame with no checks          The frame is evaluated when its last record is issued, once the      SR-1
+                                   frame before it has been evaluated, and counts as having no misses
+   A core reset alone              The core restarts both crossings and reloads the whole               SR-2
+                                   configuration before it accepts a descriptor, and the first
+                                   descriptor starts a frame (Skip Predictor Interface, section 2.2)
+   A register file reset alone     The reset values cross to the core and apply from the next frame     SR-2
+                                   start (Skip Predictor Interface, section 2.2)
+   The tiles' load in the top's    Each tile's own power, from its routed netlist and the workload      SR-3
+   IR-drop analysis                run's activity, is applied at its supply pins, and the mesh and
+                                   tile connections are sized for it
+   Rounding of the window centre   One rule, q(v) = floor((v + 2) / 4), for the row centre and the      SR-4
+   and the predictors              predictors, and the stream's source must use it (Skip Predictor
+                                   Interface, section 3.1)
+   Threshold adjustments and a     Adjustments apply in frame order to the pending threshold. A         SR-5
+   software write                  software write replaces the pending value at the next frame start
+                                   and discards the adjustments of frames started before it (Skip
+                                   Predictor Interface, sections 9.1 and 9.2)
+   The sampling of ``rc_scale``    It is sampled at the search start of a frame's first CTU, in the     SR-6
+                                   cycle in which ``rc_frame_start`` is high, and used for all of that
+                                   frame's CTUs (Skip Predictor Interface, section 10)
+   ==============================  ===================================================================  ==========

@@ -10,8 +10,8 @@ C, the formula is given as well.
 1. Ports
 ========
 
-The ports are grouped by interface in the table below. Every port but ``pclk``, ``presetn`` and the APB3 group is
-synchronous to ``clk``.
+The ports are grouped by interface in the table below. The APB3 group and ``scan_in[16]``/``scan_out[16]`` belong to
+``pclk``, ``rst_n`` and ``presetn`` are asynchronous, and every other port is synchronous to ``clk``.
 
 .. table:: Ports
 

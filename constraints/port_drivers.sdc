@@ -1,0 +1,6 @@
+# ----------------------------------------------------------------------------
+# port_drivers.sdc
+# Driving cell of every input port
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

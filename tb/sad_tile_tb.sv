@@ -15,6 +15,7 @@ module sad_tile_tb;
   localparam int LATENCY      = 7;
   localparam int RESET_CYCLES = 8;
   localparam int JUDGE_AFTER  = 3;
+  localparam int RESET_LAG    = 1;
   localparam int TAIL_MIN     = 16;
   localparam int MAX_ERRORS   = 10;
   localparam int NO_RESET     = -1;
@@ -291,7 +292,10 @@ module sad_tile_tb;
       fail_now($sformatf("%s ends without its end line", path));
     if (ctus.size() == 0)
       fail_now($sformatf("%s holds no CTU", path));
+    // The tile registers rst_n, so a row in the first cycle with rst_n high still meets the reset
     foreach (ctus[n]) begin
+      if ((n == 0 || ctus[n - 1].reset_at != NO_RESET) && ctus[n].gap < RESET_LAG)
+        fail_now($sformatf("%s: ctu %0d starts while the tile is still in reset", path, n));
       if (ctus[n].pred_valid != 0 && (ctus[n].pred_candidate >= C || ctus[n].pred_round >= ROUNDS))
         fail_now($sformatf("%s: ctu %0d has a predictor outside the tile", path, n));
       if (ctus[n].reset_at != NO_RESET && (ctus[n].reset_at < 0 || ctus[n].reset_cycles < 4

@@ -23,6 +23,9 @@ ROWS_PER_CTU = ROUNDS * BLOCK_SIZE
 HALF         = BLOCK_SIZE // 2
 TAIL_CYCLES  = 24
 
+# rst_n is registered at the tile's edge, so the tile leaves reset one cycle after the pin rises
+RESET_LAG    = 1
+
 
 @dataclass
 class Ctu:
@@ -284,7 +287,7 @@ def case_predictor(rng, candidates):
     for index, candidate in enumerate(slots):
         window, block = planted(rng, candidates, int(rng.integers(0, candidates)),
                                 int(rng.integers(0, ROUNDS)), noise=12)
-        gap = 5 if index % 4 == 3 else 0
+        gap = RESET_LAG if index == 0 else 5 if index % 4 == 3 else 0
         if candidate is None:
             ctus.append(Ctu("no predictor in this tile", window, block, gap=gap, **invalid_predictor(rng)))
         else:
@@ -311,7 +314,7 @@ def case_reset(rng, candidates):
                     reset_rows=2))
 
     window, block = uniform(rng, candidates)
-    ctus.append(Ctu("starts in the first cycle with rst_n high", window, block, gap=0,
+    ctus.append(Ctu("starts in the first cycle after the tile leaves reset", window, block, gap=RESET_LAG,
                     pred_candidate=last, pred_round=63))
 
     window, block = planted(rng, candidates, 0, 2, noise=0)
@@ -319,7 +322,7 @@ def case_reset(rng, candidates):
                     gap=0, pred_candidate=0, pred_round=2, reset_at=ROWS_PER_CTU + 1, reset_cycles=5))
 
     window, block = smooth(rng, candidates)
-    ctus.append(Ctu("starts in the first cycle with rst_n high", window, block, gap=0,
+    ctus.append(Ctu("starts in the first cycle after the tile leaves reset", window, block, gap=RESET_LAG,
                     **invalid_predictor(rng)))
 
     window, block = planted(rng, candidates, last, 1, noise=0)
@@ -328,7 +331,8 @@ def case_reset(rng, candidates):
                     reset_at=ROWS_PER_CTU - 5, reset_cycles=5, reset_rows=5))
 
     window, block = planted(rng, candidates, 3 % candidates, 44, noise=9)
-    ctus.append(Ctu("starts in the first cycle with rst_n high, ends the stimulus", window, block, gap=0,
+    ctus.append(Ctu("starts in the first cycle after the tile leaves reset, ends the stimulus", window, block,
+                    gap=RESET_LAG,
                     pred_candidate=1, pred_round=44))
     return ctus
 
@@ -367,6 +371,9 @@ def check_intent(name, index, ctu, result, candidates):
 
 def schedule_check(name, ctus):
     for index, ctu in enumerate(ctus):
+        after_reset = index == 0 or ctus[index - 1].reset_at != NO_RESET
+        if after_reset and ctu.gap < RESET_LAG:
+            raise RuntimeError(f"{name} ctu {index}: starts while the tile is still in reset")
         if ctu.reset_at != NO_RESET:
             if (not (8 <= ctu.reset_at <= ROWS_PER_CTU + 4) or ctu.reset_cycles < 4
                     or not (0 <= ctu.reset_rows <= ctu.reset_cycles)):

@@ -1,0 +1,68 @@
+# ----------------------------------------------------------------------------
+# common.tcl
+# Kit, settings and stage databases shared by the stages
+# ----------------------------------------------------------------------------
+
+set level      $::env(LEVEL)
+set build_dir  $::env(BUILD_DIR)
+set sdc_file   $::env(SDC_FILE)
+set corner     [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set kit_dir    $::env(FLOW_HOME)/platforms/asap7
+
+source [file join [file dirname [info script]] $level.tcl]
+
+# ---------------------------------------------------------------------------
+# Kit
+# ---------------------------------------------------------------------------
+
+set vt_tags    {L R SL}
+set lib_dir    $kit_dir/lib/NLDM
+
+proc read_kit_lef {} {
+    global kit_dir vt_tags
+    read_lef $kit_dir/lef/asap7_tech_1x_201209.lef
+    foreach vt $vt_tags {
+        read_lef $kit_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+}
+
+# One corner per session, so that a view or a report never mixes corners.
+proc read_kit_liberty {corner} {
+    global lib_dir vt_tags
+    foreach vt $vt_tags {
+        read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_*.lib]
+        foreach group {INVBUF SIMPLE AO OA} {
+            read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_211120.lib.gz \
+                              $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_220122.lib.gz]
+        }
+    }
+}
+
+# Same exclusions as synthesis: no DFFHQx4 (no scan twin) and no fractional
+# drives; scan flops enter by the swap alone.
+proc set_kit_dont_use {} {
+    set_dont_use {DFFHQx4_ASAP7_75t_* SDF*_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
+}
+
+proc set_kit_rc {} {
+    global kit_dir
+    source $kit_dir/setRC.tcl
+}
+
+# ---------------------------------------------------------------------------
+# Stage databases
+# ---------------------------------------------------------------------------
+
+proc open_stage {name} {
+    global build_dir corner sdc_file
+    read_db $build_dir/$name.odb
+    read_kit_liberty $corner
+    read_sdc $sdc_file
+    set_kit_rc
+    set_kit_dont_use
+}
+
+proc save_stage {name} {
+    global build_dir
+    write_db $build_dir/$name.odb
+}

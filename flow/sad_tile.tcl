@@ -1,0 +1,75 @@
+# ----------------------------------------------------------------------------
+# sad_tile.tcl
+# Layout settings of the SAD tile, by stage
+# ----------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# Core from the measured cell area of the scan netlist. The pin edge is the
+# long one, so the core is a little wider than it is tall.
+set floorplan_utilization   58
+set floorplan_aspect        0.85
+set floorplan_core_space    1.08
+set floorplan_site          asap7sc7p5t
+
+# Macros and their keep-outs; the tile has none.
+set floorplan_macros        {}
+set floorplan_macro_halo    {}
+
+# Every signal pin lies on the north edge. A lower-row tile of a leg stands
+# as placed (R0) and faces north into the leg's middle channel; an upper-row
+# tile is mirrored about the x axis (MX), so its north edge faces south into
+# the same channel. The operand broadcast and the results both run there.
+set pins_edge               top
+set pins_layer_horizontal   M4
+set pins_layer_vertical     M5
+set pins_corner_avoidance   2.0
+
+# ---------------------------------------------------------------------------
+# Routing layers
+# ---------------------------------------------------------------------------
+
+set routing_signal_layers   M2-M5
+set routing_clock_layers    M4-M5
+set routing_top_layer       M5
+
+# ---------------------------------------------------------------------------
+# Taps
+# ---------------------------------------------------------------------------
+
+set tap_master              TAPCELL_ASAP7_75t_R
+set tap_distance            25
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+# Rails on M1 and M2 under every row; M5 straps carry the supply and are the
+# tile's supply pins, which the top joins from M6 and M7.
+set grid_rail_width         0.018
+set grid_rail_pitch         0.54
+set grid_strap_layer        M5
+set grid_strap_width        0.12
+set grid_strap_spacing      0.072
+set grid_strap_pitch        5.4
+set grid_strap_offset       0.3
+set grid_pin_layer          M5
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+set scan_chains             4
+set scan_clocks             {clk}
+
+# Registers that must not end a chain (first stages of synchronizers).
+set scan_not_last           {}
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+set place_density           0.66
+set place_max_utilization   68

@@ -1,0 +1,132 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Synthesis, layout, views and checks of each level
+# ----------------------------------------------------------------------------
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := sad_tile
+.DELETE_ON_ERROR:
+FORCE:
+
+# ---------------------------------------------------------------------------
+# Content hashes
+# ---------------------------------------------------------------------------
+
+# A stage depends on the hash of its inputs, which is rewritten only when
+# their content changes, so a stage reruns only then, whatever the files'
+# dates. The second argument names the sections of the level's settings file
+# that the stage reads; only those count.
+define content_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE $(1),$^); \
+	   $(if $(2),awk -v wanted='^($(2))$$' 'rule && /^# / { keep = (substr($$0, 3) ~ wanted) } \
+	       { rule = /^# -+$$/ } keep' $(1) | sha256sum;) } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "changed inputs: $@"; fi
+endef
+
+# ---------------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------------
+
+SDC_PARTS := constraints/ocv.sdc constraints/port_drivers.sdc
+
+# ---------------------------------------------------------------------------
+# SAD tile
+# ---------------------------------------------------------------------------
+
+TILE          := sad_tile
+TILE_BUILD    := build/tile
+TILE_RTL      := rtl/skip_pkg.sv rtl/clock_gate.sv rtl/sad_lane.sv rtl/quadrant_accumulators.sv \
+                 rtl/candidate_minimum.sv rtl/best_select.sv rtl/predictor_capture.sv rtl/sad_tile.sv
+TILE_SDC      := constraints/sad_tile.func.sdc
+TILE_SETTINGS := flow/sad_tile.tcl
+TILE_NETLIST  := $(TILE_BUILD)/synth/$(TILE).v
+TILE_DEF      := $(TILE_BUILD)/$(TILE).placed.def
+TILE_VIEWS    := $(TILE_BUILD)/views/$(TILE).lef $(TILE_BUILD)/views/$(TILE)_SS.lib $(TILE_BUILD)/views/$(TILE)_FF.lib
+FLOW_COMMON   := flow/common.tcl $(TILE_SETTINGS)
+TILE_ENV      := LEVEL=$(TILE) BUILD_DIR=$(TILE_BUILD) SDC_FILE=$(TILE_SDC) NETLIST=$(TILE_NETLIST)
+
+.PHONY: sad_tile sad_tile.synth sad_tile.floorplan sad_tile.scan sad_tile.grid sad_tile.place \
+        sad_tile.views sad_tile.eqcheck sad_tile.checks
+
+sad_tile: sad_tile.views sad_tile.checks
+sad_tile.synth: $(TILE_NETLIST)
+sad_tile.floorplan: $(TILE_BUILD)/1_floorplan.odb
+sad_tile.scan: $(TILE_BUILD)/2_scan.odb
+sad_tile.grid: $(TILE_BUILD)/3_grid.odb
+sad_tile.place: $(TILE_DEF)
+sad_tile.views: $(TILE_VIEWS)
+
+# Synthesis
+$(TILE_BUILD)/rtl.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(TILE_RTL) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(TILE_BUILD)/hash/synth.sha: FORCE $(TILE_BUILD)/rtl.f $(TILE_RTL) $(TILE_SDC) $(SDC_PARTS) $(SYNTH_INPUTS)
+	$(call content_hash)
+
+$(TILE_NETLIST): $(TILE_BUILD)/hash/synth.sha
+	$(call synthesize,$(TILE),$(TILE_BUILD)/rtl.f,$(TILE_SDC),$(TILE_BUILD)/synth)
+	@grep -h "FLOW-040" $(TILE_BUILD)/synth/synth.log
+
+# Floorplan
+$(TILE_BUILD)/hash/floorplan.sha: FORCE $(TILE_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/sad_tile.pins.tcl \
+                                  $(TILE_SDC) $(SDC_PARTS)
+	$(call content_hash,$(TILE_SETTINGS),Floorplan|Routing layers|Taps)
+
+$(TILE_BUILD)/1_floorplan.odb: $(TILE_BUILD)/hash/floorplan.sha
+	$(call layout,$(TILE_ENV),flow/floorplan.tcl,$(TILE_BUILD)/logs/1_floorplan.log)
+	@grep -h "^floorplan:" $(TILE_BUILD)/logs/1_floorplan.log
+
+# Scan flop swap
+$(TILE_BUILD)/hash/scan.sha: FORCE $(TILE_BUILD)/1_floorplan.odb $(FLOW_COMMON) flow/scan_swap.tcl
+	$(call content_hash,$(TILE_SETTINGS),Scan)
+
+$(TILE_BUILD)/2_scan.odb: $(TILE_BUILD)/hash/scan.sha
+	$(call layout,$(TILE_ENV),flow/scan_swap.tcl,$(TILE_BUILD)/logs/2_scan.log)
+	@grep -h "^scan swap:" $(TILE_BUILD)/logs/2_scan.log
+
+# Power grid
+$(TILE_BUILD)/hash/grid.sha: FORCE $(TILE_BUILD)/2_scan.odb $(FLOW_COMMON) flow/power_grid.tcl
+	$(call content_hash,$(TILE_SETTINGS),Power grid)
+
+$(TILE_BUILD)/3_grid.odb: $(TILE_BUILD)/hash/grid.sha
+	$(call layout,$(TILE_ENV),flow/power_grid.tcl,$(TILE_BUILD)/logs/3_grid.log)
+
+# Placement, scan stitching and the placed timing
+$(TILE_BUILD)/hash/place.sha: FORCE $(TILE_BUILD)/3_grid.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl \
+                              $(TILE_SDC) $(SDC_PARTS)
+	$(call content_hash,$(TILE_SETTINGS),Placement|Scan|Routing layers)
+
+$(TILE_DEF): $(TILE_BUILD)/hash/place.sha
+	$(call layout,$(TILE_ENV),flow/place.tcl,$(TILE_BUILD)/logs/4_place.log)
+	@grep -h "^scan chain\|^worst slack\|^tns\|^Design area" $(TILE_BUILD)/logs/4_place.log
+
+# Abstract and timing models, one corner a session
+$(TILE_BUILD)/hash/views.sha: FORCE $(TILE_DEF) $(FLOW_COMMON) flow/views.tcl $(TILE_SDC) $(SDC_PARTS)
+	$(call content_hash,$(TILE_SETTINGS),Routing layers)
+
+$(TILE_BUILD)/views/$(TILE)_%.lib: $(TILE_BUILD)/hash/views.sha
+	$(call layout,$(TILE_ENV) CORNER=$* VIEW_STAGE=4_place,flow/views.tcl,$(TILE_BUILD)/logs/5_views_$*.log)
+
+$(TILE_BUILD)/views/$(TILE).lef: $(TILE_BUILD)/views/$(TILE)_SS.lib
+
+# Equivalence of the placed netlist with the RTL
+$(TILE_BUILD)/$(TILE).placed.v: $(TILE_DEF)
+
+$(TILE_BUILD)/hash/eqcheck.sha: FORCE $(TILE_BUILD)/$(TILE).placed.v $(TILE_RTL) tools/eqcheck.$(TILE).yaml $(EQUIV_INPUTS)
+	$(call content_hash)
+
+$(TILE_BUILD)/eqcheck/passed: $(TILE_BUILD)/hash/eqcheck.sha
+	$(call equivalence,$(TILE),$(TILE_RTL),$(TILE_BUILD)/$(TILE).placed.v,$(TILE_BUILD)/synth/stages,$(TILE_BUILD)/eqcheck,scan_out)
+	@touch $@
+
+sad_tile.eqcheck: $(TILE_BUILD)/eqcheck/passed
+
+# Project checks
+sad_tile.checks: $(TILE_NETLIST) $(TILE_DEF)
+	python3 scripts/check_slvt_share.py --netlist $(TILE_NETLIST) --def $(TILE_DEF)
+	python3 scripts/check_utilization.py --settings $(TILE_SETTINGS) --def $(TILE_DEF)
+	python3 scripts/check_floorplan.py --settings $(TILE_SETTINGS) --def $(TILE_DEF) --scan-chains $(TILE_BUILD)/scan_chains.tsv

@@ -1,0 +1,68 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# check_utilization.py
+# Placed utilization against the floorplan target
+# ----------------------------------------------------------------------------
+"""Usage: check_utilization.py --settings FILE --def FILE [--lef FILE..]
+
+Utilization counts standard cells, taps and macros over the area of the
+placement rows, as the flow's floorplan does. The floorplan target is
+floorplan_utilization of the settings; placement, repair and taps may add up to
+place_max_utilization. A placed design below the target was not sized from its
+netlist and fails too.
+"""
+
+import argparse
+import sys
+
+from layout_files import Def, ReadError, kit_lef, read_settings
+
+# A floorplan from the measured area leaves the placed design at least this
+# close to the target, in points.
+BELOW_TARGET = 1.0
+
+
+def utilization(design, lef):
+    cell_area = 0.0
+    for name, component in design.components.items():
+        if component["master"].startswith(("FILLER", "DECAP")):
+            continue
+        cell_area += lef.area(component["master"])
+    _, core_area = design.core(lef)
+    return 100.0 * cell_area / core_area, cell_area, core_area
+
+
+def check(settings, design, lef):
+    target = float(settings["floorplan_utilization"])
+    ceiling = float(settings["place_max_utilization"])
+    placed, cell_area, core_area = utilization(design, lef)
+    print(f"utilization: {placed:.1f} % placed ({cell_area:.1f} of {core_area:.1f} um2), "
+          f"floorplan target {target:.0f} %, at most {ceiling:.0f} % after placement")
+    failures = []
+    if placed > ceiling:
+        failures.append(f"placed utilization {placed:.1f} % is over {ceiling:.0f} %")
+    if placed < target - BELOW_TARGET:
+        failures.append(f"placed utilization {placed:.1f} % is under the target {target:.0f} %")
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", default=[])
+    arguments = parser.parse_args()
+    try:
+        failures = check(read_settings(arguments.settings), Def(arguments.def_file), kit_lef(arguments.lef))
+    except (ReadError, KeyError, OSError, ValueError) as error:
+        print(f"check_utilization: FAIL, cannot check: {error}")
+        return 1
+    for failure in failures:
+        print(f"check_utilization: FAIL, {failure}")
+    if not failures:
+        print("check_utilization: PASS")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -37,9 +37,9 @@ SYNTH_INPUTS := tools/synth.tcl tools/tools.mk
 # Layout
 # ---------------------------------------------------------------------------
 
-# $(call layout,SCRIPT,LOG), with the stage's settings in the environment
-layout = mkdir -p $(dir $(2)) && $(LAYOUT_TOOL) $(1) > $(2) 2>&1 \
-	|| { tail -20 $(2); exit 1; }
+# $(call layout,SETTINGS,SCRIPT,LOG), the stage's settings as NAME=VALUE words
+layout = mkdir -p $(dir $(3)) && env $(1) $(LAYOUT_TOOL) $(2) > $(3) 2>&1 \
+	|| { tail -20 $(3); exit 1; }
 
 # ---------------------------------------------------------------------------
 # Equivalence

@@ -19,7 +19,6 @@ module sad_tile_tb;
   localparam int TAIL_MIN     = 16;
   localparam int MAX_ERRORS   = 10;
   localparam int NO_RESET     = -1;
-  localparam string CASE_DIR  = "tests/cases/tile/";
 
   // ---------------------------------------------------------------------------
   // Pins
@@ -102,6 +101,7 @@ module sad_tile_tb;
   logic [8*BLOCK_PIXELS-1:0] cur_rows[$];
   int                        tail_cycles;
   string                     case_name;
+  string                     case_dir;
 
   // Results due: CTU index and the cycle of its res_valid
   int                        due_ctu[$];
@@ -419,7 +419,9 @@ module sad_tile_tb;
 
     if (!$value$plusargs("case=%s", case_name))
       fail_now("no +case=NAME given");
-    read_case({CASE_DIR, case_name, ".txt"});
+    if (!$value$plusargs("case_dir=%s", case_dir))
+      case_dir = "tests/cases/tile";
+    read_case({case_dir, "/", case_name, ".txt"});
 
     total = RESET_CYCLES + tail_cycles + 100;
     foreach (ctus[n])

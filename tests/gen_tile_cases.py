@@ -387,7 +387,7 @@ def hex_row(pixels):
     return "".join(f"{int(p):02x}" for p in reversed(pixels))
 
 
-def write_case(name, candidates):
+def write_case(name, candidates, output=OUTPUT):
     builder, title = CASES[name]
     rng = np.random.default_rng(zlib.crc32(name.encode()))
     ctus = builder(rng, candidates)
@@ -418,8 +418,8 @@ def write_case(name, candidates):
     lines.append(f"tail {TAIL_CYCLES}")
     lines.append("end")
 
-    OUTPUT.mkdir(parents=True, exist_ok=True)
-    path = OUTPUT / f"{name}.txt"
+    output.mkdir(parents=True, exist_ok=True)
+    path = output / f"{name}.txt"
     path.write_text("\n".join(lines) + "\n")
     return path, len(ctus)
 
@@ -428,14 +428,16 @@ def main():
     parser = argparse.ArgumentParser(description="Write the tile bench's cases")
     parser.add_argument("--candidates", type=int, default=None,
                         help="candidates per tile (default: CANDIDATES of the size package)")
+    parser.add_argument("--output", type=Path, default=OUTPUT, help="folder of the case files")
     parser.add_argument("cases", nargs="*", default=sorted(CASES), help="cases to write")
     arguments = parser.parse_args()
     candidates = arguments.candidates or package_candidates()
     if not 6 <= candidates <= 10:
         parser.error("candidates must be 6 to 10")
     for name in arguments.cases:
-        path, count = write_case(name, candidates)
-        print(f"{path.relative_to(ROOT)}: {count} CTUs")
+        path, count = write_case(name, candidates, arguments.output.resolve())
+        shown = path.relative_to(ROOT) if path.is_relative_to(ROOT) else path
+        print(f"{shown}: {count} CTUs")
 
 
 if __name__ == "__main__":

@@ -48,6 +48,14 @@ report_checks -path_delay max -group_path_count 3 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.txt
 report_failing_paths -format tsv -file $report_dir/place_failing.tsv
 
+# An unclocked register, an unconstrained end or a missing port delay stops
+# the stage.
+with_output_to_variable setup_findings { check_setup -verbose }
+if {[string trim $setup_findings] ne ""} {
+    puts $setup_findings
+    error "check_setup finds unconstrained timing"
+}
+
 save_stage 4_place
 write_def $build_dir/$level.placed.def
 # Tap cells have no function and stay out of the netlist for equivalence.

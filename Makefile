@@ -48,7 +48,7 @@ FLOW_COMMON   := flow/common.tcl $(TILE_SETTINGS)
 TILE_ENV      := LEVEL=$(TILE) BUILD_DIR=$(TILE_BUILD) SDC_FILE=$(TILE_SDC) NETLIST=$(TILE_NETLIST)
 
 .PHONY: sad_tile sad_tile.synth sad_tile.floorplan sad_tile.scan sad_tile.grid sad_tile.place \
-        sad_tile.views sad_tile.eqcheck sad_tile.checks
+        sad_tile.views sad_tile.eqcheck sad_tile.checks sad_tile.early
 
 sad_tile: sad_tile.views sad_tile.checks
 sad_tile.synth: $(TILE_NETLIST)
@@ -125,8 +125,42 @@ $(TILE_BUILD)/eqcheck/passed: $(TILE_BUILD)/hash/eqcheck.sha
 
 sad_tile.eqcheck: $(TILE_BUILD)/eqcheck/passed
 
+# Constraints and taps of the placed tile, by the sign-off command
+sad_tile.early: $(TILE_DEF)
+	signoff run signoff/$(TILE).toml --early $(TILE_DEF) -j $(THREADS)
+
 # Project checks
 sad_tile.checks: $(TILE_NETLIST) $(TILE_DEF)
 	python3 scripts/check_slvt_share.py --netlist $(TILE_NETLIST) --def $(TILE_DEF)
 	python3 scripts/check_utilization.py --settings $(TILE_SETTINGS) --def $(TILE_DEF)
 	python3 scripts/check_floorplan.py --settings $(TILE_SETTINGS) --def $(TILE_DEF) --scan-chains $(TILE_BUILD)/scan_chains.tsv
+
+# ---------------------------------------------------------------------------
+# Skip predictor top
+# ---------------------------------------------------------------------------
+
+# The tile stands in the top as a macro, by its slow-corner timing model, and
+# the SRAMs by their views.
+TOP            := skip_predictor
+TOP_BUILD      := build/top
+TOP_RTL        := rtl/skip_pkg.sv $(filter-out rtl/skip_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_SDC        := constraints/skip_predictor.func.sdc
+TOP_NETLIST    := $(TOP_BUILD)/synth/$(TOP).v
+TOP_MACRO_LIBS := $(TILE_BUILD)/views/$(TILE)_SS.lib $(KIT_LIB_DIR)/fakeram_256x128.lib \
+                  $(KIT_LIB_DIR)/fakeram7_64x256.lib $(KIT_LIB_DIR)/fakeram_256x64.lib
+
+.PHONY: skip_predictor.synth
+
+skip_predictor.synth: $(TOP_NETLIST)
+
+$(TOP_BUILD)/rtl.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(TOP_RTL) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(TOP_BUILD)/hash/synth.sha: FORCE $(TOP_BUILD)/rtl.f $(TOP_RTL) $(TOP_SDC) $(SDC_PARTS) $(TOP_MACRO_LIBS) $(SYNTH_INPUTS)
+	$(call content_hash)
+
+$(TOP_NETLIST): $(TOP_BUILD)/hash/synth.sha
+	$(call synthesize,$(TOP),$(TOP_BUILD)/rtl.f,$(TOP_SDC),$(TOP_BUILD)/synth,$(TILE),$(TOP_MACRO_LIBS))
+	@grep -h "FLOW-040" $(TOP_BUILD)/synth/synth.log

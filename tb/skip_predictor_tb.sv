@@ -312,6 +312,7 @@ module skip_predictor_tb;
   int          fr_returned  [MAX_FRAMES];
   int          fr_outstanding [MAX_FRAMES];
   longint      fr_ready_cycle [MAX_FRAMES];
+  longint      fr_hold_since [MAX_FRAMES];
 
   function automatic int frame_scale(input int f);
     return int'(frame_mem[f][11:0]);
@@ -327,6 +328,12 @@ module skip_predictor_tb;
 
   function automatic bit frame_random_scale(input int f);
     return frame_mem[f][16];
+  endfunction
+
+  // Results held until the frame two later has its first CTU loaded, so that
+  // its start has to wait for this frame's evaluation
+  function automatic bit frame_held(input int f);
+    return frame_mem[f][18];
   endfunction
 
   function automatic bit frame_ordered(input int f);
@@ -878,11 +885,14 @@ module skip_predictor_tb;
     if (rc_scale !== frame_scale(f) && !frame_random_scale(f)) begin
       fail($sformatf("frame %0d sampled while rc_scale is %03h, not %03h", f, rc_scale, frame_scale(f)));
     end
+    $display("frame %0d starts at cycle %0d: tag %0d, skip threshold %0d (%0d options), scale %03h", f,
+             cycle, fr_tag[f], fr_skip_option[f][0], fr_options[f], fr_scale[f]);
     uneval_q.push_back(f);
     last_started_frame = f;
     next_start_frame   = f + 1;
     set_status(fr_skip_option[f][0], pending_threshold, fr_options[f] == 1);
-    if (frame_ordered(f) && (fr_options[f] != 1 || fr_skip_option[f][0] != int'(frame_mem[f][111:96]))) begin
+    if (frame_ordered(f) && fr_skip_option[f][0] != int'(frame_mem[f][111:96])
+        && (fr_options[f] == 1 || fr_skip_option[f][1] != int'(frame_mem[f][111:96]))) begin
       fail($sformatf("frame %0d: skip threshold %0d differs from the model's %0d", f,
                      fr_skip_option[f][0], frame_mem[f][111:96]));
     end
@@ -925,6 +935,8 @@ module skip_predictor_tb;
                      f, fr_skips[f], fr_checks[f], fr_misses[f], threshold, frame_mem[f][63:48],
                      frame_mem[f][79:64], frame_mem[f][95:80], frame_mem[f][47:32]));
     end
+    $display("frame %0d evaluated at cycle %0d: %0d skips, %0d checks, %0d misses, threshold %0d", f,
+             cycle, rc_stat_skips, rc_stat_checks, rc_stat_misses, rc_stat_threshold);
     fr_evaluated[f] = 1'b1;
     frames_evaluated++;
     stat_events++;
@@ -972,6 +984,8 @@ module skip_predictor_tb;
                scaled(fr_skip_option[f][0], fr_scale[f]), scaled(fr_split[f], fr_scale[f]), fr_scale[f]);
       matched = 0;
     end else if (fr_options[f] == 2 && expected[0] != expected[1]) begin
+      $display("frame %0d took the pending threshold from %s the evaluation in its start cycle", f,
+               matched == 0 ? "after" : "before");
       fr_skip_option[f][0] = fr_skip_option[f][matched];
       fr_options[f] = 1;
     end
@@ -1043,6 +1057,15 @@ module skip_predictor_tb;
     end
     if (!frame_late(f)) begin
       return 1'b1;
+    end
+    if (frame_held(f) && f + 2 < n_frames && frame_segment(f + 2) == frame_segment(f)) begin
+      if (beat_index < beat_start[frame_first_desc[f + 2] + 1]) begin
+        return 1'b0;
+      end
+      if (fr_hold_since[f] < 0) begin
+        fr_hold_since[f] = cycle;
+      end
+      return cycle >= fr_hold_since[f] + 1000;
     end
     return next_start_frame > f + 1 || desc_index >= n_desc;
   endfunction
@@ -1137,7 +1160,7 @@ module skip_predictor_tb;
       end
       if (candidates.size() != 0) begin
         chk_slot = candidates[next_random(rng_clk) % candidates.size()];
-      end else if (knob[KNOB_SPURIOUS] != 0 && next_random(rng_clk) % 5000 == 0 && free_tag() >= 0) begin
+      end else if (next_random(rng_clk) % 10000 < knob[KNOB_SPURIOUS] && free_tag() >= 0) begin
         chk_spurious = 1'b1;
         spurious_tag = 2'(free_tag());
       end
@@ -1483,6 +1506,7 @@ module skip_predictor_tb;
       fr_returned[g]    = 0;
       fr_outstanding[g] = 0;
       fr_ready_cycle[g] = -1;
+      fr_hold_since[g]  = -1;
       fr_options[g]     = 1;
       fr_scale[g]       = 256;
       fr_interval[g]    = 16;

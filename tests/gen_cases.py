@@ -145,6 +145,7 @@ class FrameInfo:
     miss_mode: int
     miss_count: int
     late: bool
+    held: bool
     random_scale: bool
     ordered: bool
     segment: int
@@ -210,7 +211,7 @@ class Run:
 
     # One frame
     def frame(self, width, rows, picture, row_pred, ctu, scale=0x100, miss_mode=MISS_NONE,
-              miss_count=0, late=False, random_scale=False, mid_ops=None, edits=None):
+              miss_count=0, late=False, held=False, random_scale=False, mid_ops=None, edits=None):
         if self.reset_event is not None:
             trigger, index, action, param, param2, _ = self.events[self.reset_event]
             self.events[self.reset_event] = (trigger, index, action, param, param2, self.next_desc)
@@ -221,8 +222,8 @@ class Run:
             edits(picture, offsets)
 
         info = FrameInfo(first_desc=self.next_desc, count=width * rows, width=width, rows=rows,
-                         scale=scale, miss_mode=miss_mode, miss_count=miss_count, late=late,
-                         random_scale=random_scale,
+                         scale=scale, miss_mode=miss_mode, miss_count=miss_count,
+                         late=late or held, held=held, random_scale=random_scale,
                          ordered=self.ordered_now(miss_mode, random_scale),
                          segment=self.segment, register_ops=self.pending_ops)
         self.pending_ops = []
@@ -347,6 +348,7 @@ class Run:
                     | int(info.late) << 15
                     | int(info.random_scale) << 16
                     | int(info.ordered) << 17
+                    | int(info.held) << 18
                     | info.miss_count << 20
                     | info.segment << 24
                     | (state.stat_threshold or 0) << 32
@@ -529,6 +531,39 @@ def run_random():
                   random_scale=bool(rng.random() < 0.3), mid_ops=mid_ops)
         if mid_ops:
             skip = [d for o, a, d in list(mid_ops.values())[0] if o == "write"][0]
+    run.build()
+    return run
+
+
+# ----------------------------------------------------------------------------
+# Heavy back-pressure, late results and short frames
+# ----------------------------------------------------------------------------
+def run_stress():
+    run = Run("stress", 89)
+    rng = run.rng
+    for knob, value in ((KNOB_DEC_READY, 35), (KNOB_DEC_BURST, 1), (KNOB_PIX_GAP, 40),
+                        (KNOB_DESC_GAP, 60), (KNOB_CHK_MIN, 500), (KNOB_CHK_MAX, 7000),
+                        (KNOB_SPURIOUS, 20), (KNOB_STATUS_READ, 60), (KNOB_EARLY_BEATS, 0)):
+        run.knob(knob, value)
+    run.knobs_changed = True
+    run.write(ADDR_CHECK_INTERVAL, 8)
+    run.write(ADDR_MISS_LIMIT, 0)
+    run.write(ADDR_CEILING, 0xFFFF)
+
+    geometry = [(4, 2), (1, 1), (4, 2), (1, 1), (1, 1), (2, 4), (1, 1), (3, 3), (1, 2), (8, 1)]
+    for number, (width, rows) in enumerate(geometry):
+        if number == 5:
+            run.knob(KNOB_EARLY_BEATS, 1)
+        if rng.random() < 0.3:
+            run.write(ADDR_SKIP_THRESHOLD, int(rng.integers(200, 3000)))
+        picture = noise_picture(rng, 16 * rows, 16 * width)
+        row_pred = lambda y: (int(rng.integers(-60, 60)), int(rng.integers(-60, 60)))
+        bias = 1.0 if width * rows >= 8 else 0.5
+        run.frame(width, rows, picture, row_pred, random_ctu_factory(run, 800, 2500, bias),
+                  scale=int(rng.integers(0xF0, 0x110)),
+                  miss_mode=int(rng.choice([MISS_NONE, MISS_ALL, MISS_RANDOM])),
+                  late=bool(rng.random() < 0.5), held=number in (0, 2),
+                  random_scale=bool(rng.random() < 0.5))
     run.build()
     return run
 
@@ -788,7 +823,7 @@ def run_thresholds():
 
     run.write(ADDR_SKIP_THRESHOLD, 0xFFFF)
     run.write(ADDR_CEILING, 0xFFFF)
-    run.frame(8, 1, noise_picture(rng, 16, 128), row_pred, textured, scale=0xFFF)
+    run.frame(8, 1, noise_picture(rng, 16, 128), row_pred, textured, scale=0xFFF, held=True)
     run.frame(8, 1, noise_picture(rng, 16, 128), row_pred, textured, late=True)
 
     run.write(ADDR_SKIP_THRESHOLD, 500)
@@ -824,6 +859,7 @@ def run_thresholds():
 RUNS = {
     "workload":   run_workload,
     "random":     run_random,
+    "stress":     run_stress,
     "core_reset": run_core_reset,
     "apb_reset":  run_apb_reset,
     "predictors": run_predictors,

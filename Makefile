@@ -48,7 +48,7 @@ FLOW_COMMON   := flow/common.tcl $(TILE_SETTINGS)
 TILE_ENV      := LEVEL=$(TILE) BUILD_DIR=$(TILE_BUILD) SDC_FILE=$(TILE_SDC) NETLIST=$(TILE_NETLIST)
 
 .PHONY: sad_tile sad_tile.synth sad_tile.floorplan sad_tile.scan sad_tile.grid sad_tile.place \
-        sad_tile.views sad_tile.eqcheck sad_tile.checks sad_tile.early
+        sad_tile.cts sad_tile.views sad_tile.eqcheck sad_tile.checks sad_tile.early
 
 sad_tile: sad_tile.views sad_tile.checks
 sad_tile.synth: $(TILE_NETLIST)
@@ -56,6 +56,7 @@ sad_tile.floorplan: $(TILE_BUILD)/1_floorplan.odb
 sad_tile.scan: $(TILE_BUILD)/2_scan.odb
 sad_tile.grid: $(TILE_BUILD)/3_grid.odb
 sad_tile.place: $(TILE_DEF)
+sad_tile.cts: $(TILE_BUILD)/5_cts.odb
 sad_tile.views: $(TILE_VIEWS)
 
 # Synthesis
@@ -104,12 +105,20 @@ $(TILE_DEF): $(TILE_BUILD)/hash/place.sha
 	$(call layout,$(TILE_ENV),flow/place.tcl,$(TILE_BUILD)/logs/4_place.log)
 	@grep -h "^scan chain\|^worst slack\|^tns\|^Design area" $(TILE_BUILD)/logs/4_place.log
 
+# Clock tree and setup repair, for the views
+$(TILE_BUILD)/hash/cts.sha: FORCE $(TILE_DEF) $(FLOW_COMMON) flow/clock_tree.tcl $(TILE_SDC) $(SDC_PARTS)
+	$(call content_hash,$(TILE_SETTINGS),Clock tree|Placement|Routing layers)
+
+$(TILE_BUILD)/5_cts.odb: $(TILE_BUILD)/hash/cts.sha
+	$(call layout,$(TILE_ENV),flow/clock_tree.tcl,$(TILE_BUILD)/logs/5_cts.log)
+	@grep -h "CTS-0901\|^worst slack" $(TILE_BUILD)/logs/5_cts.log
+
 # Abstract and timing models, one corner a session
-$(TILE_BUILD)/hash/views.sha: FORCE $(TILE_DEF) $(FLOW_COMMON) flow/views.tcl $(TILE_SDC) $(SDC_PARTS)
+$(TILE_BUILD)/hash/views.sha: FORCE $(TILE_BUILD)/5_cts.odb $(FLOW_COMMON) flow/views.tcl $(TILE_SDC) $(SDC_PARTS)
 	$(call content_hash,$(TILE_SETTINGS),Routing layers)
 
 $(TILE_BUILD)/views/$(TILE)_%.lib: $(TILE_BUILD)/hash/views.sha
-	$(call layout,$(TILE_ENV) CORNER=$* VIEW_STAGE=4_place,flow/views.tcl,$(TILE_BUILD)/logs/5_views_$*.log)
+	$(call layout,$(TILE_ENV) CORNER=$* VIEW_STAGE=5_cts,flow/views.tcl,$(TILE_BUILD)/logs/6_views_$*.log)
 
 $(TILE_BUILD)/views/$(TILE).lef: $(TILE_BUILD)/views/$(TILE)_SS.lib
 

@@ -53,11 +53,17 @@ proc set_kit_rc {} {
 # Stage databases
 # ---------------------------------------------------------------------------
 
-proc open_stage {name} {
+# Behind a built tree the clocks are propagated and the port budgets count
+# from the registers' mean arrival.
+proc open_stage {name {tree_built 0}} {
     global build_dir corner sdc_file
     read_db $build_dir/$name.odb
     read_kit_liberty $corner
+    set ::clock_tree_built $tree_built
     read_sdc $sdc_file
+    if {$tree_built} {
+        set_propagated_clock [all_clocks]
+    }
     set_kit_rc
     set_kit_dont_use
 }

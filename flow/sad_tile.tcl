@@ -73,3 +73,12 @@ set scan_not_last           {}
 
 set place_density           0.66
 set place_max_utilization   68
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+set cts_wire_layer          M5
+set cts_root_buffer         BUFx12f_ASAP7_75t_R
+set cts_buffers             {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_max_skew            30

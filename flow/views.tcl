@@ -13,7 +13,7 @@ set stage    $::env(VIEW_STAGE)
 set view_dir $build_dir/views
 file mkdir $view_dir
 
-open_stage $stage
+open_stage $stage [string match *cts $stage]
 set_routing_layers -signal $routing_signal_layers -clock $routing_clock_layers
 estimate_parasitics -placement
 

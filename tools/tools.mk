@@ -24,11 +24,12 @@ KIT_SS_LIBS  := $(foreach vt,$(VT_FLAVOURS),$(wildcard \
 # ---------------------------------------------------------------------------
 
 # $(call synthesize,TOP,FILE_LIST,SDC,OUT_DIR,BLACKBOXES,MACRO_LIBS)
-synthesize = mkdir -p $(4) && \
+synthesize = mkdir -p $(4) && start=$$(date +%s) && \
 	SYNTH_TOP=$(1) SYNTH_RTL=$(2) SYNTH_SDC=$(3) SYNTH_OUT=$(4) \
 	SYNTH_BLACKBOXES='$(5)' SYNTH_MACRO_LIBS='$(6)' \
 	SYNTH_VT='$(VT_FLAVOURS)' SYNTH_THREADS=$(THREADS) \
 	$(SYNTH_TOOL) tools/synth.tcl > $(4)/synth.log 2>&1 \
+	&& echo "synthesis $$(($$(date +%s) - start)) s" > $(4)/synth.time \
 	|| { tail -20 $(4)/synth.log; exit 1; }
 
 SYNTH_INPUTS := tools/synth.tcl tools/tools.mk
@@ -38,7 +39,8 @@ SYNTH_INPUTS := tools/synth.tcl tools/tools.mk
 # ---------------------------------------------------------------------------
 
 # $(call layout,SETTINGS,SCRIPT,LOG), the stage's settings as NAME=VALUE words
-layout = mkdir -p $(dir $(3)) && env $(1) $(LAYOUT_TOOL) $(2) > $(3) 2>&1 \
+layout = mkdir -p $(dir $(3)) && start=$$(date +%s) && env $(1) $(LAYOUT_TOOL) $(2) > $(3) 2>&1 \
+	&& echo "$(notdir $(basename $(3))) $$(($$(date +%s) - start)) s" > $(basename $(3)).time \
 	|| { tail -20 $(3); exit 1; }
 
 # ---------------------------------------------------------------------------

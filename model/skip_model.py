@@ -87,9 +87,13 @@ class Descriptor:
     row_end: bool = False
     pred_x: int = 0
     pred_y: int = 0
+    reserved: int = 0
+
+    RESERVED_MASK = 0x0000_0000_FFF0_8080
 
     def pack(self) -> int:
-        return ((self.ctu_x & 0x7F)
+        return ((self.reserved & self.RESERVED_MASK)
+                | (self.ctu_x & 0x7F)
                 | (self.ctu_y & 0x7F) << 8
                 | int(self.frame_start) << 16
                 | int(self.row_start) << 17

@@ -25,6 +25,7 @@ module skip_predictor_tb;
   localparam int STATUS_LAG   = 25 * PCLK_PS;
   localparam int CONFIG_QUIET = 25 * PCLK_PS;
   localparam int SEARCH       = 1024;
+  localparam int PRELOAD_LIMIT = 600;
 
   localparam int TRIGGER_DESC   = 1;
   localparam int TRIGGER_BEAT   = 2;
@@ -46,7 +47,8 @@ module skip_predictor_tb;
   localparam int KNOB_STATUS_READ = 7;
   localparam int KNOB_EARLY_BEATS = 8;
   localparam int KNOB_DEC_BURST   = 9;
-  localparam int KNOBS            = 10;
+  localparam int KNOB_TLAST_NOISE = 10;
+  localparam int KNOBS            = 11;
 
   localparam int MISS_NONE   = 0;
   localparam int MISS_ALL    = 1;
@@ -705,6 +707,7 @@ module skip_predictor_tb;
   int     core_restart;
   longint core_fall_cycle;
   longint core_rise_cycle;
+  longint core_fall_cycle_last;
   bit     core_configured;
   bit     checks_on;
 
@@ -844,9 +847,7 @@ module skip_predictor_tb;
     stat_checks_hold    = 16'h0;
     stat_misses_hold    = 16'h0;
     stat_threshold_hold = 16'h0;
-    status_threshold_mask = 32'h0;
-    status_frame_mask     = 32'h0;
-    push_status();
+    apb_first_access_request = 1'b1;
   endtask
 
   task automatic start_frame(input bit evaluated_now, input int pending_before);
@@ -1140,7 +1141,8 @@ module skip_predictor_tb;
           && !roll(rng_clk, knob[KNOB_PIX_GAP])) begin
         pix_tvalid     <= 1'b1;
         pix_tdata      <= beat_mem[beat_index];
-        pix_tlast      <= beat_index == beat_start[beat_ctu + 1] - 1;
+        pix_tlast      <= knob[KNOB_TLAST_NOISE] != 0 ? next_random(rng_clk) % 8 == 0
+                                                   : beat_index == beat_start[beat_ctu + 1] - 1;
         pix_beat_shown  = beat_index;
       end else begin
         pix_tvalid     <= 1'b0;
@@ -1217,6 +1219,7 @@ module skip_predictor_tb;
     if (rst_n === 1'b0) begin
       if (core_fall_cycle < 0) begin
         core_fall_cycle = cycle;
+        core_fall_cycle_last = cycle;
       end
       core_rise_cycle = -1;
     end else if (core_rise_cycle < 0) begin
@@ -1227,6 +1230,11 @@ module skip_predictor_tb;
                    || (rst_n === 1'b1 && cycle <= core_rise_cycle + 2);
     if (in_reset_window) begin
       check_reset_outputs("core reset");
+    end
+    if (cycle == core_rise_cycle + 2 && core_fall_cycle_last > 1) begin
+      status_threshold_mask = 32'h0;
+      status_frame_mask     = 32'h0;
+      push_status();
     end
     if (rst_n === 1'b0 || cycle <= core_rise_cycle + 2) begin
       prev_dec_valid = 1'b0;
@@ -1414,7 +1422,7 @@ module skip_predictor_tb;
       if (!finishing && cycle - progress_cycle > STALL_LIMIT) begin
         fail($sformatf("no transfer for %0d cycles (record %0d of %0d, beat %0d of %0d)", STALL_LIMIT,
                        record_index, n_records, beat_index, n_beats));
-        progress_cycle = cycle;
+        $finish;
       end
       if (cycle > watchdog_cycles) begin
         fail($sformatf("watchdog: run not finished after %0d cycles", watchdog_cycles));
@@ -1533,6 +1541,9 @@ module skip_predictor_tb;
       a = int'(header_mem[10]);
       b = int'(header_mem[11]);
       $display("FIGURE cycles_per_ctu_in_row %0.2f", real'(record_cycle[b] - record_cycle[a]) / 40.0);
+      if (record_cycle[b] - record_cycle[a] > 40 * SEARCH + 2) begin
+        fail("CTUs of a row are not searched back to back at the full stream rate");
+      end
     end
     if (header_mem[12] != 32'hFFFF_FFFF) begin
       // Gap between the records of the last CTU of row 1 and the first of row 2,
@@ -1540,6 +1551,10 @@ module skip_predictor_tb;
       a = int'(header_mem[12]);
       b = int'(header_mem[13]);
       $display("FIGURE preload_cycles %0d", record_cycle[b] - record_cycle[a] - SEARCH);
+      if (record_cycle[b] - record_cycle[a] - SEARCH >= PRELOAD_LIMIT) begin
+        fail($sformatf("row-start preload of %0d cycles, not under %0d", record_cycle[b] - record_cycle[a] - SEARCH,
+                       PRELOAD_LIMIT));
+      end
     end
   endtask
 
@@ -1593,6 +1608,7 @@ module skip_predictor_tb;
     end
     core_resetting = 1'b0;
     core_fall_cycle = -1;
+    core_fall_cycle_last = -1;
     core_rise_cycle = -1;
     core_configured = 1'b0;
     checks_on = 1'b0;

@@ -48,6 +48,7 @@ KNOB_SPURIOUS    = 6
 KNOB_STATUS_READ = 7
 KNOB_EARLY_BEATS = 8
 KNOB_DEC_BURST   = 9
+KNOB_TLAST_NOISE = 10
 
 KNOB_DEFAULTS = {
     KNOB_DEC_READY:   100,
@@ -60,6 +61,7 @@ KNOB_DEFAULTS = {
     KNOB_STATUS_READ: 0,
     KNOB_EARLY_BEATS: 1,
     KNOB_DEC_BURST:   0,
+    KNOB_TLAST_NOISE: 0,
 }
 
 MISS_NONE   = 0
@@ -167,6 +169,7 @@ class Run:
         self.knobs_changed = False
         self.figure_records: Dict[str, Tuple[int, int]] = {}
         self.reset_event = None
+        self.reserved_noise = False
 
     # Events before the next descriptor
     @property
@@ -247,7 +250,9 @@ class Run:
                 pred = row_preds[y] if x == 0 else plan.pred
                 descriptor = Descriptor(ctu_x=x, ctu_y=y, frame_start=(x == 0 and y == 0),
                                         row_start=(x == 0), last_row=(y == rows - 1),
-                                        row_end=(x == width - 1), pred_x=pred[0], pred_y=pred[1])
+                                        row_end=(x == width - 1), pred_x=pred[0], pred_y=pred[1],
+                                        reserved=int(self.rng.integers(0, 1 << 32))
+                                        if self.reserved_noise else 0)
                 if x == 0:
                     beats = np.concatenate([window[:, 16 * c:16 * c + 16] for c in range(7)]
                                            + [plan.block])
@@ -484,6 +489,7 @@ def random_ctu_factory(run, level, split_level, skip_bias):
 def run_random():
     run = Run("random", 23)
     rng = run.rng
+    run.reserved_noise = True
     for knob, value in ((KNOB_DEC_READY, 70), (KNOB_DEC_BURST, 1), (KNOB_PIX_GAP, 15),
                         (KNOB_DESC_GAP, 30), (KNOB_CHK_MIN, 0), (KNOB_CHK_MAX, 4000),
                         (KNOB_SPURIOUS, 1), (KNOB_STATUS_READ, 150)):
@@ -541,9 +547,11 @@ def run_random():
 def run_stress():
     run = Run("stress", 89)
     rng = run.rng
+    run.reserved_noise = True
     for knob, value in ((KNOB_DEC_READY, 35), (KNOB_DEC_BURST, 1), (KNOB_PIX_GAP, 40),
                         (KNOB_DESC_GAP, 60), (KNOB_CHK_MIN, 500), (KNOB_CHK_MAX, 7000),
-                        (KNOB_SPURIOUS, 20), (KNOB_STATUS_READ, 60), (KNOB_EARLY_BEATS, 0)):
+                        (KNOB_SPURIOUS, 20), (KNOB_STATUS_READ, 60), (KNOB_EARLY_BEATS, 0),
+                        (KNOB_TLAST_NOISE, 1)):
         run.knob(knob, value)
     run.knobs_changed = True
     run.write(ADDR_CHECK_INTERVAL, 8)
@@ -593,16 +601,20 @@ def run_core_reset():
     run.write(ADDR_CHECK_INTERVAL, 8)
     run.write(ADDR_MISS_LIMIT, 1)
     run.write(ADDR_CEILING, 0x3000)
+    run.knob(KNOB_CHK_MIN, 30000)
+    run.knob(KNOB_CHK_MAX, 30000)
     run.frame(8, 1, noise_picture(rng, 16, 128), row_pred, exact_ctu(run), late=True)
 
     stall_from = run.next_desc + 2
     frame = run.frame(3, 2, noise_picture(rng, 32, 48), row_pred,
                       exact_ctu(run, (1499, 1500, 1501, 1510)),
                       mid_ops={2: [("knob", KNOB_DEC_STALL, 1)]})
-    run.core_reset(run.beat_index(frame.first_desc + 4, 40), 6)
+    run.core_reset(run.beat_index(frame.first_desc + 4, 40), 40)
     assert stall_from == frame.first_desc + 2
 
     run.knob(KNOB_DEC_STALL, 0)
+    run.knob(KNOB_CHK_MIN, 10)
+    run.knob(KNOB_CHK_MAX, 150)
     mixed = exact_ctu(run)
     straddle = exact_ctu(run, (1499, 1500, 1501, 1510))
 

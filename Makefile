@@ -43,7 +43,7 @@ TILE_SDC      := constraints/sad_tile.func.sdc
 TILE_SETTINGS := flow/sad_tile.tcl
 TILE_NETLIST  := $(TILE_BUILD)/synth/$(TILE).v
 TILE_DEF      := $(TILE_BUILD)/$(TILE).placed.def
-TILE_VIEWS    := $(TILE_BUILD)/views/$(TILE).lef $(TILE_BUILD)/views/$(TILE)_SS.lib $(TILE_BUILD)/views/$(TILE)_FF.lib
+TILE_VIEWS    := $(TILE_BUILD)/views/$(TILE).lef $(foreach corner,SS TT FF,$(TILE_BUILD)/views/$(TILE)_$(corner).lib)
 FLOW_COMMON   := flow/common.tcl $(TILE_SETTINGS)
 TILE_ENV      := LEVEL=$(TILE) BUILD_DIR=$(TILE_BUILD) SDC_FILE=$(TILE_SDC) NETLIST=$(TILE_NETLIST)
 

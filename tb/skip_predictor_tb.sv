@@ -208,15 +208,23 @@ module skip_predictor_tb;
   longint unsigned rng_clk;
   longint unsigned rng_apb;
 
-  function automatic int unsigned next_random(inout longint unsigned state);
-    state ^= state << 13;
-    state ^= state >> 7;
-    state ^= state << 17;
-    return state[47:16];
+  // Two xorshift generators, one per clock domain, updated in place
+  function automatic int unsigned random_clk();
+    rng_clk ^= rng_clk << 13;
+    rng_clk ^= rng_clk >> 7;
+    rng_clk ^= rng_clk << 17;
+    return rng_clk[47:16];
   endfunction
 
-  function automatic bit roll(inout longint unsigned state, input int percent);
-    return (next_random(state) % 100) < percent;
+  function automatic int unsigned random_apb();
+    rng_apb ^= rng_apb << 13;
+    rng_apb ^= rng_apb >> 7;
+    rng_apb ^= rng_apb << 17;
+    return rng_apb[47:16];
+  endfunction
+
+  function automatic bit roll(input int percent);
+    return (random_clk() % 100) < percent;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -677,7 +685,7 @@ module skip_predictor_tb;
         end
       end else if (knob[KNOB_STATUS_READ] != 0 && $time >= next_status_read) begin
         next_status_read = $time + knob[KNOB_STATUS_READ] * PCLK_PS;
-        apb_check_read(next_random(rng_apb) % 2 ? ADDR_THRESHOLD_STATUS : ADDR_FRAME_STATUS, 0);
+        apb_check_read(random_apb() % 2 ? ADDR_THRESHOLD_STATUS : ADDR_FRAME_STATUS, 0);
       end
     end
   end
@@ -1037,7 +1045,7 @@ module skip_predictor_tb;
     end
     case (frame_miss_mode(f))
       MISS_ALL:    miss = 1'b1;
-      MISS_RANDOM: miss = next_random(rng_clk) % 2 == 1;
+      MISS_RANDOM: miss = random_clk() % 2 == 1;
       MISS_FIRST:  miss = fr_checks[f] <= frame_miss_count(f);
       default:     miss = 1'b0;
     endcase
@@ -1046,7 +1054,7 @@ module skip_predictor_tb;
     pool_frame[slot]   = f;
     pool_tag[slot]     = fr_tag[f];
     pool_miss[slot]    = miss;
-    pool_release[slot] = cycle + knob[KNOB_CHK_MIN] + (span > 0 ? next_random(rng_clk) % span : 0);
+    pool_release[slot] = cycle + knob[KNOB_CHK_MIN] + (span > 0 ? random_clk() % span : 0);
     pool_count++;
   endtask
 
@@ -1095,11 +1103,11 @@ module skip_predictor_tb;
     // Decision ready
     if (dec_stall_left > 0) begin
       dec_stall_left--;
-    end else if (knob[KNOB_DEC_BURST] != 0 && next_random(rng_clk) % 1500 == 0) begin
-      dec_stall_left = 200 + next_random(rng_clk) % 2800;
+    end else if (knob[KNOB_DEC_BURST] != 0 && random_clk() % 1500 == 0) begin
+      dec_stall_left = 200 + random_clk() % 2800;
     end
     dec_ready <= knob[KNOB_DEC_STALL] == 0 && dec_stall_left == 0
-                 && roll(rng_clk, knob[KNOB_DEC_READY]);
+                 && roll(knob[KNOB_DEC_READY]);
 
     // Descriptors
     if (!desc_offered && desc_index < desc_limit) begin
@@ -1115,7 +1123,7 @@ module skip_predictor_tb;
       end
       if (apb_blocking == 0 && !core_resetting
           && (!descriptor_is_frame_start(desc_index) || frame_start_allowed())
-          && !roll(rng_clk, knob[KNOB_DESC_GAP])) begin
+          && !roll(knob[KNOB_DESC_GAP])) begin
         desc_offered = 1'b1;
         if (descriptor_is_frame_start(desc_index)) begin
           f = desc_frame[desc_index];
@@ -1138,10 +1146,10 @@ module skip_predictor_tb;
     if (pix_beat_shown != beat_index) begin
       if (beat_index < beat_start[desc_limit] && !core_resetting
           && (knob[KNOB_EARLY_BEATS] != 0 || desc_transfer_cycle[beat_ctu] >= 0)
-          && !roll(rng_clk, knob[KNOB_PIX_GAP])) begin
+          && !roll(knob[KNOB_PIX_GAP])) begin
         pix_tvalid     <= 1'b1;
         pix_tdata      <= beat_mem[beat_index];
-        pix_tlast      <= knob[KNOB_TLAST_NOISE] != 0 ? next_random(rng_clk) % 8 == 0
+        pix_tlast      <= knob[KNOB_TLAST_NOISE] != 0 ? random_clk() % 8 == 0
                                                    : beat_index == beat_start[beat_ctu + 1] - 1;
         pix_beat_shown  = beat_index;
       end else begin
@@ -1161,8 +1169,8 @@ module skip_predictor_tb;
         end
       end
       if (candidates.size() != 0) begin
-        chk_slot = candidates[next_random(rng_clk) % candidates.size()];
-      end else if (next_random(rng_clk) % 10000 < knob[KNOB_SPURIOUS] && free_tag() >= 0) begin
+        chk_slot = candidates[random_clk() % candidates.size()];
+      end else if (random_clk() % 10000 < knob[KNOB_SPURIOUS] && free_tag() >= 0) begin
         chk_spurious = 1'b1;
         spurious_tag = 2'(free_tag());
       end
@@ -1180,8 +1188,8 @@ module skip_predictor_tb;
 
     // Rate-control scale for the next frame start
     if (next_start_frame < n_frames && frame_random_scale(next_start_frame)) begin
-      rc_scale <= next_random(rng_clk) % 16 == 0 ? 12'(next_random(rng_clk))
-                                                 : 12'(12'h080 + next_random(rng_clk) % 256);
+      rc_scale <= random_clk() % 16 == 0 ? 12'(random_clk())
+                                                 : 12'(12'h080 + random_clk() % 256);
     end else if (next_start_frame < n_frames) begin
       rc_scale <= 12'(frame_scale(next_start_frame));
     end
@@ -1565,8 +1573,8 @@ module skip_predictor_tb;
     void'($value$plusargs("seed=%d", seed));
     rng_clk = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) << 20) ^ longint'(seed);
     rng_apb = 64'hC2B2_AE3D_27D4_EB4F ^ (longint'(seed) << 24);
-    void'(next_random(rng_clk));
-    void'(next_random(rng_apb));
+    void'(random_clk());
+    void'(random_apb());
 
     load_vectors();
     index_vectors();

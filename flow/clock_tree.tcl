@@ -23,7 +23,7 @@ detailed_placement
 # Port budgets count from the mean arrival at the registers once the tree
 # stands, so the constraints are read again with the tree built.
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_constraints
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------------------

@@ -50,17 +50,31 @@ proc set_kit_rc {} {
 }
 
 # ---------------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------------
+
+# A constraint that names nothing stops the stage, as the timer only warns.
+proc read_constraints {} {
+    global sdc_file
+    with_output_to_variable findings { read_sdc $sdc_file }
+    puts -nonewline $findings
+    if {[regexp {not found|does nothing} $findings]} {
+        error "$sdc_file names objects that the design lacks"
+    }
+}
+
+# ---------------------------------------------------------------------------
 # Stage databases
 # ---------------------------------------------------------------------------
 
 # Behind a built tree the clocks are propagated and the port budgets count
 # from the registers' mean arrival.
 proc open_stage {name {tree_built 0}} {
-    global build_dir corner sdc_file
+    global build_dir corner
     read_db $build_dir/$name.odb
     read_kit_liberty $corner
     set ::clock_tree_built $tree_built
-    read_sdc $sdc_file
+    read_constraints
     if {$tree_built} {
         set_propagated_clock [all_clocks]
     }

@@ -9,7 +9,7 @@ read_kit_lef
 read_kit_liberty $corner
 read_verilog $::env(NETLIST)
 link_design $level
-read_sdc $sdc_file
+read_constraints
 set_kit_rc
 set_kit_dont_use
 

@@ -36,6 +36,9 @@ repair_timing -setup -max_utilization $place_max_utilization
 detailed_placement
 check_placement -verbose
 
+# Buffers and resized cells join the supply nets.
+connect_supply
+
 # ---------------------------------------------------------------------------
 # Reports
 # ---------------------------------------------------------------------------

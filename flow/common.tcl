@@ -64,6 +64,26 @@ proc read_constraints {} {
 }
 
 # ---------------------------------------------------------------------------
+# Supply
+# ---------------------------------------------------------------------------
+
+# Every supply pin joins its net, or the stage stops.
+proc connect_supply {} {
+    global_connect
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} {
+        error "[llength $open] supply pins on no net, such as [lindex $open 0]"
+    }
+}
+
+# ---------------------------------------------------------------------------
 # Stage databases
 # ---------------------------------------------------------------------------
 

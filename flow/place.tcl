@@ -34,6 +34,9 @@ repair_design -case_ports -max_utilization $place_max_utilization
 detailed_placement
 check_placement -verbose
 
+# Buffers and resized cells join the supply nets.
+connect_supply
+
 # ---------------------------------------------------------------------------
 # Reports
 # ---------------------------------------------------------------------------

@@ -13,7 +13,7 @@ open_stage 2_scan
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
-global_connect
+connect_supply
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ---------------------------------------------------------------------------

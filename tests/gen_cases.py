@@ -18,7 +18,7 @@ from model.sad_search import OFFSET_X_MIN, OFFSET_Y_MIN, OFFSETS_X, ROUNDS  # no
 from model.skip_model import (ADDR_CEILING, ADDR_CHECK_INTERVAL, ADDR_FRAME_STATUS,  # noqa: E402
                               ADDR_ID, ADDR_MISS_LIMIT, ADDR_SKIP_THRESHOLD,
                               ADDR_SPLIT_THRESHOLD, ADDR_THRESHOLD_STATUS, Descriptor,
-                              FramePlan, SkipPredictor, quarter, issue_order)
+                              FramePlan, SkipPredictor, quarter)
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases", "top")
 MARGIN = 192

@@ -99,7 +99,7 @@ module sad_tile_tb;
   ctu_t                      ctus[$];
   logic [8*SLICE-1:0]        ref_rows[$];
   logic [8*BLOCK_PIXELS-1:0] cur_rows[$];
-  int                        tail_cycles;
+  int                        tail_cycles = TAIL_MIN;
   string                     case_name;
   string                     case_dir;
 
@@ -107,23 +107,13 @@ module sad_tile_tb;
   int                        due_ctu[$];
   int                        due_cycle[$];
 
-  int                        cycle;
-  int                        cycle_limit;
-  int                        errors;
-  int                        checked;
-  bit                        judging;
-  int                        reset_left;
-  real                       period_ns;
-
-  initial begin
-    cycle       = 0;
-    cycle_limit = 200000;
-    errors      = 0;
-    checked     = 0;
-    judging     = 1'b0;
-    reset_left  = 0;
-    tail_cycles = TAIL_MIN;
-  end
+  int                        cycle       = 0;
+  int                        cycle_limit = 200000;
+  int                        errors      = 0;
+  int                        checked     = 0;
+  bit                        judging     = 1'b0;
+  int                        reset_left  = 0;
+  real                       period_ns   = 0.943;
 
   // ---------------------------------------------------------------------------
   // Clock
@@ -132,8 +122,7 @@ module sad_tile_tb;
     int period_ps;
     int high_ps;
     clk = 1'b0;
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 0.943;
+    void'($value$plusargs("period_ns=%f", period_ns));
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     high_ps   = period_ps / 2;
     forever begin
@@ -427,14 +416,15 @@ module sad_tile_tb;
     foreach (ctus[n])
       total += ctus[n].gap + ROWS + ctus[n].reset_cycles + LATENCY;
     cycle_limit = total;
-    $display("tile bench: case %s, %0d CTUs, %0d candidates, clock %0.3f ns", case_name, ctus.size(), C,
-             period_ns);
 
     // Outputs are judged only once the reset has reached every control register
     reset_left = RESET_CYCLES;
     for (int t = 0; t < RESET_CYCLES; t++) begin
       next_cycle();
       drive_idle();
+      if (t == 0)
+        $display("tile bench: case %s, %0d CTUs, %0d candidates, clock %0.3f ns", case_name, ctus.size(), C,
+                 period_ns);
       if (t == JUDGE_AFTER)
         judging = 1'b1;
     end

@@ -26,6 +26,7 @@ module skip_predictor_tb;
   localparam int CONFIG_QUIET = 25 * PCLK_PS;
   localparam int SEARCH       = 1024;
   localparam int PRELOAD_LIMIT = 600;
+  localparam int INITIAL_APB_RESET = 30;
 
   localparam int TRIGGER_DESC   = 1;
   localparam int TRIGGER_BEAT   = 2;
@@ -570,9 +571,16 @@ module skip_predictor_tb;
     read_data = prdata;
     error     = pslverr;
     #1;
+    apb_idle();
+  endtask
+
+  // An idle bus carries arbitrary address, data and direction
+  task automatic apb_idle();
     psel    = 1'b0;
     penable = 1'b0;
-    pwrite  = 1'b0;
+    pwrite  = random_apb() % 2 == 0;
+    paddr   = 8'(random_apb());
+    pwdata  = random_apb();
   endtask
 
   task automatic apb_check_read(input logic [7:0] address, input int min_waits);
@@ -635,7 +643,7 @@ module skip_predictor_tb;
     presetn = 1'b0;
     apb_in_reset = 1'b1;
     next_status_read = 0;
-    repeat (6) @(posedge pclk);
+    repeat (INITIAL_APB_RESET) @(posedge pclk);
     #1;
     presetn = 1'b1;
     repeat (4) @(posedge pclk);
@@ -1140,7 +1148,7 @@ module skip_predictor_tb;
       end
     end
     desc_valid <= desc_offered;
-    desc_data  <= desc_offered ? desc_mem[desc_index] : 64'h0;
+    desc_data  <= desc_offered ? desc_mem[desc_index] : {random_clk(), random_clk()};
 
     // Pixel beats
     if (pix_beat_shown != beat_index) begin
@@ -1154,8 +1162,8 @@ module skip_predictor_tb;
         pix_beat_shown  = beat_index;
       end else begin
         pix_tvalid     <= 1'b0;
-        pix_tdata      <= 128'h0;
-        pix_tlast      <= 1'b0;
+        pix_tdata      <= {random_clk(), random_clk(), random_clk(), random_clk()};
+        pix_tlast      <= random_clk() % 2 == 0;
         pix_beat_shown  = -1;
       end
     end
@@ -1183,7 +1191,7 @@ module skip_predictor_tb;
       chk_data  <= {13'h0F0F, spurious_tag, 1'b1};
     end else begin
       chk_valid <= 1'b0;
-      chk_data  <= 16'h0;
+      chk_data  <= 16'(random_clk());
     end
 
     // Rate-control scale for the next frame start
@@ -1261,6 +1269,11 @@ module skip_predictor_tb;
     end
     if (cycle >= core_rise_cycle + 6 && chk_ready !== 1'b1) begin
       fail("chk_ready is low out of reset");
+    end
+
+    // No configuration copy can leave a register file in reset
+    if (!core_configured && apb_in_reset && desc_ready === 1'b1) begin
+      fail("desc_ready raised while the register file is still in reset");
     end
     if (!core_configured && desc_ready === 1'b1) begin
       core_configured = 1'b1;

@@ -105,20 +105,31 @@ def candidate_origin(x, y, offset, dx, dy):
 
 
 def plant(window, dx, dy, quads, rng):
-    """Block equal to the window at (dx, dy) plus exact quadrant SADs."""
+    """Block equal to the window at (dx, dy) plus exact quadrant SADs, spread
+    unevenly over the pixels and with both signs of difference."""
     block = window[dy - OFFSET_Y_MIN:dy - OFFSET_Y_MIN + 16,
                    dx - OFFSET_X_MIN:dx - OFFSET_X_MIN + 16].astype(np.int32).copy()
     for q, target in enumerate(quads):
         if not 0 <= target <= 64 * 127:
             raise ValueError("quadrant SAD out of reach")
         row, column = (q // 2) * 8, (q % 2) * 8
-        base, extra = divmod(int(target), 64)
-        deltas = np.full(64, base)
-        deltas[rng.permutation(64)[:extra]] += 1
+        deltas = np.zeros(64, dtype=np.int64)
+        left = int(target)
+        while left > 0:
+            open_pixels = deltas < 127
+            weights = rng.exponential(1.0, 64) * open_pixels
+            deltas += rng.multinomial(left, weights / weights.sum())
+            excess = np.maximum(deltas - 127, 0)
+            deltas -= excess
+            left = int(excess.sum())
         for i in range(64):
             r, c = row + i // 8, column + i % 8
-            value = block[r, c]
-            block[r, c] = value + deltas[i] if value + deltas[i] <= 255 else value - deltas[i]
+            value, delta = block[r, c], int(deltas[i])
+            up, down = value + delta <= 255, value - delta >= 0
+            if up and (not down or rng.random() < 0.5):
+                block[r, c] = value + delta
+            else:
+                block[r, c] = value - delta
     return block.astype(np.uint8)
 
 
@@ -170,6 +181,7 @@ class Run:
         self.figure_records: Dict[str, Tuple[int, int]] = {}
         self.reset_event = None
         self.reserved_noise = False
+        self.positions = []
 
     # Events before the next descriptor
     @property
@@ -451,35 +463,47 @@ def random_offset(rng):
     return int(rng.integers(-20, 20)), int(rng.integers(-12, 12))
 
 
+def position_pool(rng):
+    """Every horizontal offset once, in random order, each with a vertical
+    offset, so that each tile's candidates and quadrant paths hold a best."""
+    positions = []
+    for dx in rng.permutation(np.arange(OFFSET_X_MIN, DX_MAX + 1)):
+        dy = int(rng.choice([OFFSET_Y_MIN, DY_MAX])) if rng.random() < 0.15 \
+            else int(rng.integers(OFFSET_Y_MIN, DY_MAX + 1))
+        positions.append((int(dx), dy))
+    return positions
+
+
 def random_ctu_factory(run, level, split_level, skip_bias):
     rng = run.rng
+
+    def next_position():
+        if not run.positions:
+            run.positions = position_pool(rng)
+        return run.positions.pop()
 
     def ctu(x, y, window, offset):
         mode = rng.random()
         if rng.random() < skip_bias:
             mode = 0.5
-        dx, dy = random_offset(rng)
+        dx, dy = next_position()
         pred = (predictor_for(offset[0], dx, rng), predictor_for(offset[1], dy, rng))
-        if x == 0:
-            dx, dy = 0, 0
+        px, py = (0, 0) if x == 0 else (dx, dy)
         if mode < 0.3:
             quads = [max(0, int(level * f)) for f in rng.uniform(0.8, 1.2, 4)]
+            block = plant(window, px, py, quads, rng)
+        elif mode < 0.6:
+            block = plant(window, px, py, [0, 0, 0, 0], rng)
+        elif mode < 0.9:
+            quads = [max(0, int(split_level * f)) for f in rng.uniform(0.7, 1.3, 4)]
+            for q in rng.permutation(4)[:int(rng.integers(1, 3))]:
+                quads[q] = max(0, int(level * rng.uniform(0.7, 1.3)))
             block = plant(window, dx, dy, quads, rng)
-        elif mode < 0.65:
-            block = plant(window, dx, dy, [0, 0, 0, 0], rng)
-        elif mode < 0.8:
-            bx, by = random_offset(rng)
-            quads = [max(0, int(split_level * f)) for f in rng.uniform(0.6, 1.4, 4)]
-            quads[int(rng.integers(4))] = max(0, int(level * rng.uniform(0.7, 1.3)))
-            block = plant(window, bx, by, quads, rng)
-            if x != 0 and rng.random() < 0.5:
+            if x != 0:
                 pred = (4 * (offset[0] + int(rng.choice([-60, 60]))), pred[1])
-        elif mode < 0.88:
-            block = rng.integers(0, 256, (16, 16)).astype(np.uint8)
         else:
-            bx, by = int(rng.choice([OFFSET_X_MIN, DX_MAX])), int(rng.choice([OFFSET_Y_MIN, DY_MAX]))
-            block = plant(window, bx, by, [int(rng.integers(0, 40)) for _ in range(4)], rng)
-        if x != 0 and rng.random() < 0.1:
+            block = rng.integers(0, 256, (16, 16)).astype(np.uint8)
+        if x != 0 and rng.random() < 0.08:
             pred = (pred[0], 4 * (offset[1] + int(rng.choice([-33, 32]))))
         return CtuPlan(pred=pred, block=block)
 
@@ -528,6 +552,7 @@ def run_random():
         if width * rows > 2 and rng.random() < 0.5:
             mid_ops[int(rng.integers(2, width * rows))] = [
                 ("write", ADDR_SKIP_THRESHOLD, int(rng.integers(300, 2500))),
+                ("write", ADDR_SPLIT_THRESHOLD, int(rng.integers(skip, 6000))),
                 ("read", ADDR_THRESHOLD_STATUS, 0)]
         bias = 1.0 if width * rows >= 8 else 0.3
         run.frame(width, rows, picture, row_pred, random_ctu_factory(run, skip * 0.9, split, bias),
@@ -536,7 +561,8 @@ def run_random():
                   miss_count=int(rng.integers(0, 3)), late=bool(rng.random() < 0.4),
                   random_scale=bool(rng.random() < 0.3), mid_ops=mid_ops)
         if mid_ops:
-            skip = [d for o, a, d in list(mid_ops.values())[0] if o == "write"][0]
+            writes = {a: d for o, a, d in list(mid_ops.values())[0] if o == "write"}
+            skip, split = writes[ADDR_SKIP_THRESHOLD], writes[ADDR_SPLIT_THRESHOLD]
     run.build()
     return run
 
@@ -839,10 +865,10 @@ def run_thresholds():
     run.frame(8, 1, noise_picture(rng, 16, 128), row_pred, textured, late=True)
 
     run.write(ADDR_SKIP_THRESHOLD, 500)
-    run.write(ADDR_SKIP_THRESHOLD, 700)
+    run.write(ADDR_SKIP_THRESHOLD, 600)
     run.write(ADDR_CEILING, 1000)
     exact = exact_ctu(run)
-    straddle = exact_ctu(run, (699, 700, 701, 0))
+    straddle = exact_ctu(run, (599, 600, 601, 0))
 
     def mixed(x, y, window, offset):
         return (straddle if x in (3, 6) else exact)(x, y, window, offset)
@@ -851,14 +877,14 @@ def run_thresholds():
               miss_count=1)
 
     run.write(ADDR_MISS_LIMIT, 2)
-    run.frame(8, 2, noise_picture(rng, 32, 128), row_pred, exact_ctu(run, (656, 0, 0, 1)),
+    run.frame(8, 2, noise_picture(rng, 32, 128), row_pred, exact_ctu(run, (562, 0, 0, 1)),
               miss_mode=MISS_ALL)
 
-    run.write(ADDR_CEILING, 660)
+    run.write(ADDR_CEILING, 570)
     run.frame(8, 1, noise_picture(rng, 16, 128), row_pred, exact_ctu(run))
     run.build()
 
-    expected = [63, 60, 61, 0xFFFF, 700, 657, 657, 660]
+    expected = [63, 60, 61, 0xFFFF, 600, 563, 563, 570]
     got = [s.stat_threshold for s in run.frame_states]
     if got != expected:
         raise AssertionError(f"thresholds: model gives {got}, intended {expected}")

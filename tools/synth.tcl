@@ -73,6 +73,10 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # every output path and give it to every input path.
 set_clock_latency 0 [all_clocks]
 
+# Layout loses some of what the estimate promises, so synthesis builds
+# under a late derate 5 % above the sign-off one.
+set_timing_derate -late 1.10 -cell_delay
+
 # Instantiated clock gates stay even where their enable is constant.
 set gates {}
 foreach cell [get_cells -hierarchical *] {

@@ -121,8 +121,8 @@ module search_sequencer
   // Predictor placement
   // ---------------------------------------------------------------------------
   // The head's fields are stable from its entry until it is taken. The two
-  // stages below run freely on them, and settle holds the start request
-  // until both have seen the current head and row centre.
+  // stages below and the start fields run freely on them, and settle holds
+  // the start request until all have seen the current head and row centre.
   assign reference_x = head_row_start ? head_pred_x : centre_x;
   assign reference_y = head_row_start ? head_pred_y : centre_y;
 
@@ -198,12 +198,16 @@ module search_sequencer
     end
   end
 
-  assign start_x           = head_x;
-  assign start_y           = head_y;
-  assign start_frame_start = head_frame_start;
-  assign start_row_start   = head_row_start;
-  assign start_row_end     = head_row_end;
-  assign start_last_row    = head_last_row;
+  // Registered copies keep the head's queue multiplexer out of the grant
+  // path, which runs through the decision buffer's entry lookup.
+  always_ff @(posedge clk) begin
+    start_x           <= head_x;
+    start_y           <= head_y;
+    start_frame_start <= head_frame_start;
+    start_row_start   <= head_row_start;
+    start_row_end     <= head_row_end;
+    start_last_row    <= head_last_row;
+  end
 
   // ---------------------------------------------------------------------------
   // Search registers
@@ -221,10 +225,10 @@ module search_sequencer
       search_pred_round     <= map_pred_round;
       search_base_column    <= head_base_column;
       search_slot           <= head_slot;
-      search_x              <= head_x;
-      search_y              <= head_y;
+      search_x              <= start_x;
+      search_y              <= start_y;
       search_tag            <= start_tag;
-      search_flags          <= {head_row_end, head_last_row, head_row_start, head_frame_start};
+      search_flags          <= {start_row_end, start_last_row, start_row_start, start_frame_start};
     end
   end
 

@@ -67,11 +67,11 @@ module config_crossing #(
 
   // A core reset clears the acknowledge, so a request still high afterwards
   // delivers its bundle again, as the first copy after the reset.
-  assign capture = core_reset_n & request_synced & !acknowledge;
+  assign capture = request_synced & !acknowledge;
 
   always_ff @(posedge clk) begin
     acknowledge <= core_reset_n & request_synced;
-    update      <= capture;
+    update      <= core_reset_n & capture;
   end
 
   always_ff @(posedge clk) begin
@@ -85,8 +85,8 @@ module config_crossing #(
   // status crossing's destination may still take a request that the reset
   // dropped, so the status source waits for it before its first launch.
   always_ff @(posedge clk) begin
-    captured_once <= core_reset_n & (captured_once | capture);
-    settled       <= core_reset_n & (settled | (captured_once & capture));
+    captured_once <= core_reset_n & (captured_once | update);
+    settled       <= core_reset_n & (settled | (captured_once & update));
   end
 
 endmodule

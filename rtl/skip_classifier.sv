@@ -39,6 +39,7 @@ module skip_classifier (
 
   logic [11:0] scale;
   logic        slot;
+  logic        loading;
   logic        scaling;
   logic        second_operand;
   logic [3:0]  step;
@@ -46,7 +47,6 @@ module skip_classifier (
   logic [11:0] product_low;
   logic [15:0] operand;
   logic [16:0] partial_sum;
-  logic [19:0] rounded;
   logic [15:0] scaled;
   logic        finishing;
   logic [15:0] scaled_skip  [2];
@@ -65,36 +65,47 @@ module skip_classifier (
   // ---------------------------------------------------------------------------
   // scaled(T) = min(65535, (T x S + 128) >> 8) by shift and add, least
   // significant scale bit first, for the skip threshold and then the split
-  // threshold. Both stay unchanged until the next frame start, which comes at
-  // least one search of 1,024 cycles later, so they are not copied here.
-  assign operand     = second_operand ? split_threshold : skip_threshold;
+  // threshold. The scale is sampled with rc_frame_start, and the skip
+  // threshold is taken a cycle later, once the frame start has loaded it.
+  // Both thresholds hold until the next frame start, at least one search of
+  // 1,024 cycles later. The product starts at 128, which the twelve shifts
+  // bring down to the rounding constant.
+  localparam logic [15:0] ROUNDING = 16'd128;
+
   assign partial_sum = {1'b0, product_high} + (product_low[0] ? {1'b0, operand} : 17'd0);
-  assign rounded     = {product_high, product_low[11:8]} + {19'd0, product_low[7]};
-  assign scaled      = (rounded[19:16] != 4'd0) ? 16'hFFFF : rounded[15:0];
+  assign scaled      = (product_high[15:12] != 4'd0) ? 16'hFFFF : {product_high[11:0], product_low[11:8]};
   assign finishing   = scaling & (step == 4'(STEPS));
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
+      loading <= 1'b0;
       scaling <= 1'b0;
-    end else if (scale_sample) begin
-      scaling <= 1'b1;
-    end else if (finishing && second_operand) begin
-      scaling <= 1'b0;
+    end else begin
+      loading <= scale_sample;
+      if (loading) begin
+        scaling <= 1'b1;
+      end else if (finishing && second_operand) begin
+        scaling <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (scale_sample) begin
-      scale          <= rc_scale;
-      slot           <= frame_slot;
+      scale <= rc_scale;
+      slot  <= frame_slot;
+    end
+    if (loading) begin
+      operand        <= skip_threshold;
       second_operand <= 1'b0;
       step           <= 4'd0;
-      product_high   <= 16'd0;
-      product_low    <= rc_scale;
+      product_high   <= ROUNDING;
+      product_low    <= scale;
     end else if (finishing) begin
+      operand        <= split_threshold;
       second_operand <= 1'b1;
       step           <= 4'd0;
-      product_high   <= 16'd0;
+      product_high   <= ROUNDING;
       product_low    <= scale;
     end else if (scaling) begin
       step           <= step + 4'd1;

@@ -61,7 +61,7 @@ module status_crossing #(
     .q       (request_synced)
   );
 
-  assign capture = apb_reset_n & request_synced & !acknowledge;
+  assign capture = request_synced & !acknowledge;
 
   always_ff @(posedge pclk) begin
     acknowledge <= apb_reset_n & request_synced;

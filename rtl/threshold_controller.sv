@@ -69,6 +69,7 @@ module threshold_controller (
   logic [15:0] check_count       [2];
   logic [15:0] miss_count        [2];
   logic [15:0] outstanding_count [2];
+  logic [1:0]  outstanding_any;
 
   logic [1:0]  evaluation_tag;
   logic        evaluate;
@@ -159,10 +160,11 @@ module threshold_controller (
     logic        check_step;
     logic        miss_step;
     logic [15:0] outstanding_step;
+    logic [15:0] outstanding_next;
 
     assign issued   = issue_valid & (issue_slot == 1'(s));
     assign added    = issued & issue_check;
-    assign returned = result_valid & (result_tag[0] == 1'(s)) & open[result_tag] & ((outstanding_count[s] != 16'd0) | added);
+    assign returned = result_valid & (result_tag[0] == 1'(s)) & open[result_tag] & (outstanding_any[s] | added);
     assign starting = rc_frame_start & (frame_slot == 1'(s));
 
     // Saturating counts
@@ -170,6 +172,7 @@ module threshold_controller (
     assign check_step       = added & ~&check_count[s];
     assign miss_step        = returned & result_miss & ~&miss_count[s];
     assign outstanding_step = {{15{returned & !added}}, returned ^ added};
+    assign outstanding_next = outstanding_count[s] + outstanding_step;
 
     always_ff @(posedge clk) begin
       if (starting) begin
@@ -177,12 +180,14 @@ module threshold_controller (
         check_count[s]       <= 16'd0;
         miss_count[s]        <= 16'd0;
         outstanding_count[s] <= 16'd0;
+        outstanding_any[s]   <= 1'b0;
         stale[s]             <= 1'b0;
       end else begin
         skip_count[s]        <= skip_count[s] + {15'd0, skip_step};
         check_count[s]       <= check_count[s] + {15'd0, check_step};
         miss_count[s]        <= miss_count[s] + {15'd0, miss_step};
-        outstanding_count[s] <= outstanding_count[s] + outstanding_step;
+        outstanding_count[s] <= outstanding_next;
+        outstanding_any[s]   <= outstanding_next != 16'd0;
         stale[s]             <= stale[s] | (rc_frame_start & skip_replaced);
       end
     end
@@ -202,7 +207,7 @@ module threshold_controller (
   // Frames are evaluated in tag order, once the frame_end record has been
   // issued and no check is outstanding. The frame closes in that cycle and its
   // threshold is adjusted in the next one, when the slot no longer changes.
-  assign evaluate = open[evaluation_tag] & ended[evaluation_tag[0]] & (outstanding_count[evaluation_tag[0]] == 16'd0);
+  assign evaluate = open[evaluation_tag] & ended[evaluation_tag[0]] & !outstanding_any[evaluation_tag[0]];
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin

@@ -64,13 +64,16 @@ module wavefront_scheduler (
   logic         lead_done;
   logic         trail_done;
   logic         lone;
+  logic         read_request;
   logic         reading;
+  logic         marking;
   logic [7:0]   candidate;
   logic [7:0]   issued_address;
 
   logic         selecting;
   logic         pair_done;
   logic         candidate_exists;
+  logic         candidate_ready;
   logic         read_enable;
   logic         advance;
   logic [7:0]   step_next;
@@ -81,6 +84,7 @@ module wavefront_scheduler (
   logic [6:0]   interval;
   logic [6:0]   countdown;
   logic [6:0]   count_base;
+  logic         record_frame_start;
   logic         record_skip;
   logic         check;
 
@@ -122,12 +126,17 @@ module wavefront_scheduler (
   // ---------------------------------------------------------------------------
   // Step k of a row pair issues (k, y) from the lower half and then (k-2, y+1)
   // from the upper half. The row end flags close each row, and a lead row with
-  // the last row flag has no trailing row. The entry to look at next is kept
-  // in a register, so that the filled flag is selected straight from it.
-  assign selecting        = !reading & !dec_valid;
+  // the last row flag has no trailing row.
+  //
+  // A record goes through four steps: the entry's filled flag is looked up,
+  // the SRAM is read, the record is loaded into the port register, and its
+  // check bit is set. An entry can follow itself only across a new row pair,
+  // whose start takes a cycle, and by then its release has cleared the flag.
+  assign selecting        = !read_request & !reading & !marking & !dec_valid;
   assign pair_done        = lead_done & (lone | trail_done);
   assign candidate_exists = trail_phase ? ((step[7:1] != 7'd0) & !trail_done & !lone) : !lead_done;
-  assign read_enable      = selecting & !pair_done & candidate_exists & filled[candidate] & !record_valid;
+  assign candidate_ready  = selecting & !pair_done & candidate_exists & filled[candidate];
+  assign read_enable      = read_request & !record_valid;
   assign advance          = reading | (selecting & !pair_done & !candidate_exists);
   assign step_next        = step + 8'(trail_phase);
   assign candidate_next   = trail_phase ? {1'b0, step_next[6:0]} : {1'b1, step[6:0] - 7'd2};
@@ -156,8 +165,12 @@ module wavefront_scheduler (
     end
   end
 
+  // A record write in the cycle of the read takes the SRAM, and the read is
+  // made in the next cycle.
   always_ff @(posedge clk) begin
-    reading <= core_reset_n & read_enable;
+    read_request <= core_reset_n & (candidate_ready | (read_request & record_valid));
+    reading      <= core_reset_n & read_enable;
+    marking      <= core_reset_n & reading;
     if (read_enable) begin
       issued_address <= candidate;
     end
@@ -178,13 +191,16 @@ module wavefront_scheduler (
   // ---------------------------------------------------------------------------
   // The countdown restarts from N at the first record of each frame and marks
   // the predicted skip that brings it to one.
-  assign interval    = interval_table[read_data[BIT_TAG]];
-  assign record_skip = read_data[BIT_SKIP];
-  assign count_base  = read_data[BIT_FRAME_START] ? interval : countdown;
+  assign interval    = interval_table[dec_data[BIT_TAG]];
+  assign record_skip = dec_data[BIT_SKIP];
+  assign count_base  = record_frame_start ? interval : countdown;
   assign check       = record_skip & (count_base == 7'd1);
 
   always_ff @(posedge clk) begin
     if (reading) begin
+      record_frame_start <= read_data[BIT_FRAME_START];
+    end
+    if (marking) begin
       countdown <= !record_skip ? count_base : (check ? interval : count_base - 7'd1);
     end
   end
@@ -193,13 +209,16 @@ module wavefront_scheduler (
   // Decision port
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    dec_valid   <= core_reset_n & (reading | (dec_valid & !dec_ready));
+    dec_valid   <= core_reset_n & (marking | (dec_valid & !dec_ready));
     issue_valid <= core_reset_n & dec_valid & dec_ready;
   end
 
   always_ff @(posedge clk) begin
     if (reading) begin
-      dec_data <= (read_data & ISSUE_MASK) | (64'(check) << BIT_CHECK);
+      dec_data <= read_data & ISSUE_MASK;
+    end
+    if (marking) begin
+      dec_data[BIT_CHECK] <= check;
     end
   end
 

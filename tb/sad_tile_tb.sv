@@ -16,6 +16,8 @@ module sad_tile_tb;
   localparam int RESET_CYCLES = 8;
   localparam int JUDGE_AFTER  = 3;
   localparam int RESET_LAG    = 1;
+  localparam int LAST_DROP    = ROWS + 4;
+  localparam int FIRST_KEEP   = ROWS + LATENCY;
   localparam int TAIL_MIN     = 16;
   localparam int MAX_ERRORS   = 10;
   localparam int NO_RESET     = -1;
@@ -287,7 +289,9 @@ module sad_tile_tb;
         fail_now($sformatf("%s: ctu %0d starts while the tile is still in reset", path, n));
       if (ctus[n].pred_valid != 0 && (ctus[n].pred_candidate >= C || ctus[n].pred_round >= ROUNDS))
         fail_now($sformatf("%s: ctu %0d has a predictor outside the tile", path, n));
+      // A reset drops a CTU up to a few cycles after its last row and keeps one whose result is out
       if (ctus[n].reset_at != NO_RESET && (ctus[n].reset_at < 0 || ctus[n].reset_cycles < 4
+                                           || (ctus[n].reset_at > LAST_DROP && ctus[n].reset_at < FIRST_KEEP)
                                            || ctus[n].reset_rows < 0 || ctus[n].reset_rows > ctus[n].reset_cycles))
         fail_now($sformatf("%s: ctu %0d has a reset the bench cannot play", path, n));
     end
@@ -383,7 +387,7 @@ module sad_tile_tb;
         drive_row(n, t);
       else
         drive_idle();
-      if (t == ROWS - 1 && reset_at == NO_RESET) begin
+      if (t == ROWS - 1 && (reset_at == NO_RESET || reset_at >= FIRST_KEEP)) begin
         due_ctu.push_back(n);
         due_cycle.push_back(cycle + LATENCY);
       end
@@ -414,7 +418,7 @@ module sad_tile_tb;
 
     total = RESET_CYCLES + tail_cycles + 100;
     foreach (ctus[n])
-      total += ctus[n].gap + ROWS + ctus[n].reset_cycles + LATENCY;
+      total += ctus[n].gap + ROWS + ((ctus[n].reset_at > 0) ? ctus[n].reset_at : 0) + ctus[n].reset_cycles + LATENCY;
     cycle_limit = total;
 
     // Outputs are judged only once the reset has reached every control register

@@ -22,6 +22,9 @@ NO_RESET     = -1
 ROWS_PER_CTU = ROUNDS * BLOCK_SIZE
 HALF         = BLOCK_SIZE // 2
 TAIL_CYCLES  = 24
+LATENCY      = 7
+LAST_DROP    = ROWS_PER_CTU + 4
+FIRST_KEEP   = ROWS_PER_CTU + LATENCY
 
 # rst_n is registered at the tile's edge, so the tile leaves reset one cycle after the pin rises
 RESET_LAG    = 1
@@ -330,10 +333,14 @@ def case_reset(rng, candidates):
                     window, block, gap=0, pred_candidate=last, pred_round=1,
                     reset_at=ROWS_PER_CTU - 5, reset_cycles=5, reset_rows=5))
 
-    window, block = planted(rng, candidates, 3 % candidates, 44, noise=9)
-    ctus.append(Ctu("starts in the first cycle after the tile leaves reset, ends the stimulus", window, block,
-                    gap=RESET_LAG,
-                    pred_candidate=1, pred_round=44))
+    window, block = planted(rng, candidates, 3 % candidates, 44, noise=0)
+    ctus.append(Ctu("starts in the first cycle after the tile leaves reset; idle reset 6 cycles after its result",
+                    window, block, gap=RESET_LAG, pred_candidate=1, pred_round=44,
+                    reset_at=FIRST_KEEP + 6, reset_cycles=5))
+
+    window, block = smooth(rng, candidates)
+    ctus.append(Ctu("starts in the first cycle after the idle reset, ends the stimulus", window, block,
+                    gap=RESET_LAG, pred_candidate=last, pred_round=0))
     return ctus
 
 
@@ -375,7 +382,7 @@ def schedule_check(name, ctus):
         if after_reset and ctu.gap < RESET_LAG:
             raise RuntimeError(f"{name} ctu {index}: starts while the tile is still in reset")
         if ctu.reset_at != NO_RESET:
-            if (not (8 <= ctu.reset_at <= ROWS_PER_CTU + 4) or ctu.reset_cycles < 4
+            if (not (8 <= ctu.reset_at <= LAST_DROP or ctu.reset_at >= FIRST_KEEP) or ctu.reset_cycles < 4
                     or not (0 <= ctu.reset_rows <= ctu.reset_cycles)):
                 raise RuntimeError(f"{name} ctu {index}: reset outside the range the bench plays")
 

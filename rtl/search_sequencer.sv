@@ -88,7 +88,6 @@ module search_sequencer
   logic signed [15:0]                        offset_x;
   logic signed [15:0]                        offset_y;
   logic [WINDOW_BANKS-1:0]                   map_read_set;
-  logic [WINDOW_COLUMNS*WINDOW_BANKS-1:0]    map_rotation;
   logic                                      in_range;
   logic [6:0]                                column;
   logic [TILES-1:0]                          map_tile;
@@ -99,7 +98,7 @@ module search_sequencer
 
   logic                                      search_load;
   logic [WINDOW_BANKS-1:0]                   search_read_set;
-  logic [WINDOW_COLUMNS*WINDOW_BANKS-1:0]    search_rotation;
+  logic [BANK_BITS-1:0]                      search_base_bank;
   logic [TILES-1:0]                          search_pred_valid;
   logic [CANDIDATE_BITS-1:0]                 search_pred_candidate;
   logic [ROUND_BITS-1:0]                     search_pred_round;
@@ -132,10 +131,8 @@ module search_sequencer
     for (int b = 0; b < WINDOW_BANKS; b++) begin
       map_read_set[b] <= 1'b0;
       for (int k = 0; k < WINDOW_COLUMNS; k++) begin
-        map_rotation[WINDOW_BANKS*k + b] <= 1'b0;
         if (((int'(head_base_bank) + k) % WINDOW_BANKS) == b) begin
-          map_read_set[b]                  <= 1'b1;
-          map_rotation[WINDOW_BANKS*k + b] <= 1'b1;
+          map_read_set[b] <= 1'b1;
         end
       end
     end
@@ -219,7 +216,7 @@ module search_sequencer
   always_ff @(posedge clk) begin
     if (search_load) begin
       search_read_set       <= map_read_set;
-      search_rotation       <= map_rotation;
+      search_base_bank      <= head_base_bank;
       search_pred_valid     <= map_pred_valid;
       search_pred_candidate <= map_pred_candidate;
       search_pred_round     <= map_pred_round;
@@ -292,10 +289,15 @@ module search_sequencer
     end
   end
 
+  // Window column k comes from bank base + k
   always_ff @(posedge clk) begin
     if (row_valid) begin
       operand_upper  <= block_row[0];
-      rotation       <= search_rotation;
+      for (int k = 0; k < WINDOW_COLUMNS; k++) begin
+        for (int b = 0; b < WINDOW_BANKS; b++) begin
+          rotation[WINDOW_BANKS*k + b] <= (((int'(search_base_bank) + k) % WINDOW_BANKS) == b);
+        end
+      end
       pred_valid     <= search_pred_valid;
       pred_candidate <= search_pred_candidate;
       pred_round     <= search_pred_round;

@@ -419,10 +419,21 @@ def run_workload():
     rng = run.rng
     width, rows = 44, 3
     picture = smooth_picture(rng, 16 * rows, 16 * width)
+
+    # Motion sweeps the whole search range along each row, relative to the
+    # row's first CTU, so that every candidate lane holds some CTU's best.
+    base = [(int(rng.integers(-8, 9)), int(rng.integers(-6, 7))) for _ in range(rows)]
     motion = {}
     for y in range(rows):
+        cycles_x, cycles_y = (1, 2, 3)[y], (2, 3, 1)[y]
         for x in range(width):
-            motion[(x, y)] = (3 + int(rng.integers(-2, 3)), -2 + int(rng.integers(-2, 3)))
+            rx = int(round(47 * np.sin(2 * np.pi * cycles_x * x / width))) + int(rng.integers(-1, 2))
+            ry = int(round(31 * np.sin(2 * np.pi * cycles_y * x / width))) + int(rng.integers(-1, 2))
+            if x == 0:
+                rx, ry = 0, 0
+            rx = min(max(rx, OFFSET_X_MIN), DX_MAX)
+            ry = min(max(ry, OFFSET_Y_MIN), DY_MAX)
+            motion[(x, y)] = (base[y][0] + rx, base[y][1] + ry)
     sigma = rng.choice([1, 2, 3, 6, 12, 24], size=(rows, width), p=[.2, .25, .2, .15, .1, .1])
 
     def row_pred(y):

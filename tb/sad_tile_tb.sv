@@ -109,6 +109,13 @@ module sad_tile_tb;
   int                        due_ctu[$];
   int                        due_cycle[$];
 
+  // Cycles in which a round result reaches the best registers, the only ones in which they may change
+  int                        round_cycle[$];
+  localparam int BEST_BITS = SAD_BITS + CANDIDATE_BITS + ROUND_BITS
+                             + 4 * (QUAD_SAD_BITS + CANDIDATE_BITS + ROUND_BITS);
+  logic [BEST_BITS-1:0]      best_seen;
+  bit                        best_seen_valid = 1'b0;
+
   int                        cycle       = 0;
   int                        cycle_limit = 200000;
   int                        errors      = 0;
@@ -345,6 +352,8 @@ module sad_tile_tb;
     op_row_last  = (row == BLOCK_ROWS - 1);
     op_ctu_first = (k == 0);
     op_ctu_last  = (k == ROWS - 1);
+    if (row == BLOCK_ROWS - 1)
+      round_cycle.push_back(cycle + LATENCY);
     op_ref       = ref_rows[n*WINDOW + round_ + row];
     op_cur       = cur_rows[n*BLOCK_ROWS + row];
     if (k == 0) begin
@@ -490,11 +499,28 @@ module sad_tile_tb;
     checked++;
   endtask
 
+  // Best registers are gated by the valid of their stage, so they hold while no round result arrives
+  function automatic logic [BEST_BITS-1:0] best_outputs();
+    return {res_best_sad, res_best_candidate, res_best_round, res_quad_sad, res_quad_candidate, res_quad_round};
+  endfunction
+
+  task automatic check_best_hold();
+    bit arriving;
+    while (round_cycle.size() != 0 && round_cycle[0] < cycle)
+      void'(round_cycle.pop_front());
+    arriving = round_cycle.size() != 0 && round_cycle[0] == cycle;
+    if (best_seen_valid && !arriving && best_outputs() !== best_seen)
+      fail("res_best_* or res_quad_* changed in a cycle in which no round result arrived");
+    best_seen       = best_outputs();
+    best_seen_valid = 1'b1;
+  endtask
+
   // res_valid is high exactly in the cycle each result is due and low in every other
   always @(negedge clk) begin
     if (cycle > cycle_limit)
       fail_now($sformatf("watchdog: no end after %0d cycles", cycle_limit));
     if (judging) begin
+      check_best_hold();
       if (due_cycle.size() != 0 && due_cycle[0] == cycle) begin
         if (res_valid !== 1'b1)
           fail($sformatf("ctu %0d: res_valid is %b in the cycle its result is due", due_ctu[0], res_valid));

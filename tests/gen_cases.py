@@ -420,21 +420,24 @@ def run_workload():
     width, rows = 44, 3
     picture = smooth_picture(rng, 16 * rows, 16 * width)
 
-    # Motion sweeps the whole search range along each row, relative to the
-    # row's first CTU, so that every candidate lane holds some CTU's best.
+    # Motion pans across the whole search range, relative to each row's first
+    # CTU, so that every candidate lane and round holds some CTU's best.
+    sweep_x = list(range(OFFSET_X_MIN, DX_MAX + 1))
+    sweep_x += list(rng.integers(OFFSET_X_MIN, DX_MAX + 1, rows * (width - 1) - len(sweep_x)))
+    sweep_y = [OFFSET_Y_MIN + i % 126 if i % 126 < 64 else DY_MAX - (i % 126 - 63)
+               for i in range(rows * (width - 1))]
     base = [(int(rng.integers(-8, 9)), int(rng.integers(-6, 7))) for _ in range(rows)]
     motion = {}
+    step = 0
     for y in range(rows):
-        cycles_x, cycles_y = (1, 2, 3)[y], (2, 3, 1)[y]
-        for x in range(width):
-            rx = int(round(47 * np.sin(2 * np.pi * cycles_x * x / width))) + int(rng.integers(-1, 2))
-            ry = int(round(31 * np.sin(2 * np.pi * cycles_y * x / width))) + int(rng.integers(-1, 2))
-            if x == 0:
-                rx, ry = 0, 0
-            rx = min(max(rx, OFFSET_X_MIN), DX_MAX)
-            ry = min(max(ry, OFFSET_Y_MIN), DY_MAX)
+        motion[(0, y)] = base[y]
+        for x in range(1, width):
+            rx = min(max(int(sweep_x[step]), OFFSET_X_MIN), DX_MAX)
+            ry = min(max(sweep_y[step], OFFSET_Y_MIN), DY_MAX)
             motion[(x, y)] = (base[y][0] + rx, base[y][1] + ry)
-    sigma = rng.choice([1, 2, 3, 6, 12, 24], size=(rows, width), p=[.2, .25, .2, .15, .1, .1])
+            step += 1
+    sigma = rng.choice([1, 2, 3, 6, 12, 24, 32], size=(rows, width),
+                       p=[.15, .2, .15, .1, .1, .15, .15])
 
     def row_pred(y):
         mx, my = motion[(0, y)]

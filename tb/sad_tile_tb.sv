@@ -352,10 +352,10 @@ module sad_tile_tb;
     op_row_last  = (row == BLOCK_ROWS - 1);
     op_ctu_first = (k == 0);
     op_ctu_last  = (k == ROWS - 1);
-    if (row == BLOCK_ROWS - 1)
-      round_cycle.push_back(cycle + LATENCY);
     op_ref       = ref_rows[n*WINDOW + round_ + row];
     op_cur       = cur_rows[n*BLOCK_ROWS + row];
+    if (op_row_last)
+      round_cycle.push_back(cycle + LATENCY);
     if (k == 0) begin
       pred_valid     = (ctus[n].pred_valid != 0);
       pred_candidate = CANDIDATE_BITS'(ctus[n].pred_candidate);
@@ -426,8 +426,11 @@ module sad_tile_tb;
     read_case({case_dir, "/", case_name, ".txt"});
 
     total = RESET_CYCLES + tail_cycles + 100;
-    foreach (ctus[n])
-      total += ctus[n].gap + ROWS + ((ctus[n].reset_at > 0) ? ctus[n].reset_at : 0) + ctus[n].reset_cycles + LATENCY;
+    foreach (ctus[n]) begin
+      total += ctus[n].gap + ROWS + ctus[n].reset_cycles + LATENCY;
+      if (ctus[n].reset_at > 0)
+        total += ctus[n].reset_at;
+    end
     cycle_limit = total;
 
     // Outputs are judged only once the reset has reached every control register

@@ -312,9 +312,9 @@ def case_reset(rng, candidates):
                     **random_predictor(rng, candidates)))
 
     window, block = planted(rng, candidates, 2, 5, noise=0)
-    ctus.append(Ctu("exact match in round 5; reset at row 4 of round 31, two rows go on into it (no result)", window, block,
-                    gap=0, pred_candidate=2, pred_round=5, reset_at=31 * BLOCK_SIZE + 4, reset_cycles=6,
-                    reset_rows=2))
+    ctus.append(Ctu("exact match in round 5; reset at row 4 of round 31, two rows go on into it (no result)",
+                    window, block, gap=0, pred_candidate=2, pred_round=5,
+                    reset_at=31 * BLOCK_SIZE + 4, reset_cycles=6, reset_rows=2))
 
     window, block = uniform(rng, candidates)
     ctus.append(Ctu("starts in the first cycle after the tile leaves reset", window, block, gap=RESET_LAG,

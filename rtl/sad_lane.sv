@@ -39,19 +39,13 @@ module sad_lane
   // ---------------------------------------------------------------------------
   logic [1:0][HALF_SUM_BITS-1:0] half_sum;
 
-  for (genvar half = 0; half < 2; half++) begin : g_half
-    localparam int BASE = half * HALF_PIXELS;
-
-    logic [3:0][8:0] pair_sum;
-    logic [1:0][9:0] quad_sum;
-
-    for (genvar pair = 0; pair < 4; pair++) begin : g_pair
-      assign pair_sum[pair] = 9'(abs_diff[BASE + 2 * pair]) + 9'(abs_diff[BASE + 2 * pair + 1]);
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      half_sum[half] = '0;
+      for (int pixel = 0; pixel < HALF_PIXELS; pixel++) begin
+        half_sum[half] = half_sum[half] + HALF_SUM_BITS'(abs_diff[HALF_PIXELS * half + pixel]);
+      end
     end
-
-    assign quad_sum[0] = 10'(pair_sum[0]) + 10'(pair_sum[1]);
-    assign quad_sum[1] = 10'(pair_sum[2]) + 10'(pair_sum[3]);
-    assign half_sum[half] = HALF_SUM_BITS'(quad_sum[0]) + HALF_SUM_BITS'(quad_sum[1]);
   end
 
   always_ff @(posedge sum_clk) begin

@@ -38,8 +38,8 @@ foreach lib [$db getLibs] {
 set site_width  [expr {[$site getWidth]  / 1000.0}]
 set row_height  [expr {[$site getHeight] / 1000.0}]
 set core_area   [expr {$cell_area * 100.0 / $floorplan_utilization}]
-set rows        [expr {2 * int(ceil(sqrt($core_area * $floorplan_aspect) / $row_height / 2))}]
-set sites       [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+set sites       [expr {int(floor(($floorplan_pin_edge - 2 * $floorplan_core_space) / $site_width + 1e-6))}]
+set rows        [expr {2 * int(ceil($core_area / ($sites * $site_width) / $row_height / 2))}]
 
 initialize_floorplan -rows $rows -sites $sites -core_space $floorplan_core_space -site $floorplan_site
 source $kit_dir/openRoad/make_tracks.tcl

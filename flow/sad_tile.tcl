@@ -7,10 +7,13 @@
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# Core from the measured cell area of the scan netlist. The pin edge is the
-# long one, so the core is a little wider than it is tall.
+# Core from the measured cell area of the scan netlist. The north edge, which
+# holds every pin, is set by the top's L: three tiles and two plain channels
+# fill the north leg, whose width the top's SRAM block sets, so the tile is
+# taller than it is wide and its height follows from the area. The edge
+# still takes every pin at every second M5 track at C = 10.
 set floorplan_utilization   58
-set floorplan_aspect        0.85
+set floorplan_pin_edge      62.0
 set floorplan_core_space    1.08
 set floorplan_site          asap7sc7p5t
 

@@ -3,6 +3,8 @@
 # Full quarter-resolution search of one CTU
 # ----------------------------------------------------------------------------
 
+import re
+from pathlib import Path
 from typing import NamedTuple, Sequence
 
 import numpy as np
@@ -11,7 +13,8 @@ from numpy.lib.stride_tricks import sliding_window_view
 # ----------------------------------------------------------------------------
 # Geometry
 # ----------------------------------------------------------------------------
-CANDIDATES    = 8
+PACKAGE       = Path(__file__).resolve().parent.parent / "rtl" / "skip_pkg.sv"
+CANDIDATES    = int(re.search(r"localparam\s+int\s+CANDIDATES\s*=\s*(\d+)\s*;", PACKAGE.read_text()).group(1))
 TILES         = 12
 ROUNDS        = 64
 BLOCK_SIZE    = 16
@@ -21,6 +24,7 @@ OFFSET_X_MIN  = -(OFFSETS_X // 2)
 OFFSET_Y_MIN  = -(ROUNDS // 2)
 WINDOW_PIXELS = OFFSETS_X + BLOCK_SIZE - 1
 WINDOW_COLUMNS = (WINDOW_PIXELS + BLOCK_SIZE - 1) // BLOCK_SIZE
+WINDOW_BANKS  = WINDOW_COLUMNS + 2 if CANDIDATES == 10 else WINDOW_COLUMNS + 1
 
 
 class Best(NamedTuple):

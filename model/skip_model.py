@@ -8,8 +8,8 @@ from typing import Callable, Dict, List, Optional, Tuple
 
 import numpy as np
 
-from model.sad_search import (BLOCK_SIZE, OFFSET_X_MIN, OFFSET_Y_MIN, OFFSETS_X, ROUNDS,
-                              WINDOW_COLUMNS, WINDOW_ROWS, search_ctu)
+from model.sad_search import (BLOCK_SIZE, CANDIDATES, OFFSET_X_MIN, OFFSET_Y_MIN, OFFSETS_X, ROUNDS,
+                              WINDOW_BANKS, WINDOW_COLUMNS, WINDOW_ROWS, search_ctu)
 
 # ----------------------------------------------------------------------------
 # Register map
@@ -23,7 +23,7 @@ ADDR_CHECK_INTERVAL    = 0x14
 ADDR_THRESHOLD_STATUS  = 0x18
 ADDR_FRAME_STATUS      = 0x1C
 
-ID_VALUE = 0x0001_0808
+ID_VALUE = (0x0001 << 16) | (WINDOW_BANKS << 8) | CANDIDATES
 
 RESET_VALUES = {
     ADDR_SKIP_THRESHOLD:  0x0400,

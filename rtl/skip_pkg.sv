@@ -8,7 +8,7 @@ package skip_pkg;
   // ---------------------------------------------------------------------------
   // Search geometry
   // ---------------------------------------------------------------------------
-  localparam int CANDIDATES     = 8;
+  localparam int CANDIDATES     = 10;
   localparam int TILES          = 12;
   localparam int ROUNDS         = 64;
   localparam int BLOCK_ROWS     = 16;

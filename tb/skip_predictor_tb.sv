@@ -64,7 +64,7 @@ module skip_predictor_tb;
   localparam logic [7:0] ADDR_CHECK_INTERVAL    = 8'h14;
   localparam logic [7:0] ADDR_THRESHOLD_STATUS  = 8'h18;
   localparam logic [7:0] ADDR_FRAME_STATUS      = 8'h1C;
-  localparam logic [31:0] ID_VALUE              = 32'h0001_0808;
+  localparam logic [31:0] ID_VALUE              = {16'h0001, 8'(skip_pkg::WINDOW_BANKS), 8'(skip_pkg::CANDIDATES)};
 
   // ---------------------------------------------------------------------------
   // Ports of the design

@@ -1,0 +1,57 @@
+# ----------------------------------------------------------------------------
+# sad_tile.toml
+# Sign-off configuration of the SAD tile
+# ----------------------------------------------------------------------------
+
+include = "signoff/sad_tile.limits.toml"
+design  = "designs/sad_tile.json"
+
+[files]
+synth = "build/tile/synth/sad_tile.v"
+def   = "build/tile/final/sad_tile.def"
+gds   = "build/tile/final/sad_tile.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/sad_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sad_tile.shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+
+# Every input is registered at the tile's edge and every output leaves a
+# register, so the tile keeps a quarter of the period and the top the rest.
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.707]
+output_ns = [0.0, 0.707]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after placement"

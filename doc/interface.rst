@@ -4,8 +4,8 @@ Skip Predictor Interface
 
 The skip predictor (``skip_predictor``) searches each CTU of an encode pipe at quarter resolution and issues one
 64-bit decision record per CTU to the full-resolution search. This document specifies what is seen at its ports and
-registers, fully enough to verify the block from it. Sizes are given for ``CANDIDATES`` = C = 8. Where a size follows
-C, the formula is given as well.
+registers, fully enough to verify the block from it. Sizes are given for ``CANDIDATES`` = C = 10, the value set from
+the first synthesis. Where a size follows C, the formula is given as well.
 
 1. Ports
 ========
@@ -15,46 +15,46 @@ The ports are grouped by interface in the table below. The APB3 group and ``scan
 
 .. table:: Ports
 
-   ====================  =====  =====  ====================================================
-   Port                  Dir    Width  Function
-   ====================  =====  =====  ====================================================
-   ``clk``               in     1      Core clock, 943 ps
-   ``rst_n``             in     1      Core reset, asynchronous, active low
-   ``pclk``              in     1      Configuration clock, 5 ns, asynchronous to ``clk``
-   ``presetn``           in     1      Register file reset, asynchronous, active low
-   ``pix_tdata``         in     128    Pixel stream data, 16 pixels of 8 bits
-   ``pix_tvalid``        in     1      Pixel stream valid
-   ``pix_tready``        out    1      Pixel stream ready
-   ``pix_tlast``         in     1      Last beat of a CTU's data
-   ``desc_data``         in     64     CTU descriptor (section 4)
-   ``desc_valid``        in     1      Descriptor valid
-   ``desc_ready``        out    1      Descriptor ready
-   ``dec_data``          out    64     Decision record (section 7)
-   ``dec_valid``         out    1      Decision valid
-   ``dec_ready``         in     1      Decision ready
-   ``chk_data``          in     16     Check result (section 8)
-   ``chk_valid``         in     1      Check result valid
-   ``chk_ready``         out    1      Check result ready
-   ``rc_scale``          in     12     Threshold scale from rate control, unsigned 4.8
-   ``rc_frame_start``    out    1      Pulse in the cycle that samples ``rc_scale``
-   ``rc_stat_valid``     out    1      Pulse when a frame has been evaluated
-   ``rc_stat_tag``       out    2      Frame tag of the evaluated frame
-   ``rc_stat_skips``     out    16     Predicted skips issued in that frame
-   ``rc_stat_checks``    out    16     Checks issued in that frame
-   ``rc_stat_misses``    out    16     Check results with a miss in that frame
-   ``rc_stat_threshold`` out    16     Pending skip threshold after the evaluation
-   ``paddr``             in     8      APB3 address (byte address)
-   ``psel``              in     1      APB3 select
-   ``penable``           in     1      APB3 enable
-   ``pwrite``            in     1      APB3 write
-   ``pwdata``            in     32     APB3 write data
-   ``prdata``            out    32     APB3 read data
-   ``pready``            out    1      APB3 ready
-   ``pslverr``           out    1      APB3 error
-   ``scan_en``           in     1      Scan enable, both clocks
-   ``scan_in``           in     17     Scan chain inputs
-   ``scan_out``          out    17     Scan chain outputs
-   ====================  =====  =====  ====================================================
+   ======================  =====  =====  ====================================================
+   Port                    Dir    Width  Function
+   ======================  =====  =====  ====================================================
+   ``clk``                 in     1      Core clock, 943 ps
+   ``rst_n``               in     1      Core reset, asynchronous, active low
+   ``pclk``                in     1      Configuration clock, 5 ns, asynchronous to ``clk``
+   ``presetn``             in     1      Register file reset, asynchronous, active low
+   ``pix_tdata``           in     128    Pixel stream data, 16 pixels of 8 bits
+   ``pix_tvalid``          in     1      Pixel stream valid
+   ``pix_tready``          out    1      Pixel stream ready
+   ``pix_tlast``           in     1      Last beat of a CTU's data
+   ``desc_data``           in     64     CTU descriptor (section 4)
+   ``desc_valid``          in     1      Descriptor valid
+   ``desc_ready``          out    1      Descriptor ready
+   ``dec_data``            out    64     Decision record (section 7)
+   ``dec_valid``           out    1      Decision valid
+   ``dec_ready``           in     1      Decision ready
+   ``chk_data``            in     16     Check result (section 8)
+   ``chk_valid``           in     1      Check result valid
+   ``chk_ready``           out    1      Check result ready
+   ``rc_scale``            in     12     Threshold scale from rate control, unsigned 4.8
+   ``rc_frame_start``      out    1      Pulse in the cycle that samples ``rc_scale``
+   ``rc_stat_valid``       out    1      Pulse when a frame has been evaluated
+   ``rc_stat_tag``         out    2      Frame tag of the evaluated frame
+   ``rc_stat_skips``       out    16     Predicted skips issued in that frame
+   ``rc_stat_checks``      out    16     Checks issued in that frame
+   ``rc_stat_misses``      out    16     Check results with a miss in that frame
+   ``rc_stat_threshold``   out    16     Pending skip threshold after the evaluation
+   ``paddr``               in     8      APB3 address (byte address)
+   ``psel``                in     1      APB3 select
+   ``penable``             in     1      APB3 enable
+   ``pwrite``              in     1      APB3 write
+   ``pwdata``              in     32     APB3 write data
+   ``prdata``              out    32     APB3 read data
+   ``pready``              out    1      APB3 ready
+   ``pslverr``             out    1      APB3 error
+   ``scan_en``             in     1      Scan enable, both clocks
+   ``scan_in``             in     17     Scan chain inputs
+   ``scan_out``            out    17     Scan chain outputs
+   ======================  =====  =====  ====================================================
 
 The valid/ready interfaces follow the AXI4-Stream rules. A transfer takes place in a cycle in which both valid and
 ready are high. A source that has raised valid holds it and its data until the transfer. The block holds
@@ -110,9 +110,9 @@ longer be told apart from those of new frames.
 ==================
 
 A CTU is a block of 16 x 16 pixels at quarter resolution. The search evaluates 12C horizontal offsets
-(dx = -6C .. 6C-1, so -48 .. 47) and 64 vertical offsets (dy = -32 .. 31) around the search centre. The window
-of a CTU holds ``WINDOW_COLUMNS`` columns of 16 pixels (7 at C = 8, the smallest number that covers 12C + 15 pixels)
-by 80 rows. Window pixel (u, v) is the picture pixel at (16x + ox - 6C + u, 16y + oy - 32 + v), where (x, y) is the
+(dx = -6C .. 6C-1, so -60 .. 59) and 64 vertical offsets (dy = -32 .. 31) around the search centre. The window
+of a CTU holds ``WINDOW_COLUMNS`` columns of 16 pixels (9 at C = 10, the smallest number that covers 12C + 15
+pixels) by 80 rows. Window pixel (u, v) is the picture pixel at (16x + ox - 6C + u, 16y + oy - 32 + v), where (x, y) is the
 CTU position and (ox, oy) is the row's centre offset. The source supplies pixels outside the picture by its own
 padding rule.
 
@@ -180,9 +180,9 @@ its descriptor has been accepted, and the next descriptor is accepted only after
 .. table:: Beats of one CTU
 
    ===================  ===============================  ===================
-   CTU                  Beats                            Count at C = 8
+   CTU                  Beats                            Count at C = 10
    ===================  ===============================  ===================
-   Row start            All 7 window columns, left to    7 x 80 + 16 = 576
+   Row start            All 9 window columns, left to    9 x 80 + 16 = 736
                         right, then the block
    Any other            The new rightmost column, then   80 + 16 = 96
                         the block
@@ -194,8 +194,10 @@ beats from the descriptor and does not check ``pix_tlast``.
 
 ``pix_tready`` is low while no bank is free for the next column, while both block slots are full, and between a
 CTU's last beat and the acceptance of the next descriptor. With the stream offered at full rate, consecutive CTUs of
-a row are searched back to back, one every 1,024 cycles. At a row start the first column loads while the previous
-row's last CTU is still searched, and the remaining 6 columns and the block (496 beats) load after it.
+a row are searched back to back, one every 1,024 cycles. The window buffer has ``WINDOW_BANKS`` banks, 11 at
+C = 10, of which two refill while nine are read. At a row start the first two columns load into the refilling banks
+while the previous row's last CTU is still searched, and the remaining 7 columns and the block (576 beats) load after
+it.
 
 6. Search results and classification
 ====================================
@@ -289,9 +291,9 @@ started. A result whose frame tag has no outstanding check is dropped.
 9.1 Frame start
 ---------------
 
-A frame starts in the cycle in which the search of its first CTU (``frame_start`` set) is granted. The search of
-that CTU is held until the frame two before it has been evaluated, which bounds the outstanding frames to two. At the
-frame start the block:
+A frame starts when the search of its first CTU (``frame_start`` set) is granted. The search of that CTU is held
+until the frame two before it has been evaluated, which bounds the outstanding frames to two. In the cycle after the
+grant, in which ``rc_frame_start`` is high, the block:
 
 - applies the configuration last received from the register file (section 11);
 - loads the pending skip threshold into the active one, after first replacing the pending threshold with
@@ -299,8 +301,10 @@ frame start the block:
 - samples ``rc_scale`` and pulses ``rc_frame_start``;
 - increments the frame tag (modulo 4).
 
-The active skip threshold, the split threshold, the scale and the check interval then hold for every CTU of the
-frame, also for its CTUs that are classified or issued after the next frame has started.
+Every evaluation whose ``rc_stat_valid`` pulse comes in the same cycle as ``rc_frame_start`` or earlier is included
+in the threshold loaded. The active skip threshold, the split threshold, the scale, the check interval, the miss limit
+and the ceiling then hold for every CTU of the frame, also for its CTUs that are classified, issued or evaluated after
+the next frame has started.
 
 9.2 Evaluation
 --------------
@@ -308,10 +312,10 @@ frame, also for its CTUs that are classified or issued after the next frame has 
 Each frame is evaluated exactly once, in the first cycle in which all three of the following hold: its
 ``frame_end`` record has been issued, none of its checks is outstanding, and the frame before it has been
 evaluated. A frame that issued no check is thus evaluated when its last record is issued, and counts as having no
-misses. With M the frame's misses, L the ``MISS_LIMIT`` and T the pending threshold:
+misses. With M the frame's misses, L the frame's ``MISS_LIMIT`` and T the pending threshold:
 
 - if M > L, T becomes T - (T >> 4), the quotient truncated;
-- if M = 0, T becomes min(``THRESHOLD_CEILING``, T + ceil(T / 64)), computed in 17 bits, so that a threshold
+- if M = 0, T becomes min(the frame's ``THRESHOLD_CEILING``, T + ceil(T / 64)), computed in 17 bits, so that a threshold
   below 64 still rises by 1 and a threshold of 65,535 does not wrap;
 - otherwise T is unchanged.
 
@@ -340,13 +344,13 @@ registers are listed below.
    ======  =====================  ====  ============  ==========================================================
    Offset  Name                   Type  Reset         Function
    ======  =====================  ====  ============  ==========================================================
-   0x00    ``ID``                 RO    0x0001_0808   [7:0] CANDIDATES, [15:8] window banks, [31:16] map version 1
+   0x00    ``ID``                 RO    0x0001_0B0A   [7:0] CANDIDATES, [15:8] window banks, [31:16] map version 1
    0x04    ``SKIP_THRESHOLD``     RW    0x0000_0400   [15:0] skip threshold, loaded at the next frame start
    0x08    ``SPLIT_THRESHOLD``    RW    0x0000_1000   [15:0] split threshold
    0x0C    ``THRESHOLD_CEILING``  RW    0x0000_2000   [15:0] ceiling of the raised skip threshold
    0x10    ``MISS_LIMIT``         RW    0x0000_0002   [15:0] misses above which the threshold is lowered
-   0x14    ``CHECK_INTERVAL``     RW    0x0000_0010   [6:0] N, 8 to 64; other values complete with ``pslverr``
-                                                      and leave the register unchanged
+   0x14    ``CHECK_INTERVAL``     RW    0x0000_0010   [6:0] N, 8 to 64; a write of any other 32-bit value
+                                                      completes with ``pslverr`` and changes nothing
    0x18    ``THRESHOLD_STATUS``   RO    0x0000_0000   [15:0] active skip threshold, [31:16] pending skip threshold
    0x1C    ``FRAME_STATUS``       RO    0x0000_0000   [15:0] frames evaluated since the core reset (wrapping),
                                                       [17:16] tag of the last evaluated frame, [31] core configured
@@ -389,6 +393,8 @@ The cases in which two requests can meet on one address or resource are listed b
    pending adjustment                           Adjustments of frames that started earlier leave it unchanged.
    A check result and the frame start or        The result is counted first. A frame start or evaluation that waited
    evaluation that it releases                  for it happens in a later cycle.
+   An evaluation and a frame start in one       The evaluation is included in the threshold that the frame start
+   cycle                                        loads (section 9.1).
    A check issued and a check result of the     Both are counted, and the outstanding count is unchanged.
    same frame in one cycle
    A change of ``rc_scale`` and a frame start   The value in the ``rc_frame_start`` cycle is used for the new frame.

@@ -5,11 +5,10 @@ Design Review
 1. Method
 =========
 
-The plan of the skip predictor was reviewed before any design work by reviewers who had no part in it and who had
-only the requirements and the plan. They worked concrete cases through it step by step, for ordinary traffic through
-the units, for limits, errors and mode changes, and for the budgets, and they recomputed its budgets. Only faults that
-could be shown with a failing case were reported. The plan was then fixed, and no requirement was eased by the
-fixes.
+The plan of the skip predictor was reviewed before any design work, with the requirements and the plan as the only
+inputs. The review worked concrete cases through the plan step by step, for ordinary traffic through the units, for
+limits, errors and mode changes, and for the budgets, and it recomputed the budgets. Only faults that could be shown
+with a failing case were reported. The plan was then fixed, and no requirement was eased by the fixes.
 
 A second review found the cases SR-1 to SR-6. Their fixes are in the plan and in Skip Predictor Interface, and the
 specification lists them as settled cases (Skip Predictor Specification, section 12).
@@ -17,8 +16,8 @@ specification lists them as settled cases (Skip Predictor Specification, section
 2. Findings
 ===========
 
-The findings are listed below with their failing case, severity, fix and the run that covers them. None of the
-covering runs has been run yet.
+The findings are listed below with their failing case, severity, fix and the run that covers them. Of the covering
+runs, only the first synthesis has been run.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -30,9 +29,9 @@ covering runs has been run yet.
      - Fix
      - Covered by
    * - DR-1
-     - Pre-analysis recentres the window in mid-row. The recentred CTU needs seven new columns while one bank is
-       free, so it starts 496 cycles late. A row start and one recentre in 40 CTUs give
-       (40 x 1,024 + 2 x 496) / 40 = 1,048.8 cycles per CTU, above 1,040.
+     - Pre-analysis recentres the window in mid-row. At C = 10 the recentred CTU needs nine new columns while two
+       banks are free, so it starts 576 cycles late. A row start and one recentre in 40 CTUs give
+       (40 x 1,024 + 2 x 576) / 40 = 1,052.8 cycles per CTU, above 1,040.
      - High
      - The window is recentred only at a row start and slides one column for every other CTU. A CTU's own
        predictor SADs are taken where the predictor falls, or marked invalid outside the range.
@@ -44,8 +43,8 @@ covering runs has been run yet.
      - High
      - C = 10 has eleven banks, two of them refilling, so at most seven columns and the block (576 cycles) load
        after the last CTU. The first columns load during that CTU.
-     - ``+test=workload`` at the chosen C for the preload cycles, and the first synthesis run record, which sets
-       C. Planned.
+     - ``+test=workload`` at C = 10 for the preload of 576 cycles after the row's last CTU. Planned. C = 10 was set
+       by Run record: first synthesis and CANDIDATES.
    * - DR-3
      - Tile clock gates enabled by the input stage's valid close when the valid falls, while rows 14 and 15 and
        the round-63 best update are still in the pipeline. Offset +31 is never searched for the last CTU of each
@@ -96,7 +95,9 @@ covering runs has been run yet.
      - Medium
      - The planned size is corrected from the first synthesis and is neither padded nor cut. The outline is derived
        at RTL freeze from the measured cell area at 52%.
-     - First synthesis run record, with the cell count per unit. Planned.
+     - Run record: first synthesis and CANDIDATES, with the cell count per unit. Run. The top's own logic measured
+       23,630 cells at C = 10, above the expected 18,000 to 19,000, mostly in the wider operand broadcast and result
+       reduction.
    * - SR-1
      - With ``CHECK_INTERVAL`` at 16, a frame with fewer than 16 predicted skips issues no check. A frame evaluated
        only when its last check returns is then never evaluated, so a threshold that has fallen that far never rises.

@@ -8,8 +8,9 @@ Integration Notes
 The skip predictor (``skip_predictor``) searches each CTU of an encode pipe at quarter resolution and issues one
 64-bit decision record per CTU to the full-resolution search. It is a hardened block on ASAP7, built from twelve
 instances of the SAD tile (``sad_tile``) under a top that holds the SRAMs and the control, and it runs at 1.06 GHz.
-The encoder chip carries two instances, one per encode pipe. Each instance has its own ports and is configured over
-its own APB3 select, and the two can share their clock and reset sources.
+The block is built with ``CANDIDATES`` = 10, which gives horizontal offsets -60 to +59 and eleven window banks, and
+it holds 13 SRAMs. The encoder chip carries two instances, one per encode pipe. Each instance has its own ports and is
+configured over its own APB3 select, and the two can share their clock and reset sources.
 
 Ports, formats and registers are specified in Skip Predictor Interface. The plan, floorplan and clocking are given in
 Skip Predictor Specification.
@@ -81,8 +82,8 @@ not check them.
 - It supplies pixels outside the picture by its own padding rule.
 - After a core reset its first descriptor starts a frame.
 
-The stated rate of 1,024 cycles per CTU, and the row-start preload of 496 cycles at C = 8, hold only when the stream
-is offered at full rate.
+The stated rate of 1,024 cycles per CTU, and the row-start preload of 576 cycles at C = 10, hold only when the
+stream is offered at full rate.
 
 4.2 Decision receiver
 ---------------------
@@ -160,8 +161,8 @@ The top routes on M1 to M7, and M8 and M9 carry its power mesh.
 The block has one supply and one ground. Its power mesh on M8 and M9 is fed at bump sites over the block. The static
 IR drop is limited to 3% per rail, shared as 1% inside each tile and 2% at the top. The block's analysis starts at
 the bump sites, and the drop of the chip's supply up to them is not part of that budget. The top's analysis applies
-each tile's own power at its supply pins, and the SRAMs count 4 mW per window bank, 3 mW for the block buffer and
-1.5 mW for the decision buffer.
+each tile's own power at its supply pins, and the SRAMs count 4 mW for each of the eleven window banks, 3 mW for the
+block buffer and 1.5 mW for the decision buffer, 48.5 mW in all.
 
 8. Scan
 =======
@@ -170,8 +171,8 @@ The block has 17 scan chains. Chains 0 to 15 hold ``clk`` flops and chain 16 hol
 flops alone, so no chain crosses clocks. ``scan_in[k]`` feeds chain k from the west edge, and ``scan_out[k]`` ends it on
 the south edge. Shift runs with both clocks at 100 MHz and ``scan_en`` high. ``scan_en`` is registered nowhere in the
 block and reaches every scan flop and clock gate through a buffer tree, so the chip holds it high for the whole of
-each shift. Chains 0 to 15 hold about 2,500 flops each, an estimate, which is about 25 us per load at 100 MHz. In the
-``func`` mode ``scan_out`` carries no defined value.
+each shift. Each of chains 0 to 15 holds three tile chains of about 860 flops and a share of the top's flops, so a
+load takes at least 26 us at 100 MHz, an estimate. In the ``func`` mode ``scan_out`` carries no defined value.
 
 9. Open items
 =============

@@ -12,19 +12,19 @@ ASAP7 at 1.06 GHz (943 ps) at the SS corner (0.63 V, 100 C, 5% OCV), with hold a
 carries two instances, one per encode pipe.
 
 The block is built from one hardened partition, the SAD tile (``sad_tile``), placed twelve times under a top that
-holds the window and block buffers, the decision buffer and the control. The planned size is 304,000 cells, twelve
-tiles of 24,000 cells and 16,000 cells of the top's own. These counts are estimates. A count of the top's units
-gives 18,000 to 19,000 cells, so both planned sizes are corrected from the first synthesis, and the outline is
-derived from the measured cell area at RTL freeze (section 11.6).
+holds the window and block buffers, the decision buffer and the control. The plan gave 304,000 cells, twelve tiles of
+24,000 cells and 16,000 cells of the top's own. The first synthesis measured 16,669 cells per tile and 23,630 cells
+of the top's own, so the whole block has 12 x 16,669 + 23,630 = 223,658 cells (Run record: first synthesis and
+CANDIDATES). The outline is derived from the measured cell area (section 11.6).
 
-The search covers horizontal offsets -48 to +47 and vertical offsets -32 to +31 around the search centre. Each tile
-evaluates C horizontally adjacent candidates, one 16-pixel row per cycle, so the twelve tiles cover the 12C = 96
+The search covers horizontal offsets -60 to +59 and vertical offsets -32 to +31 around the search centre. Each tile
+evaluates C horizontally adjacent candidates, one 16-pixel row per cycle, so the twelve tiles cover the 12C = 120
 horizontal offsets of one vertical offset in a round of 16 cycles. A CTU takes 64 rounds, run back to back.
 
-C is the sizing parameter ``CANDIDATES``. The accepted values are 6, 7, 8, 9 and 10, and 8 is planned. C is set once,
-after trial synthesis, to the value that brings the tile nearest 24,000 cells. The horizontal range (12C offsets from
--6C), the window width and the number of window banks follow C, and the CTU rate does not change. Sizes in this
-document are given for C = 8 unless a table gives them per C.
+C is the sizing parameter ``CANDIDATES``. The accepted values are 6, 7, 8, 9 and 10. The plan assumed 8, and the first
+synthesis set C = 10, the value that brings the tile nearest 24,000 cells (Run record: first synthesis and
+CANDIDATES). The horizontal range (12C offsets from -6C), the window width and the number of window banks follow C,
+and the CTU rate does not change. Sizes in this document are given for C = 10 unless a table gives them per C.
 
 What is seen at the ports and registers, including every format, is specified in Skip Predictor Interface and is
 not repeated here.
@@ -34,18 +34,18 @@ not repeated here.
 
 Each CTU is announced by a 64-bit descriptor carrying its position, its merge-predictor vector and the frame-start,
 row-start, last-row and row-end flags. The window of a CTU is the quarter-resolution area that its search reads,
-111 x 79 pixels, held as seven columns of 16 pixels by 80 rows. At a row start the search centre becomes the CTU
-position plus its predictor, rounded to whole quarter-resolution pixels, and the stream delivers all seven columns.
+135 x 79 pixels, held as nine columns of 16 pixels by 80 rows. At a row start the search centre becomes the CTU
+position plus its predictor, rounded to whole quarter-resolution pixels, and the stream delivers all nine columns.
 Every other CTU of the row slides the window by one column, keeps the row's centre offset and receives one new
 column. The CTU's 16 x 16 block follows its columns. A CTU whose own predictor differs from the row's is searched
 around the kept centre, and its predictor SADs are taken where the predictor falls, or marked invalid when that lies
 outside the range. A recentre in mid-row is not offered, because it would cost a full preload (Design Review,
 DR-1).
 
-The stream intake steers column beats into the refilling window bank and block beats into the block buffer. The
+The stream intake steers column beats into a refilling window bank and block beats into the block buffer. The
 search sequencer starts a CTU when its columns, its block and its decision buffer entry are ready. In every cycle of
-a round the window buffer reads one row from each of the seven read banks (896 bits) and the block buffer gives one
-block row (128 bits). These 1,024 bits are the operand broadcast, which is registered at the entry of each leg of
+a round the window buffer reads one row from each of the nine read banks (1,152 bits) and the block buffer gives one
+block row (128 bits). These 1,280 bits are the operand broadcast, which is registered at the entry of each leg of
 tiles. Tile t receives window pixels Ct to Ct+C+14 of the row and the block row.
 
 A tile forms 16 absolute differences per candidate, sums each half row in an 8-input adder tree, and adds the half
@@ -74,10 +74,10 @@ The units of the top are listed in the table below. Each is one module, or a few
    =====================  ============================  ================================================================
    Unit                   Modules                       Function
    =====================  ============================  ================================================================
-   Stream intake          ``stream_intake``             Accepts descriptors and pixel beats and steers beats to the
+   Stream intake          ``stream_intake``             Accepts descriptors and pixel beats and steers beats to a
                                                         refilling bank or the block buffer
-   Window buffer          ``window_buffer``,            Window banks of 256 x 128, seven read each cycle and one
-                          ``window_bank``               refilling at C = 8, with the rotation that maps banks to window
+   Window buffer          ``window_buffer``,            Eleven window banks of 256 x 128, nine read each cycle and
+                          ``window_bank``               two refilling, with the rotation that maps banks to window
                                                         columns
    Block buffer           ``block_buffer``,             One 64 x 256 holding two current blocks, two rows to a word
                           ``block_ram``
@@ -163,45 +163,48 @@ next CTU can follow the last row of the previous one. Bubbles fall only between 
 
 A round takes 16 cycles, one per block row, and a CTU takes 64 rounds, so a CTU takes 1,024 cycles of search. The
 stream needs 96 beats per CTU in mid-row (one column of 80 rows and a block of 16 rows), well inside the 1,024 cycles
-of the CTU before it. At a row start the CTU needs 7 x 80 + 16 = 576 beats. Its first column loads into the refilling
-bank while the previous row's last CTU is still searched, so 6 x 80 + 16 = 496 cycles of preload fall after that CTU.
+of the CTU before it. At a row start the CTU needs 9 x 80 + 16 = 736 beats. Its first two columns load into the
+refilling banks while the previous row's last CTU is still searched, so 7 x 80 + 16 = 576 cycles of preload fall after
+that CTU.
 
 The derivation below gives the rates at 1.06 GHz.
 
-.. table:: Throughput at 1.06 GHz, C = 8
+.. table:: Throughput at 1.06 GHz, C = 10
 
    ==========================================  ==============================================  =====================
    Case                                        Derivation                                      Result
    ==========================================  ==============================================  =====================
    Search alone                                1.06 GHz / 1,024 cycles                         1.035 M CTUs/s
    8K120 requirement                           120 x 68 CTUs x 120 frames/s                    979,200 CTUs/s
-   One 8K row with its preload                 (120 x 1,024 + 496) / 120                       1,028.1 cycles/CTU
-   Rate with row-start preloads                1.06 GHz / 1,028.1 cycles                       1.031 M CTUs/s
-   One frame                                   68 x (120 x 1,024 + 496)                        8,389,568 cycles
+   One 8K row with its preload                 (120 x 1,024 + 576) / 120                       1,028.8 cycles/CTU
+   Rate with row-start preloads                1.06 GHz / 1,028.8 cycles                       1.030 M CTUs/s
+   One frame                                   68 x (120 x 1,024 + 576)                        8,395,008 cycles
    Frame budget at 120 frames/s                1.06 GHz / 120                                  8,833,333 cycles
-   40 CTUs in steady state, one row start      (40 x 1,024 + 496) / 40                         1,036.4 cycles/CTU
-   40 CTUs, two row starts                     (40 x 1,024 + 2 x 496) / 40                     1,048.8 cycles/CTU
+   40 CTUs in steady state, one row start      (40 x 1,024 + 576) / 40                         1,038.4 cycles/CTU
+   40 CTUs, two row starts                     (40 x 1,024 + 2 x 576) / 40                     1,052.8 cycles/CTU
    ==========================================  ==============================================  =====================
 
 The steady-state figure ``cycles_per_ctu`` must be at most 1,040 over 40 CTUs. It meets that with one row start in
 the 40 CTUs and misses it with two, so the workload run uses rows of at least 40 CTUs, as an 8K row of 120 CTUs is.
-The same figure at C = 9 and C = 10, where 576 cycles of preload fall after the last CTU, is 1,038.4. The figure
-assumes that the decision receiver keeps ``dec_ready`` high and returns checks within a frame, because a full
-decision entry or a frame held for the evaluation of the frame two before it stalls the search.
+With one row start the margin is 1.6 cycles per CTU, against 3.6 cycles at C = 7 and C = 8, where 496 cycles of
+preload fall after the last CTU. The figure assumes that the decision receiver keeps ``dec_ready`` high and returns
+checks within a frame, because a full decision entry or a frame held for the evaluation of the frame two before it
+stalls the search.
 
 6. Memories
 ===========
 
 Every SRAM stands behind a wrapper module and has a behavioural model of the project's own for simulation, because
-the kit's models are either empty or combine a write with the stored word by OR. The instances at C = 8 are listed below. The sizes are those of the kit's abstract
-views, and the power figures are the ones the specification sets for the IR-drop analysis.
+the kit's models are either empty or combine a write with the stored word by OR. The 13 instances at C = 10 are
+listed below. The sizes are those of the kit's abstract views, and the power figures are the ones the specification
+sets for the IR-drop analysis.
 
-.. table:: SRAMs at C = 8
+.. table:: SRAMs at C = 10
 
    ===============  ===================  =====  =============  ======  ================================================
    Instance         Macro                Count  Size (um)      Power   Use
    ===============  ===================  =====  =============  ======  ================================================
-   Window banks     ``fakeram_256x128``  8      16.72 x 84.00  4 mW    One 16-pixel column of 80 rows each, address =
+   Window banks     ``fakeram_256x128``  11     16.72 x 84.00  4 mW    One 16-pixel column of 80 rows each, address =
                                                                        window row
    Block buffer     ``fakeram7_64x256``  1      33.25 x 46.80  3 mW    Two blocks of 8 words, read every other cycle
                                                                        and written in the free cycles
@@ -209,7 +212,7 @@ views, and the power figures are the ones the specification sets for the IR-drop
                                                                        128 x (y mod 2) + x
    ===============  ===================  =====  =============  ======  ================================================
 
-The macros are single-ported, with a read latency of one cycle. The refilling bank is never read, and a bank leaves
+The macros are single-ported, with a read latency of one cycle. The refilling banks are never read, and a bank leaves
 the read set only after the last read of the CTU that used it. The block buffer is read in the first cycle of each
 pair of block rows and written in the second. In the decision buffer a write wins a same-cycle conflict with an issue
 read, which then follows one cycle later. The outcome wherever two requests meet on one of these resources is given
@@ -272,7 +275,7 @@ sixteen slots form the regions below.
    ================  ============  =========  ===========================================
    Region            Slot columns  Slot rows  Contents
    ================  ============  =========  ===========================================
-   Southwest block   0-1           0-1        SRAMs and the top's logic
+   Southwest block   0-1           0-1        The 13 SRAMs and the top's logic
    North leg         0-2           2-3        Tiles 0-5
    East leg          2-4           0-1        Tiles 6-11
    ================  ============  =========  ===========================================
@@ -281,17 +284,22 @@ Each leg is two rows of three tiles around a middle channel. The tile's pins lie
 row of each leg is mirrored about the channel (MX), so both rows face the channel with their pins. Column k of a leg
 holds tiles 2k and 2k+1 of that leg. Plain channels between tiles are at most 12 um wide.
 
+At C = 10 the southwest block holds 13 SRAMs (the eleven window banks, the block buffer and the decision buffer) and
+the top's logic. Its geometry is derived in Run record: Floorplan derivation, and the outline's numbers are taken
+from that record.
+
 8.2 Buses
 ---------
 
 The north leg takes window pixels 0 to 6C+14 and the east leg pixels 6C to 12C+14, each with the block row, so each
-leg's operand bus carries about 640 bits (section 11.3). The bus leaves the banks in the southwest block, enters the
+leg's operand bus carries about 730 bits (section 11.3). The bus leaves the banks in the southwest block, enters the
 east leg at the west end of its middle channel, and turns north through a channel of slot row 2 into the north leg.
 It runs over the tiles on M6 and M7, and its registers and repeaters stand in the channels. Results return the same
 way, and the column merge stands beside its column, so each leg returns three merged results.
 
-The banks are paired back to back, one of each pair mirrored, so that their pin edges face channels that hold the
-read multiplexers and the hold buffers.
+The window banks stand back to back in pairs, one of each pair mirrored, so that their pin edges face channels that
+hold the read multiplexers and the hold buffers. Their places at C = 10 are those of Run record: Floorplan
+derivation.
 
 8.3 Pins
 --------
@@ -335,9 +343,10 @@ Wide register groups are gated by the wrapper ``clock_gate``, which holds the ki
 --------
 
 Every register is on a scan chain, and no chain crosses from one clock to the other or ends on the first stage of a
-synchronizer. A tile has four chains of about 750 flops. The top stitches three tile chains and a share of its own
-``clk`` flops into each of chains 0 to 15, so a chain holds about 2,500 flops, an estimate. Chain 16 holds the
-register file's ``pclk`` flops alone.
+synchronizer. The first synthesis counted 3,444 flops in the tile at C = 10, so a tile has four chains of about 860
+flops. The top stitches three tile chains and a share of its own ``clk`` flops into each of chains 0 to 15, so a
+chain holds about 2,580 tile flops and its share of the top's, an estimate. Chain 16 holds the register file's
+``pclk`` flops alone.
 
 ``scan_en`` is registered nowhere. It reaches every scan flop and every clock gate's test enable through a buffer tree,
 because a registered copy would be on a chain and would toggle with the scan data (Design Review, DR-5).
@@ -400,9 +409,9 @@ the frame runs.
 11.1 Window
 -----------
 
-The search reads 12C + 15 = 111 pixels per row and 64 + 15 = 79 rows. The window is held as the smallest number of
-16-pixel columns that covers 111 pixels, seven, by 80 rows. Row 79 is stored but never read. Tile t reads the slice of
-C + 15 = 23 pixels starting at pixel Ct.
+The search reads 12C + 15 = 135 pixels per row and 64 + 15 = 79 rows. The window is held as the smallest number of
+16-pixel columns that covers 135 pixels, nine (144 pixels), by 80 rows. Row 79 is stored but never read. Tile t reads
+the slice of C + 15 = 25 pixels starting at pixel Ct.
 
 11.2 Banks per C
 ----------------
@@ -425,14 +434,15 @@ the last CTU. C = 10 therefore has eleven banks, two of them refilling (Design R
    10  -60..+59    135     9 (144 px)  11 (2)       25     728      576        13      17,708
    ==  ==========  ======  ==========  ===========  =====  =======  =========  ======  ===========
 
-The SRAM area is the sum of the abstract views' areas without halos.
+The SRAM area is the sum of the abstract views' areas without halos. The design is built at C = 10, the last row of
+the table.
 
 11.3 Bus widths
 ---------------
 
-Each leg's operand carries 6C + 15 window pixels and the block row, 8 x 63 + 128 = 632 bits at C = 8, with the
-valid and four row markers beside it, about 640 bits. Each tile also gets its own 11 predictor wires. A tile returns
-180 result bits. At C = 8 the tile has 335 input pins and 184 output pins, all on its north edge.
+Each leg's operand carries 6C + 15 = 75 window pixels and the block row, 8 x 75 + 128 = 728 bits at C = 10, with
+the valid and four row markers beside it, 733 bits. Each tile also gets its own 11 predictor wires. A tile returns
+180 result bits. At C = 10 the tile has 351 input pins and 184 output pins, all on its north edge.
 
 11.4 SAD widths
 ---------------
@@ -448,17 +458,32 @@ The latency is 14 cycles against the bound of 16, a margin of two cycles (sectio
 11.6 Cell counts and outline
 ----------------------------
 
-The cell counts of section 1 are estimates and are corrected from the first synthesis. The top's own size is
-neither padded nor cut to meet the planned 16,000 cells. The outline is derived at RTL freeze from the measured cell
-area in three steps.
+The plan's cell counts were estimates, and the first synthesis at C = 10 replaced them. Both are compared below.
+
+.. table:: Cell counts, plan and first synthesis
+
+   ==================  =======  ===============
+   Unit                Plan     First synthesis
+   ==================  =======  ===============
+   Tile                24,000   16,669
+   Top's own logic     16,000   23,630
+   Whole block         304,000  223,658
+   ==================  =======  ===============
+
+The tile holds exactly the lanes, accumulators, minima, best registers and predictor capture of section 3 and stays
+below its planned size. The top's own logic exceeds the plan mostly in the operand broadcast and the result
+reduction, which are wider at C = 10 (Run record: first synthesis and CANDIDATES). Neither size is padded or cut to
+meet the plan. The outline is derived from the measured cell area in three steps.
 
 1. The tile's area is its measured cell area divided by 0.58. Its aspect ratio gives the north edge room for its
    pins.
 2. A slot is the tile plus a channel of at most 12 um on each axis. The L is five slots by four, less the notch.
-3. The southwest block's four slots must hold the SRAMs of the chosen C with their halos and the top's cells. The
+3. The southwest block's four slots must hold the 13 SRAMs of C = 10 with their halos and the top's cells. The
    top's utilization on the area that is left is checked against 52%.
 
-The outline is an estimate until then, and no figure in this document is a measured result.
+The derivation at C = 10 is given in Run record: Floorplan derivation, which is the source of the outline's numbers.
+The outline is fixed at RTL freeze and is an estimate until then. Apart from the synthesis counts of this section and
+of sections 1 and 9.2, no figure in this document is a measured result.
 
 12. Settled cases
 =================

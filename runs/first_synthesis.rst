@@ -33,7 +33,8 @@ pairs within groups of four (commit 0d80124), which takes two compare levels in 
 synthesis script was given a late derate 5% above the sign-off one. With both, the tile placed at C = 10 with
 +19.6 ps of setup slack at SS.
 
-C = 10 brings the tile nearest 24,000 cells and was chosen. The tile is still 32% below its planned size. Nothing
+C = 10 brings the tile nearest 24,000 cells and was chosen. At 16,669 cells (section 3) the tile is still 30.5% below
+its planned size. Nothing
 was padded or cut: the tile holds exactly the lanes, accumulators, minima, best registers and predictor capture
 that the specification asks for. About 1,900 of the cells at C = 8 are inverters behind the kit's flip-flops, whose
 only output is inverted.

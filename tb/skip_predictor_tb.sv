@@ -28,6 +28,9 @@ module skip_predictor_tb;
   localparam int PRELOAD_LIMIT = 600;
   localparam int INITIAL_APB_RESET = 30;
 
+  localparam int ROW_START_BEATS = skip_pkg::WINDOW_COLUMNS * skip_pkg::WINDOW_ROWS + skip_pkg::BLOCK_ROWS;
+  localparam int SLIDE_BEATS     = skip_pkg::WINDOW_ROWS + skip_pkg::BLOCK_ROWS;
+
   localparam int TRIGGER_DESC   = 1;
   localparam int TRIGGER_BEAT   = 2;
   localparam int TRIGGER_RECORD = 3;
@@ -64,7 +67,6 @@ module skip_predictor_tb;
   localparam logic [7:0] ADDR_CHECK_INTERVAL    = 8'h14;
   localparam logic [7:0] ADDR_THRESHOLD_STATUS  = 8'h18;
   localparam logic [7:0] ADDR_FRAME_STATUS      = 8'h1C;
-  localparam logic [31:0] ID_VALUE              = {16'h0001, 8'(skip_pkg::WINDOW_BANKS), 8'(skip_pkg::CANDIDATES)};
 
   // ---------------------------------------------------------------------------
   // Ports of the design
@@ -264,7 +266,7 @@ module skip_predictor_tb;
 
   function automatic logic [31:0] register_value(input logic [7:0] address);
     case (address & 8'hFC)
-      ADDR_ID:              return ID_VALUE;
+      ADDR_ID:              return header_mem[6];
       ADDR_SKIP_THRESHOLD:  return {16'h0, reg_skip};
       ADDR_SPLIT_THRESHOLD: return {16'h0, reg_split};
       ADDR_CEILING:         return {16'h0, reg_ceiling};
@@ -1485,6 +1487,11 @@ module skip_predictor_tb;
       $display("BENCH FAIL: vectors of %s are missing or too large", test_name);
       $finish;
     end
+    if (header_mem[7] != 32'(skip_pkg::CANDIDATES)) begin
+      $display("BENCH FAIL: vectors of %s are for CANDIDATES = %0d, the design has %0d", test_name,
+               header_mem[7], skip_pkg::CANDIDATES);
+      $finish;
+    end
     $readmemh({folder, "desc.hex"}, desc_mem, 0, n_desc - 1);
     $readmemh({folder, "beats.hex"}, beat_mem, 0, n_beats - 1);
     $readmemh({folder, "records.hex"}, record_mem, 0, n_records - 1);
@@ -1497,7 +1504,7 @@ module skip_predictor_tb;
     beat_start[0] = 0;
     f = -1;
     for (int k = 0; k < n_desc; k++) begin
-      beat_start[k + 1] = beat_start[k] + (desc_mem[k][17] ? 7 * 80 + 16 : 80 + 16);
+      beat_start[k + 1] = beat_start[k] + (desc_mem[k][17] ? ROW_START_BEATS : SLIDE_BEATS);
       if (desc_mem[k][16]) begin
         f++;
         frame_first_desc[f] = k;

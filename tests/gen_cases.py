@@ -14,16 +14,18 @@ import numpy as np
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
-from model.sad_search import OFFSET_X_MIN, OFFSET_Y_MIN, OFFSETS_X, ROUNDS  # noqa: E402
+from model.sad_search import (BLOCK_SIZE, CANDIDATES, OFFSET_X_MIN, OFFSET_Y_MIN,  # noqa: E402
+                              OFFSETS_X, ROUNDS, WINDOW_COLUMNS, WINDOW_ROWS)
 from model.skip_model import (ADDR_CEILING, ADDR_CHECK_INTERVAL, ADDR_FRAME_STATUS,  # noqa: E402
                               ADDR_ID, ADDR_MISS_LIMIT, ADDR_SKIP_THRESHOLD,
-                              ADDR_SPLIT_THRESHOLD, ADDR_THRESHOLD_STATUS, Descriptor,
-                              FramePlan, SkipPredictor, quarter)
+                              ADDR_SPLIT_THRESHOLD, ADDR_THRESHOLD_STATUS, ID_VALUE,
+                              ROW_START_BEATS, Descriptor, FramePlan, SkipPredictor, quarter)
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases", "top")
 MARGIN = 192
 DX_MAX = OFFSET_X_MIN + OFFSETS_X - 1
 DY_MAX = OFFSET_Y_MIN + ROUNDS - 1
+WINDOW_WIDTH = WINDOW_COLUMNS * BLOCK_SIZE
 
 # ----------------------------------------------------------------------------
 # Bench encodings
@@ -94,9 +96,10 @@ def smooth_picture(rng, height, width):
 def window_of(picture, x, y, offset):
     top = 16 * y + offset[1] + OFFSET_Y_MIN + MARGIN
     left = 16 * x + offset[0] + OFFSET_X_MIN + MARGIN
-    if top < 0 or left < 0 or top + 80 > picture.shape[0] or left + 112 > picture.shape[1]:
+    if (top < 0 or left < 0 or top + WINDOW_ROWS > picture.shape[0]
+            or left + WINDOW_WIDTH > picture.shape[1]):
         raise ValueError("window leaves the generated picture")
-    return picture[top:top + 80, left:left + 112]
+    return picture[top:top + WINDOW_ROWS, left:left + WINDOW_WIDTH]
 
 
 def candidate_origin(x, y, offset, dx, dy):
@@ -131,6 +134,11 @@ def plant(window, dx, dy, quads, rng):
             else:
                 block[r, c] = value - delta
     return block.astype(np.uint8)
+
+
+def tile_dx(tile, candidate=0):
+    """Horizontal offset of a tile's candidate."""
+    return OFFSET_X_MIN + CANDIDATES * tile + candidate
 
 
 def predictor_for(offset_component, d, rng):
@@ -266,10 +274,10 @@ class Run:
                                         reserved=int(self.rng.integers(0, 1 << 32))
                                         if self.reserved_noise else 0)
                 if x == 0:
-                    beats = np.concatenate([window[:, 16 * c:16 * c + 16] for c in range(7)]
-                                           + [plan.block])
+                    beats = np.concatenate([window[:, BLOCK_SIZE * c:BLOCK_SIZE * (c + 1)]
+                                            for c in range(WINDOW_COLUMNS)] + [plan.block])
                 else:
-                    beats = np.concatenate([window[:, 96:112], plan.block])
+                    beats = np.concatenate([window[:, WINDOW_WIDTH - BLOCK_SIZE:], plan.block])
                 self.descriptors.append(descriptor)
                 self.ctu_beats.append(beats.astype(np.uint8))
                 if plan.intent is not None:
@@ -325,7 +333,7 @@ class Run:
     def watchdog_cycles(self):
         cycles = 20000
         for d in self.descriptors:
-            cycles += 1100 + (700 if d.row_start else 0)
+            cycles += 1100 + (ROW_START_BEATS if d.row_start else 0)
         slow = (self.knobs_changed or any(not f.ordered for f in self.frames))
         return cycles * (4 if slow else 2)
 
@@ -389,7 +397,7 @@ class Run:
         figures = [self.figure_records.get(k, (NO_INDEX, NO_INDEX))
                    for k in ("window", "row", "preload")]
         header = [len(self.descriptors), sum(len(b) for b in self.ctu_beats), len(self.records),
-                  len(self.frames), len(self.events), self.watchdog_cycles(), 0, 0]
+                  len(self.frames), len(self.events), self.watchdog_cycles(), ID_VALUE, CANDIDATES]
         for a, b in figures:
             header += [a, b]
         header += [0] * (HEADER_WORDS - len(header))
@@ -514,7 +522,7 @@ def random_ctu_factory(run, level, split_level, skip_bias):
                 quads[q] = max(0, int(level * rng.uniform(0.7, 1.3)))
             block = plant(window, dx, dy, quads, rng)
             if x != 0:
-                pred = (4 * (offset[0] + int(rng.choice([-60, 60]))), pred[1])
+                pred = (4 * (offset[0] + int(rng.choice([OFFSET_X_MIN - 1, DX_MAX + 1]))), pred[1])
         else:
             block = rng.integers(0, 256, (16, 16)).astype(np.uint8)
         if x != 0 and rng.random() < 0.08:
@@ -734,14 +742,14 @@ def run_predictors():
         (1, 0): ((0, 0), True, straddle[0]),
         (2, 0): ((2, 6), True, straddle[1]),
         (3, 0): ((-7, -10), True, straddle[3]),
-        (4, 0): ((4 * 47 - 2, 4 * 30 + 1), True, straddle[2]),
-        (5, 0): ((4 * 48 - 2, 0), False, invalid_quads),
+        (4, 0): ((4 * DX_MAX - 2, 4 * (DY_MAX - 1) + 1), True, straddle[2]),
+        (5, 0): ((4 * (DX_MAX + 1) - 2, 0), False, invalid_quads),
         (0, 1): ((6, -2), True, straddle[3]),
-        (1, 1): ((4 * -46 - 2, 4 * -32 + 1), True, straddle[0]),
-        (2, 1): ((4 * -47 + 1, 4 * -32), False, invalid_quads),
-        (3, 1): ((4 * 20, 4 * 32 - 2), False, invalid_quads),
-        (4, 1): ((4 * 20, 4 * 31 - 2), True, straddle[2]),
-        (5, 1): ((4 * 10, 4 * -33 + 1), False, invalid_quads),
+        (1, 1): ((4 * (OFFSET_X_MIN + 2) - 2, 4 * OFFSET_Y_MIN + 1), True, straddle[0]),
+        (2, 1): ((4 * (OFFSET_X_MIN + 1) + 1, 4 * OFFSET_Y_MIN), False, invalid_quads),
+        (3, 1): ((4 * 20, 4 * (DY_MAX + 1) - 2), False, invalid_quads),
+        (4, 1): ((4 * 20, 4 * DY_MAX - 2), True, straddle[2]),
+        (5, 1): ((4 * 10, 4 * (OFFSET_Y_MIN - 1) + 1), False, invalid_quads),
     }
     picture = noise_picture(rng, 32, 96)
     run.frame(6, 2, picture, lambda y: cases[(0, y)][0], directed(40, 300, cases),
@@ -755,13 +763,13 @@ def run_predictors():
         (0, 0): ((-6, 2), True, straddle[2]),
         (1, 0): ((-4, 5), True, straddle[0]),
         (2, 0): ((-2, -2), True, straddle[1]),
-        (3, 0): ((4 * -48 - 2, 4 * 32 + 1), True, straddle[2]),
-        (4, 0): ((4 * -50 + 1, 0), False, invalid_quads),
+        (3, 0): ((4 * OFFSET_X_MIN - 2, 4 * (DY_MAX + 1) + 1), True, straddle[2]),
+        (4, 0): ((4 * (OFFSET_X_MIN - 2) + 1, 0), False, invalid_quads),
         (0, 1): ((-2, -2), True, straddle[2]),
         (1, 1): ((2, 2), True, straddle[3]),
         (2, 1): ((-6, -6), True, straddle[0]),
-        (3, 1): ((4 * 47 + 1, 4 * -32 - 2), True, straddle[1]),
-        (4, 1): ((4 * 48 - 2, 4 * -33 + 1), False, invalid_quads),
+        (3, 1): ((4 * DX_MAX + 1, 4 * OFFSET_Y_MIN - 2), True, straddle[1]),
+        (4, 1): ((4 * (DX_MAX + 1) - 2, 4 * (OFFSET_Y_MIN - 1) + 1), False, invalid_quads),
     }
     picture = noise_picture(rng, 32, 80)
     run.frame(5, 2, picture, lambda y: cases[(0, y)][0], directed(45, 250, cases))
@@ -809,23 +817,24 @@ def run_edges():
 
     # One row: a tie across tiles, then +31 before the next row-start preload
     def edits0(picture, offsets):
-        copy_patch(picture, 1, 0, offsets[0], (20, 5), (-40, 5))
+        copy_patch(picture, 1, 0, offsets[0], (tile_dx(8, 4), 5), (tile_dx(1), 5))
 
     run.frame(3, 1, noise_picture(rng, 16, 48), zero_pred,
-              dispatch({(0, 0): random_block, (1, 0): plant_at(-40, 5, (0, 0, 0, 0)),
+              dispatch({(0, 0): random_block, (1, 0): plant_at(tile_dx(1), 5, (0, 0, 0, 0)),
                         (2, 0): plant_at(OFFSET_X_MIN, DY_MAX)}, random_block),
               edits=edits0)
 
     # Three rows: ties on vertical offset and inside a tile, +31 on every row end
     def edits1(picture, offsets):
-        copy_patch(picture, 0, 1, offsets[1], (-40, 10), (40, -5))
-        flat_region(picture, 1, 1, offsets[1], (-20, 0), (-10, 4), 77)
-        flat_region(picture, 1, 2, offsets[2], (-48, -32), (-44, -30), 9)
+        copy_patch(picture, 0, 1, offsets[1], (tile_dx(1), 10), (tile_dx(11), -5))
+        flat_region(picture, 1, 1, offsets[1], (tile_dx(3, 4), 0), (tile_dx(4, 6), 4), 77)
+        flat_region(picture, 1, 2, offsets[2], (OFFSET_X_MIN, OFFSET_Y_MIN),
+                    (OFFSET_X_MIN + 4, OFFSET_Y_MIN + 2), 9)
 
     run.frame(3, 3, noise_picture(rng, 48, 48), zero_pred,
               dispatch({(2, 0): plant_at(DX_MAX, DY_MAX),
-                        (0, 1): plant_at(40, -5, (0, 0, 0, 0)),
-                        (1, 1): flat_block(77, -20, 0),
+                        (0, 1): plant_at(tile_dx(11), -5, (0, 0, 0, 0)),
+                        (1, 1): flat_block(77, tile_dx(3, 4), 0),
                         (2, 1): plant_at(5, DY_MAX, (0, 2, 0, 0)),
                         (1, 2): flat_block(9, OFFSET_X_MIN, OFFSET_Y_MIN),
                         (2, 2): plant_at(OFFSET_X_MIN, DY_MAX, (60, 0, 0, 60))}, random_block),
@@ -834,7 +843,8 @@ def run_edges():
     # Largest SADs: a zero window against a full-scale block
     def largest(x, y, window, offset):
         return CtuPlan(pred=(0, 0), block=np.full((16, 16), 255, np.uint8),
-                       intent=lambda d, r: (r.best_sad, r.best_dx, r.best_dy) == (65280, -48, -32))
+                       intent=lambda d, r: (r.best_sad, r.best_dx, r.best_dy)
+                       == (65280, OFFSET_X_MIN, OFFSET_Y_MIN))
 
     run.frame(1, 1, np.zeros((16 + 2 * MARGIN, 16 + 2 * MARGIN), np.uint8), zero_pred, largest)
 
@@ -855,7 +865,7 @@ def run_thresholds():
     row_pred = lambda y: (int(rng.integers(-30, 30)), int(rng.integers(-30, 30)))
 
     def no_skip(x, y, window, offset):
-        return CtuPlan(pred=(4 * (offset[0] + 60), 0),
+        return CtuPlan(pred=(4 * (offset[0] + DX_MAX + 1), 0),
                        block=rng.integers(0, 256, (16, 16)).astype(np.uint8),
                        intent=pred_state(False) if x else None)
 

@@ -310,8 +310,7 @@ module skip_predictor_tb;
   bit          fr_end_issued[MAX_FRAMES];
   logic [1:0]  fr_tag       [MAX_FRAMES];
   int          fr_scale     [MAX_FRAMES];
-  int          fr_skip_option [MAX_FRAMES][2];
-  int          fr_options   [MAX_FRAMES];
+  int          fr_skip      [MAX_FRAMES];
   int          fr_split     [MAX_FRAMES];
   int          fr_ceiling   [MAX_FRAMES];
   int          fr_limit     [MAX_FRAMES];
@@ -757,6 +756,8 @@ module skip_predictor_tb;
 
   int     stat_events;
   int     frame_start_events;
+  int     same_cycle_starts;
+  int     same_cycle_changes;
   int     pix_beat_shown;
   logic [1:0] spurious_tag;
   bit     started;
@@ -894,33 +895,34 @@ module skip_predictor_tb;
       epoch++;
     end
     fr_epoch[f] = epoch;
-    fr_skip_option[f][0] = pending_threshold;
-    fr_options[f] = 1;
-    if (evaluated_now && !fr_snap_written[f] && pending_before != pending_threshold) begin
-      fr_skip_option[f][1] = pending_before;
-      fr_options[f] = 2;
+
+    // An evaluation in the rc_frame_start cycle is already in pending_threshold
+    fr_skip[f] = pending_threshold;
+    if (evaluated_now) begin
+      same_cycle_starts++;
+      if (!fr_snap_written[f] && pending_before != pending_threshold) begin
+        same_cycle_changes++;
+      end
     end
     fr_scale[f] = frame_random_scale(f) ? int'(rc_scale) : frame_scale(f);
     if (rc_scale !== frame_scale(f) && !frame_random_scale(f)) begin
       fail($sformatf("frame %0d sampled while rc_scale is %03h, not %03h", f, rc_scale, frame_scale(f)));
     end
-    $display("frame %0d starts at cycle %0d: tag %0d, skip threshold %0d (%0d options), scale %03h", f,
-             cycle, fr_tag[f], fr_skip_option[f][0], fr_options[f], fr_scale[f]);
+    $display("frame %0d starts at cycle %0d: tag %0d, skip threshold %0d, scale %03h, evaluation in the same cycle %0d",
+             f, cycle, fr_tag[f], fr_skip[f], fr_scale[f], evaluated_now);
     uneval_q.push_back(f);
     last_started_frame = f;
     next_start_frame   = f + 1;
-    set_status(fr_skip_option[f][0], pending_threshold, fr_options[f] == 1);
-    if (frame_ordered(f) && fr_skip_option[f][0] != int'(frame_mem[f][111:96])
-        && (fr_options[f] == 1 || fr_skip_option[f][1] != int'(frame_mem[f][111:96]))) begin
-      fail($sformatf("frame %0d: skip threshold %0d differs from the model's %0d", f,
-                     fr_skip_option[f][0], frame_mem[f][111:96]));
+    set_status(fr_skip[f], pending_threshold, 1'b1);
+    if (frame_ordered(f) && fr_skip[f] != int'(frame_mem[f][111:96])) begin
+      fail($sformatf("frame %0d: skip threshold %0d differs from the model's %0d", f, fr_skip[f],
+                     frame_mem[f][111:96]));
     end
   endtask
 
-  task automatic evaluate_frame(input bit start_now);
+  task automatic evaluate_frame();
     int f;
     int threshold;
-    int alternative;
     if (uneval_q.size() == 0) begin
       fail("rc_stat_valid with no frame to evaluate");
       return;
@@ -933,16 +935,12 @@ module skip_predictor_tb;
     if (fr_epoch[f] == epoch) begin
       pending_threshold = adjusted(pending_threshold, fr_misses[f], fr_limit[f], fr_ceiling[f]);
     end
-    threshold   = pending_threshold;
-    alternative = threshold;
-    if (start_now && offered_q.size() != 0 && fr_snap_written[offered_q[0]]) begin
-      alternative = fr_snap_skip[offered_q[0]];
-    end
+    threshold = pending_threshold;
     if (rc_stat_tag !== fr_tag[f]
         || rc_stat_skips !== saturated(fr_skips[f])
         || rc_stat_checks !== saturated(fr_checks[f])
         || rc_stat_misses !== saturated(fr_misses[f])
-        || (rc_stat_threshold !== threshold && rc_stat_threshold !== alternative)) begin
+        || rc_stat_threshold !== threshold) begin
       fail($sformatf("evaluation of frame %0d: tag %0d skips %0d checks %0d misses %0d threshold %0d, expected %0d %0d %0d %0d %0d",
                      f, rc_stat_tag, rc_stat_skips, rc_stat_checks, rc_stat_misses, rc_stat_threshold,
                      fr_tag[f], fr_skips[f], fr_checks[f], fr_misses[f], threshold));
@@ -973,12 +971,9 @@ module skip_predictor_tb;
 
   task automatic check_record();
     int          f;
-    int          matched;
     bit          skip;
     bit          check;
-    bit          option_skip [2];
-    bit          option_check [2];
-    logic [63:0] expected [2];
+    logic [63:0] expected;
     logic [63:0] model;
     if (record_index >= record_limit) begin
       fail($sformatf("unexpected decision record %s", record_text(dec_data)));
@@ -988,33 +983,18 @@ module skip_predictor_tb;
     if (!fr_started[f]) begin
       fail($sformatf("record %s of frame %0d before its frame started", record_text(dec_data), f));
     end
-    matched = -1;
-    for (int o = 0; o < fr_options[f]; o++) begin
-      expected[o] = expected_record(record_index, fr_skip_option[f][o], f, option_skip[o],
-                                    option_check[o]);
-      if (dec_data === expected[o] && matched < 0) begin
-        matched = o;
-      end
-    end
-    if (matched < 0) begin
+    expected = expected_record(record_index, fr_skip[f], f, skip, check);
+    if (dec_data !== expected) begin
       fail($sformatf("record %0d: got %s", record_index, record_text(dec_data)));
       $display("            expected %s (skip threshold %0d, scaled %0d, split %0d, scale %03h)",
-               record_text(expected[0]), fr_skip_option[f][0],
-               scaled(fr_skip_option[f][0], fr_scale[f]), scaled(fr_split[f], fr_scale[f]), fr_scale[f]);
-      matched = 0;
-    end else if (fr_options[f] == 2 && expected[0] != expected[1]) begin
-      $display("frame %0d took the pending threshold from %s the evaluation in its start cycle", f,
-               matched == 0 ? "after" : "before");
-      fr_skip_option[f][0] = fr_skip_option[f][matched];
-      fr_options[f] = 1;
+               record_text(expected), fr_skip[f], scaled(fr_skip[f], fr_scale[f]),
+               scaled(fr_split[f], fr_scale[f]), fr_scale[f]);
     end
     model = record_mem[record_index][63:0];
     if (frame_ordered(f) && dec_data !== model) begin
       fail($sformatf("record %0d: got %s, the model gives %s", record_index, record_text(dec_data),
                      record_text(model)));
     end
-    skip  = option_skip[matched];
-    check = option_check[matched];
     if (skip) begin
       fr_skips[f]++;
     end
@@ -1325,7 +1305,7 @@ module skip_predictor_tb;
     // Evaluations and frame starts, which reflect earlier cycles' transfers
     pending_before = pending_threshold;
     if (stat_now) begin
-      evaluate_frame(start_now);
+      evaluate_frame();
     end
     if (start_now) begin
       start_frame(stat_now, pending_before);
@@ -1543,7 +1523,7 @@ module skip_predictor_tb;
       fr_outstanding[g] = 0;
       fr_ready_cycle[g] = -1;
       fr_hold_since[g]  = -1;
-      fr_options[g]     = 1;
+      fr_skip[g]        = 0;
       fr_scale[g]       = 256;
       fr_interval[g]    = 16;
       fr_split[g]       = 0;
@@ -1666,6 +1646,8 @@ module skip_predictor_tb;
     finishing = 1'b0;
     stat_events = 0;
     frame_start_events = 0;
+    same_cycle_starts = 0;
+    same_cycle_changes = 0;
     prev_dec_valid = 1'b0;
     prev_dec_ready = 1'b0;
     prev_frame_start = 1'b0;
@@ -1739,6 +1721,8 @@ module skip_predictor_tb;
     $display("run %s: %0d records, %0d frame starts, %0d evaluations, %0d check results, %0d dropped results, %0d APB reads, %0d APB writes, %0d cycles",
              test_name, n_records, frame_start_events, stat_events, checks_sent, spurious_sent,
              apb_reads, apb_writes, cycle);
+    $display("run %s: %0d frame starts in the cycle of an evaluation, %0d of them after a change of the pending threshold",
+             test_name, same_cycle_starts, same_cycle_changes);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -906,11 +906,25 @@ def run_thresholds():
 
     run.write(ADDR_CEILING, 570)
     run.frame(8, 1, noise_picture(rng, 16, 128), row_pred, exact_ctu(run))
+
+    # The held frame's evaluation meets the start of the frame two later, which
+    # must load the raised threshold: its SADs lie between the old and new one
+    run.write(ADDR_CEILING, 0x3000)
+    run.frame(8, 1, noise_picture(rng, 16, 128), row_pred, exact_ctu(run), held=True)
+    run.frame(8, 1, noise_picture(rng, 16, 128), row_pred, exact_ctu(run), miss_mode=MISS_FIRST,
+              miss_count=1)
+    between = exact_ctu(run, (575, 575, 575, 575))
+    edge = exact_ctu(run, (578, 579, 570, 569))
+
+    def straddled(x, y, window, offset):
+        return (between if x % 2 else edge)(x, y, window, offset)
+
+    run.frame(4, 1, noise_picture(rng, 16, 64), row_pred, straddled)
     run.build()
 
-    expected = [63, 60, 61, 0xFFFF, 600, 563, 563, 570]
+    expected = [63, 60, 61, 0xFFFF, 600, 563, 563, 570, 579, 579, 589]
     got = [s.stat_threshold for s in run.frame_states]
-    if got != expected:
+    if got != expected or run.frame_states[-1].skips != 2:
         raise AssertionError(f"thresholds: model gives {got}, intended {expected}")
     return run
 

@@ -85,3 +85,37 @@ set cts_wire_layer          M5
 set cts_root_buffer         BUFx12f_ASAP7_75t_R
 set cts_buffers             {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts_max_skew            30
+
+# ---------------------------------------------------------------------------
+# Hold repair
+# ---------------------------------------------------------------------------
+
+# Setup is held at SS while hold is repaired at both corners. The margin
+# covers the estimate's error and the few picoseconds that flat timing at
+# the top reads worse than the tile alone.
+set repair_corners          {SS FF}
+set hold_margin             10
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+
+# Capacity held back per layer for detailed routing. A quarter on every layer
+# is the most that still routes without overflow; more on M2 or M3 left two
+# to four gcell edges over their capacity.
+set groute_adjustments      {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
+
+# ---------------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------------
+
+set route_rounds            3
+
+# ---------------------------------------------------------------------------
+# Fill
+# ---------------------------------------------------------------------------
+
+# Plain fillers only: decap cells placed after routing can break spacing to
+# the wires above them. Each threshold flavour has its own, since a gap
+# takes the implant of the cells beside it.
+set fill_cells              {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_SL}

@@ -13,9 +13,16 @@ set stage    $::env(VIEW_STAGE)
 set view_dir $build_dir/views
 file mkdir $view_dir
 
-open_stage $stage [string match *cts $stage]
+# Views are written behind the built tree only.
+open_stage $stage 1
 set_routing_layers -signal $routing_signal_layers -clock $routing_clock_layers
-estimate_parasitics -placement
+
+# A routed stage is extracted; an earlier one is estimated from placement.
+if {[design_is_routed]} {
+    extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
 

@@ -1,0 +1,31 @@
+# ----------------------------------------------------------------------------
+# hold.tcl
+# Hold repair at the slow and fast corners
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] backend.tcl]
+
+open_repair_stage 5_cts
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_corners 6_before_hold
+repair_timing -hold -hold_margin $hold_margin -max_utilization $place_max_utilization
+detailed_placement
+check_placement -verbose
+
+# Hold buffers join the supply nets.
+connect_supply
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_corners 6_hold
+report_design_area
+
+save_stage 6_hold

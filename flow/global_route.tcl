@@ -32,8 +32,16 @@ detailed_placement
 check_placement -verbose
 connect_supply
 
-# Moved and new cells are routed again.
-global_route -congestion_report_file $report_dir/7_groute_congestion.rpt
+# Moved and new cells are routed again. Detailed routing starts only from a
+# route that keeps every gcell edge within its adjusted capacity.
+with_output_to_variable route_log {
+    global_route -congestion_report_file $report_dir/7_groute_congestion.rpt
+}
+puts -nonewline $route_log
+if {[regexp {GRT-9010[^\n]*} $route_log overflow]} {
+    error "global route overflows: $overflow"
+}
+puts "global route: no gcell edge over its adjusted capacity"
 
 # ---------------------------------------------------------------------------
 # Reports

@@ -8,6 +8,16 @@ source [file join [file dirname [info script]] backend.tcl]
 open_repair_stage 5_cts
 
 # ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+
+# Every port meets the tile's logic through a buffer of its own, which the
+# later repairs keep. Without it a port drove a clock gate's enable or a
+# register straight, and the top would see that cell's pin.
+buffer_ports -max_utilization $place_max_utilization
+detailed_placement
+
+# ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
 

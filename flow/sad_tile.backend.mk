@@ -39,7 +39,7 @@ $(TILE_BUILD)/hash/groute.sha: FORCE $(TILE_BUILD)/6_hold.odb $(TILE_BACKEND) fl
 
 $(TILE_BUILD)/7_groute.odb: $(TILE_BUILD)/hash/groute.sha
 	$(call layout,$(TILE_ENV),flow/global_route.tcl,$(TILE_BUILD)/logs/7_groute.log)
-	@grep -h "^7_groute \|GRT-9010" $(TILE_BUILD)/logs/7_groute.log
+	@grep -h "^7_groute \|^global route:" $(TILE_BUILD)/logs/7_groute.log
 
 # Detailed route and repair on extracted wires
 $(TILE_BUILD)/hash/route.sha: FORCE $(TILE_BUILD)/7_groute.odb $(TILE_BACKEND) flow/detailed_route.tcl \

@@ -12,6 +12,7 @@ EQUIV_TOOL   := eqcheck
 SIM_TOOL     := poppy sim --threads $(THREADS) --build-threads $(THREADS)
 
 KIT_LIB_DIR  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_LEF_DIR  := $(FLOW_HOME)/platforms/asap7/lef
 KIT_SS_LIBS  := $(foreach vt,$(VT_FLAVOURS),$(wildcard \
                   $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
                   $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \

@@ -86,7 +86,7 @@ set_output_delay {*}$config -max 330 [get_ports {scan_out[16]}]
 set_output_delay {*}$config -min 0   [get_ports {scan_out[16]}]
 
 # ---------------------------------------------------------------------------
-# Asynchronous inputs and crossings
+# Asynchronous inputs
 # ---------------------------------------------------------------------------
 
 # Reset pins get the port budget of their clock, from which the bound below
@@ -96,22 +96,5 @@ set_input_delay  {*}$core   -min 0   [get_ports rst_n]
 set_input_delay  {*}$config -max 330 [get_ports presetn]
 set_input_delay  {*}$config -min 0   [get_ports presetn]
 
-# rst_n and presetn are asynchronous and enter two-stage synchronizers, whose
-# first stage may go metastable but must settle within one core period at
-# speed; that bound holds in every mode.
-set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-# No hold check on the reset pins, which follow no clock
-set_false_path -hold -from [get_ports {rst_n presetn}]
-
-# Configuration and status cross between pclk and clk by four-phase handshakes
-# with two-stage synchronizers, and the handshake holds the data still while
-# it is sampled. Every path between the two clocks is such a crossing, so each
-# is bounded to one core period instead of being timed against a phase the
-# clocks do not have, and hold between them has no meaning.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# Status handshake from the core to the register file, bounded alike
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
-# No hold check on the configuration crossing, whose clocks have no phase
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-# No hold check on the status crossing, whose clocks have no phase
-set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
+# Bounds of the asynchronous inputs and of the crossings, alike in every mode
+source [file join $constraints_dir skip_predictor.crossings.sdc]

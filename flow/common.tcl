@@ -24,6 +24,9 @@ proc read_kit_lef {} {
     foreach vt $vt_tags {
         read_lef $kit_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
     }
+    foreach lef [macro_views MACRO_LEFS] {
+        read_lef $lef
+    }
 }
 
 # One corner per session, so that a view or a report never mixes corners.
@@ -36,6 +39,18 @@ proc read_kit_liberty {corner} {
                               $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_220122.lib.gz]
         }
     }
+    foreach lib [macro_views MACRO_LIBS] {
+        read_liberty [string map [list {{CORNER}} $corner] $lib]
+    }
+}
+
+# Views of the level's macros, which make passes in the environment; a
+# Liberty path holds {CORNER} where the file differs by corner.
+proc macro_views {name} {
+    if {![info exists ::env($name)]} {
+        return {}
+    }
+    return $::env($name)
 }
 
 # Same exclusions as synthesis: no DFFHQx4 (no scan twin) and no fractional

@@ -11,15 +11,42 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 # ---------------------------------------------------------------------------
+# Upper-layer nets
+# ---------------------------------------------------------------------------
+
+# Nets on the pins of the named blocks run over the blocks, whose own wiring
+# fills the layers below; placement and repair then count them on those
+# layers.
+if {[info exists place_upper_layer_blocks]} {
+    set upper_nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $place_upper_layer_blocks [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                lappend upper_nets [$net getName]
+            }
+        }
+    }
+    set upper_nets [lsort -unique $upper_nets]
+    set_net_routing -layers $place_upper_layers [get_nets $upper_nets]
+    puts "upper layers: [llength $upper_nets] nets on $place_upper_layers"
+}
+
+# ---------------------------------------------------------------------------
 # Global placement and scan chains
 # ---------------------------------------------------------------------------
 
-global_placement -timing_driven -routability_driven -density $place_density
+# A level whose wires are mostly long buffers them once, after placement,
+# rather than at each timing round of the placer.
+set placer_repairs [expr {[info exists place_repair_timing] && $place_repair_timing ? {-keep_resize_below_overflow 0} : {}}]
+
+global_placement -timing_driven -routability_driven -density $place_density {*}$placer_repairs
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # Stitching adds a net to every flop; the placer settles them in.
-global_placement -incremental -timing_driven -routability_driven -density $place_density
+global_placement -incremental -timing_driven -routability_driven -density $place_density {*}$placer_repairs
 
 # ---------------------------------------------------------------------------
 # Electrical repair and legal placement
@@ -32,6 +59,12 @@ estimate_parasitics -placement
 repair_design -case_ports -max_utilization $place_max_utilization
 
 detailed_placement
+
+if {[info exists place_repair_timing] && $place_repair_timing} {
+    estimate_parasitics -placement
+    repair_timing -setup -max_utilization $place_max_utilization
+    detailed_placement
+}
 check_placement -verbose
 
 # Buffers and resized cells join the supply nets.
@@ -57,6 +90,15 @@ with_output_to_variable setup_findings { check_setup -verbose }
 if {[string trim $setup_findings] ne ""} {
     puts $setup_findings
     error "check_setup finds unconstrained timing"
+}
+
+# The router's view of the placed design, as a map of crowded places
+if {[info exists place_congestion_map] && $place_congestion_map} {
+    if {[check_routability -report_file $report_dir/place_congestion.rpt]} {
+        puts "congestion: the placed design routes without overflow"
+    } else {
+        puts "congestion: overflow remains, see $report_dir/place_congestion.rpt"
+    }
 }
 
 save_stage 4_place

@@ -30,6 +30,9 @@ foreach inst [$block getInsts] {
         [$scan_flop findITerm $pin] connect [[$inst findITerm $pin] getNet]
     }
     [$scan_flop findITerm SE] connect $enable
+    if {[$inst getGroup] ne "NULL"} {
+        [$inst getGroup] addInst $scan_flop
+    }
     odb::dbInst_destroy $inst
     $scan_flop rename $instance_name
     incr swapped

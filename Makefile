@@ -154,22 +154,70 @@ TOP            := skip_predictor
 TOP_BUILD      := build/top
 TOP_RTL        := rtl/skip_pkg.sv $(filter-out rtl/skip_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_SDC        := constraints/skip_predictor.func.sdc
+TOP_SDC_PARTS  := $(SDC_PARTS) constraints/skip_predictor.crossings.sdc
+TOP_SETTINGS   := flow/skip_predictor.tcl
 TOP_NETLIST    := $(TOP_BUILD)/synth/$(TOP).v
-TOP_MACRO_LIBS := $(TILE_BUILD)/views/$(TILE)_SS.lib $(KIT_LIB_DIR)/fakeram_256x128.lib \
-                  $(KIT_LIB_DIR)/fakeram7_64x256.lib $(KIT_LIB_DIR)/fakeram_256x64.lib
+TOP_DEF        := $(TOP_BUILD)/$(TOP).placed.def
+TOP_SRAMS      := fakeram_256x128 fakeram7_64x256 fakeram_256x64
+TOP_MACRO_LIBS := $(TILE_BUILD)/views/$(TILE)_SS.lib $(foreach sram,$(TOP_SRAMS),$(KIT_LIB_DIR)/$(sram).lib)
+TOP_MACRO_LEFS := $(TILE_BUILD)/views/$(TILE).lef $(foreach sram,$(TOP_SRAMS),$(KIT_LEF_DIR)/$(sram).lef)
+TOP_VIEWS      := $(TILE_VIEWS) $(foreach sram,$(TOP_SRAMS),$(KIT_LIB_DIR)/$(sram).lib $(KIT_LEF_DIR)/$(sram).lef)
+TOP_COMMON     := flow/common.tcl $(TOP_SETTINGS)
+TOP_ENV        := LEVEL=$(TOP) BUILD_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) NETLIST=$(TOP_NETLIST) \
+                  MACRO_LEFS='$(TOP_MACRO_LEFS)' \
+                  MACRO_LIBS='$(TILE_BUILD)/views/$(TILE)_{CORNER}.lib $(foreach sram,$(TOP_SRAMS),$(KIT_LIB_DIR)/$(sram).lib)'
 
-.PHONY: skip_predictor.synth
+.PHONY: skip_predictor.synth skip_predictor.floorplan skip_predictor.scan skip_predictor.grid skip_predictor.place
 
 skip_predictor.synth: $(TOP_NETLIST)
+skip_predictor.floorplan: $(TOP_BUILD)/1_floorplan.odb
+skip_predictor.scan: $(TOP_BUILD)/2_scan.odb
+skip_predictor.grid: $(TOP_BUILD)/3_grid.odb
+skip_predictor.place: $(TOP_DEF)
 
+# Synthesis
 $(TOP_BUILD)/rtl.f: FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' $(TOP_RTL) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
-$(TOP_BUILD)/hash/synth.sha: FORCE $(TOP_BUILD)/rtl.f $(TOP_RTL) $(TOP_SDC) $(SDC_PARTS) $(TOP_MACRO_LIBS) $(SYNTH_INPUTS)
+$(TOP_BUILD)/hash/synth.sha: FORCE $(TOP_BUILD)/rtl.f $(TOP_RTL) $(TOP_SDC) $(TOP_SDC_PARTS) $(TOP_MACRO_LIBS) $(SYNTH_INPUTS)
 	$(call content_hash)
 
 $(TOP_NETLIST): $(TOP_BUILD)/hash/synth.sha
 	$(call synthesize,$(TOP),$(TOP_BUILD)/rtl.f,$(TOP_SDC),$(TOP_BUILD)/synth,$(TILE),$(TOP_MACRO_LIBS))
 	@grep -h "FLOW-040" $(TOP_BUILD)/synth/synth.log
+
+# Floorplan: outline, legs, SRAM block, rows, taps and pins
+$(TOP_BUILD)/hash/floorplan.sha: FORCE $(TOP_NETLIST) $(TOP_VIEWS) $(TOP_COMMON) flow/skip_predictor.floorplan.tcl \
+                                 flow/skip_predictor.pins.tcl $(TOP_SDC) $(TOP_SDC_PARTS)
+	$(call content_hash,$(TOP_SETTINGS),Floorplan|Pins|Routing layers|Taps)
+
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/hash/floorplan.sha
+	$(call layout,$(TOP_ENV),flow/skip_predictor.floorplan.tcl,$(TOP_BUILD)/logs/1_floorplan.log)
+	@grep -h "^floorplan:" $(TOP_BUILD)/logs/1_floorplan.log
+
+# Scan flop swap
+$(TOP_BUILD)/hash/scan.sha: FORCE $(TOP_BUILD)/1_floorplan.odb $(TOP_COMMON) flow/scan_swap.tcl
+	$(call content_hash,$(TOP_SETTINGS),Scan)
+
+$(TOP_BUILD)/2_scan.odb: $(TOP_BUILD)/hash/scan.sha
+	$(call layout,$(TOP_ENV),flow/scan_swap.tcl,$(TOP_BUILD)/logs/2_scan.log)
+	@grep -h "^scan swap:" $(TOP_BUILD)/logs/2_scan.log
+
+# Power grid
+$(TOP_BUILD)/hash/grid.sha: FORCE $(TOP_BUILD)/2_scan.odb $(TOP_COMMON) flow/skip_predictor.grid.tcl
+	$(call content_hash,$(TOP_SETTINGS),Floorplan|Power grid)
+
+$(TOP_BUILD)/3_grid.odb: $(TOP_BUILD)/hash/grid.sha
+	$(call layout,$(TOP_ENV),flow/skip_predictor.grid.tcl,$(TOP_BUILD)/logs/3_grid.log)
+	@grep -h "^grid:" $(TOP_BUILD)/logs/3_grid.log
+
+# Placement, scan stitching and the placed timing
+$(TOP_BUILD)/hash/place.sha: FORCE $(TOP_BUILD)/3_grid.odb $(TOP_COMMON) flow/place.tcl flow/scan_stitch.tcl \
+                             $(TOP_SDC) $(TOP_SDC_PARTS)
+	$(call content_hash,$(TOP_SETTINGS),Placement|Scan|Routing layers)
+
+$(TOP_DEF): $(TOP_BUILD)/hash/place.sha
+	$(call layout,$(TOP_ENV),flow/place.tcl,$(TOP_BUILD)/logs/4_place.log)
+	@grep -h "^scan chain\|^worst slack\|^tns\|^Design area" $(TOP_BUILD)/logs/4_place.log

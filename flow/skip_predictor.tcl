@@ -1,0 +1,144 @@
+# ----------------------------------------------------------------------------
+# skip_predictor.tcl
+# Layout settings of the skip predictor top, by stage
+# ----------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+set floorplan_site          asap7sc7p5t
+
+# The rate-control partition owns the northeast corner, as shares of the
+# die's width and height.
+set floorplan_notch_width   0.40
+set floorplan_notch_height  0.50
+
+# The outline is bound by the tile slots and the SRAM packing of the
+# southwest block, not by the top's own cells: the top's utilization of the
+# free area comes out below this starting value, which is held as a ceiling.
+set floorplan_utilization   52
+
+# Tiles: two rows of three around each leg's middle channel, column k of a
+# leg holding the leg's tiles 2k (lower row, R0) and 2k+1 (upper row, MX).
+set floorplan_tile_master   sad_tile
+set floorplan_tile_pattern  u_tile_*
+set floorplan_leg_columns   3
+set floorplan_tile_channel  12.0
+set floorplan_leg_margin    6.0
+set floorplan_middle_min    20.0
+
+# Leg entry registers by leg, placed where the operand bus enters the leg
+set floorplan_leg_entries   {north u_operand_broadcast.u_north.* east u_operand_broadcast.u_east.*}
+
+# SRAMs of the southwest block. Window banks stand in two rows of pairs,
+# back to back, so that each pin edge faces a vertical channel. The decision
+# buffer takes the first slot, at the southwest corner beside the decision
+# pins and the register file. The block buffer stands between the two rows,
+# pins west, so that the east part of that row is free for the rotation and
+# the start of the operand bus. The channel east of the last pair is wider,
+# since the bus also turns north through it.
+set floorplan_slot_masters  {fakeram_256x64 fakeram_256x128}
+set floorplan_row_masters   {fakeram7_64x256}
+set floorplan_pin_channel   9.0
+set floorplan_bus_channel   13.0
+set floorplan_west_strip    8.0
+set floorplan_south_strip   8.0
+set floorplan_sram_gap      2.16
+
+# Keep-out of every macro, left bottom right top, in um
+set floorplan_macros        {fakeram* sad_tile}
+set floorplan_macro_halo    {1.08 1.08 1.08 1.08}
+set floorplan_macro_orient  {{u_tile_* {R0 MX}} {*u_bank* {R0 MY}} {*u_decision_ram* {R0 MY}} {* R0}}
+
+# The die's edges and the grid that macros, rows and the outline snap to
+set floorplan_core_space    1.08
+set floorplan_grid_x        0.432
+set floorplan_grid_y        2.16
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+# Sides by port pattern; the first pattern that fits a port binds. notch
+# means the two notch edges near their inner corner.
+set pin_sides               {{pix_* left} {desc_* left} {p* left} {clk left} {rst_n left} {scan_en left} {scan_in* left} {dec_* bottom} {chk_* bottom} {scan_out* bottom} {rc_* notch}}
+set pins_layer_horizontal   M4
+set pins_layer_vertical     M5
+set pins_notch_reach        60.0
+
+# ---------------------------------------------------------------------------
+# Routing layers
+# ---------------------------------------------------------------------------
+
+set routing_signal_layers   M2-M7
+set routing_clock_layers    M4-M7
+set routing_top_layer       M7
+
+# ---------------------------------------------------------------------------
+# Taps
+# ---------------------------------------------------------------------------
+
+set tap_master              TAPCELL_ASAP7_75t_R
+set tap_distance            25
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+# Rails on M1 and M2 under every row, and M5 straps over the top's own
+# cells, as in the tile. M6 and M7 reach down to the tiles' M5 supply pins
+# and to M5 straps over the SRAMs, whose supply pins run across them on M4;
+# they stay sparse, since the operand bus runs over the tiles on them.
+set grid_rail_width         0.018
+set grid_rail_pitch         0.54
+set grid_m5                 {0.12 0.072 5.4 0.3}
+set grid_sram_m5            {0.12 0.072 5.4 1.0}
+set grid_m6                 {0.288 0.096 10.8 1.08}
+set grid_m7                 {0.544 0.096 10.8 2.16}
+
+# M8 and M9 carry the mesh. Each rail has a strap every 25 um, so that bump
+# sites on a 50 um grid land on straps of their own rail.
+set grid_m8                 {1.6 10.9 25.0 4.0}
+set grid_m9                 {1.6 10.9 25.0 4.0}
+set grid_cut_pitch_m6_m7    0.078
+set grid_cut_pitch_m8_m9    0.114
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+# Chains 0 to 15 hold core flops and three tile chains each, chain 16 the
+# register file's flops alone, so that no chain crosses clocks.
+set scan_chains             17
+set scan_clocks             {clk pclk}
+set scan_chains_per_clock   {clk 16 pclk 1}
+set scan_block_pattern      u_tile_*
+set scan_block_clock        clk
+
+# Each chain runs from its input on the west edge through its own flops'
+# west half, the three tile chains, and its east half to its output on the
+# south edge. It starts and ends on the flops nearest its ports, which are
+# timed at speed in the functional mode.
+set scan_out_edge           bottom
+set scan_port_flops         1
+
+# Registers that must not end a chain (first stages of synchronizers).
+set scan_not_last           {*sync*stage_first*}
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+set place_density           0.60
+set place_max_utilization   60
+
+# Most of the top's nets cross slots, so the placer keeps the netlist as it
+# is and the design is buffered and repaired for setup once it stands.
+set place_repair_timing     1
+
+# The operand bus and the results run over the tiles on M6 and M7, and in
+# the channels on M4 and M5 too.
+set place_upper_layer_blocks u_tile_*
+set place_upper_layers      M4-M7
+set place_congestion_map    1

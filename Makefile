@@ -221,3 +221,11 @@ $(TOP_BUILD)/hash/place.sha: FORCE $(TOP_BUILD)/3_grid.odb $(TOP_COMMON) flow/pl
 $(TOP_DEF): $(TOP_BUILD)/hash/place.sha
 	$(call layout,$(TOP_ENV),flow/place.tcl,$(TOP_BUILD)/logs/4_place.log)
 	@grep -h "^scan chain\|^worst slack\|^tns\|^Design area" $(TOP_BUILD)/logs/4_place.log
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# ci.sh
+# Runs the integration steps and counts passes
+# ----------------------------------------------------------------------------
+
+set -uo pipefail
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$(date +%s)
+    if "$@" > "$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name ($(($(date +%s) - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name ($(($(date +%s) - start)) s), last lines of $out/$name.log:"
+        tail -15 "$out/$name.log" | sed 's/^/      /'
+    fi
+}
+
+function_level() {
+    signoff run "signoff/$1.toml" --only lock,design,bench,mutants -j 4 --out "$out/$1.function"
+}
+
+early_level() {
+    signoff run "signoff/$1.toml" --early "$2" -j 4 --out "$out/$1.early"
+}
+
+# Function of both levels, side by side
+function_level sad_tile > "$out/sad_tile.function.log" 2>&1 &
+tile_job=$!
+function_level skip_predictor > "$out/skip_predictor.function.log" 2>&1 &
+top_job=$!
+
+# Tile flow through placement, its equivalence and its targets
+step sad_tile.place       make sad_tile.place
+step sad_tile.eqcheck     make sad_tile.eqcheck
+step sad_tile.checks      make sad_tile.checks
+step sad_tile.early       early_level sad_tile build/tile/sad_tile.placed.def
+
+# Top synthesis on the tile's views, and its constraints
+step skip_predictor.synth make skip_predictor.synth
+step skip_predictor.early early_level skip_predictor build/top/synth/skip_predictor.v
+
+# Collect the function runs
+for level in sad_tile skip_predictor; do
+    job=$tile_job
+    [ "$level" = skip_predictor ] && job=$top_job
+    start=$(date +%s)
+    if wait "$job"; then
+        passed=$((passed + 1))
+        echo "PASS  $level.function"
+    else
+        failed=$((failed + 1))
+        failures+=("$level.function")
+        echo "FAIL  $level.function, last lines of $out/$level.function.log:"
+        tail -15 "$out/$level.function.log" | sed 's/^/      /'
+    fi
+done
+
+[ "$failed" -eq 0 ] || echo "failed: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

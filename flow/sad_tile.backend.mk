@@ -78,3 +78,35 @@ $(TILE_LIBS): $(TILE_BUILD)/views/$(TILE)_%.lib: $(TILE_BUILD)/hash/views_final.
 	$(call layout,$(TILE_ENV) CORNER=$* VIEW_STAGE=9_final,flow/views.tcl,$(TILE_BUILD)/logs/10_views_$*.log)
 
 $(TILE_BUILD)/views/$(TILE).lef: $(TILE_BUILD)/views/$(TILE)_SS.lib
+
+# ---------------------------------------------------------------------------
+# Checks of the final tile beyond sign-off
+# ---------------------------------------------------------------------------
+
+include tools/simulate.mk
+
+.PHONY: sad_tile.scan_sim sad_tile.reset_sim sad_tile.clock_report sad_tile.final_checks
+
+# Scan shift through all four chains of the routed netlist
+sad_tile.scan_sim: $(TILE_FINAL_V) $(TILE_BUILD)/scan_chains.tsv
+	python3 scripts/sim_netlist.py --netlist $(TILE_FINAL_V) --out $(TILE_BUILD)/scan_sim --source rtl/skip_pkg.sv
+	python3 scripts/scan_shift.py --files $(TILE_BUILD)/scan_sim/files.f --chains $(TILE_BUILD)/scan_chains.tsv \
+	    --bench tb/sad_tile_scan_tb.sv --work $(TILE_BUILD)/scan_sim --threads $(THREADS)
+
+# Four-state reset of the routed netlist
+sad_tile.reset_sim: $(TILE_FINAL_V)
+	python3 scripts/sim_netlist.py --netlist $(TILE_FINAL_V) --out $(TILE_BUILD)/reset_sim \
+	    --source rtl/skip_pkg.sv --source tb/sad_tile_reset_tb.sv
+	$(call four_state_netlist,$(TILE_BUILD)/reset_sim/files.f,sad_tile_reset_tb,$(TILE_BUILD)/reset_sim/run.log)
+
+# Insertion delay and skew, one corner a session
+sad_tile.clock_report: $(TILE_BUILD)/9_final.odb
+	@for corner in SS TT FF; do \
+	    $(call layout,$(TILE_ENV) CORNER=$$corner,flow/clock_report.tcl,$(TILE_BUILD)/reports/clock_$$corner.log) \
+	    && grep -h "^clock \|^  earliest\|skew$$" $(TILE_BUILD)/reports/clock_$$corner.log || exit 1; \
+	done
+
+# Threshold flavours and utilization of the final design
+sad_tile.final_checks: sad_tile.scan_sim sad_tile.reset_sim sad_tile.clock_report
+	python3 scripts/check_slvt_share.py --netlist $(TILE_FINAL_V) --def $(TILE_FINAL_DEF)
+	python3 scripts/check_utilization.py --settings $(TILE_SETTINGS) --def $(TILE_FINAL_DEF)

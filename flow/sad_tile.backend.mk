@@ -64,9 +64,11 @@ $(TILE_BUILD)/hash/gds.sha: FORCE $(TILE_FINAL_DEF) flow/gds.py
 
 $(TILE_GDS): $(TILE_BUILD)/hash/gds.sha
 	@mkdir -p $(TILE_BUILD)/logs
-	$(PYTHON_EXE) flow/gds.py --def $(TILE_FINAL_DEF) --lyt $(KIT_DIR)/KLayout/asap7.lyt \
+	start=$$(date +%s) && $(PYTHON_EXE) flow/gds.py --def $(TILE_FINAL_DEF) --lyt $(KIT_DIR)/KLayout/asap7.lyt \
 	    $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --cells ,$(KIT_CELL_GDS)) --out $@ \
-	    > $(TILE_BUILD)/logs/9_gds.log 2>&1 || { tail -5 $(TILE_BUILD)/logs/9_gds.log; exit 1; }
+	    > $(TILE_BUILD)/logs/9_gds.log 2>&1 \
+	    && echo "9_gds $$(($$(date +%s) - start)) s" > $(TILE_BUILD)/logs/9_gds.time \
+	    || { tail -5 $(TILE_BUILD)/logs/9_gds.log; exit 1; }
 	@grep -h "^gds:" $(TILE_BUILD)/logs/9_gds.log
 
 # Abstract and timing models of the routed tile, one corner a session; these

@@ -47,6 +47,7 @@ step sad_tile.checks      make sad_tile.checks
 step sad_tile.early       early_level sad_tile build/tile/sad_tile.placed.def
 
 # Top synthesis on the tile's views, and its constraints
+step sad_tile.views       make sad_tile.views
 step skip_predictor.synth make skip_predictor.synth
 step skip_predictor.early early_level skip_predictor build/top/synth/skip_predictor.v
 

@@ -9,7 +9,9 @@ Utilization counts standard cells, taps and macros over the area of the
 placement rows, as the flow's floorplan does. The floorplan target is
 floorplan_utilization of the settings; placement, repair and taps may add up to
 place_max_utilization. A placed design below the target was not sized from its
-netlist and fails too.
+netlist and fails too, unless the settings say that macros bind the outline
+(floorplan_cells_bind 0), where the target is a ceiling. Macros stand
+outside the rows and count on neither side.
 """
 
 import argparse
@@ -27,6 +29,9 @@ def utilization(design, lef):
     for name, component in design.components.items():
         if component["master"].startswith(("FILLER", "DECAP")):
             continue
+        # Rows are cut around macros, which therefore count on neither side.
+        if (lef.macros[component["master"]]["class"] or "").startswith("BLOCK"):
+            continue
         cell_area += lef.area(component["master"])
     _, core_area = design.core(lef)
     return 100.0 * cell_area / core_area, cell_area, core_area
@@ -41,7 +46,12 @@ def check(settings, design, lef):
     failures = []
     if placed > ceiling:
         failures.append(f"placed utilization {placed:.1f} % is over {ceiling:.0f} %")
-    if placed < target - BELOW_TARGET:
+    if settings.get("floorplan_cells_bind", "1") == "0":
+        print(f"utilization: the outline is bound by its macros, not by its cells, so the target "
+              f"{target:.0f} % is a ceiling and a lower utilization is expected")
+        if placed > target:
+            failures.append(f"placed utilization {placed:.1f} % is over the target {target:.0f} %")
+    elif placed < target - BELOW_TARGET:
         failures.append(f"placed utilization {placed:.1f} % is under the target {target:.0f} %")
     return failures
 

@@ -112,7 +112,9 @@ class Lef:
                     macro["size"] = (float(words[1]), float(words[3]))
                 elif macro is not None and key == "PIN":
                     pin = words[1]
-                    macro["pins"][pin] = {"direction": None, "use": "SIGNAL"}
+                    macro["pins"][pin] = {"direction": None, "use": "SIGNAL", "box": None}
+                elif pin is not None and key == "RECT" and macro["pins"][pin]["box"] is None:
+                    macro["pins"][pin]["box"] = tuple(float(value) for value in words[1:5])
                 elif pin is not None and key == "DIRECTION":
                     macro["pins"][pin]["direction"] = words[1]
                 elif pin is not None and key == "USE":
@@ -180,11 +182,21 @@ class Def:
         with open(self.path) as handle:
             text = handle.read()
         units = re.search(r"^UNITS DISTANCE MICRONS (\d+)\s*;", text, re.M)
-        die = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
+        die = re.search(r"^DIEAREA((?:\s*\(\s*-?\d+\s+-?\d+\s*\))+)\s*;", text, re.M)
         if not units or not die:
-            raise ReadError(f"{self.path}: no units or no rectangular die area")
+            raise ReadError(f"{self.path}: no units or no die area")
         self.units = int(units.group(1))
-        self.die = tuple(int(value) / self.units for value in die.groups())
+        points = [(int(x) / self.units, int(y) / self.units)
+                  for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", die.group(1))]
+        if len(points) == 2:
+            (x1, y1), (x2, y2) = points
+            points = [(x1, y1), (x2, y1), (x2, y2), (x1, y2)]
+        if len(points) < 4 or any(a[0] != b[0] and a[1] != b[1] for a, b in zip(points, points[1:] + points[:1])):
+            raise ReadError(f"{self.path}: the die area is no rectilinear outline")
+        self.outline = points
+        xs = [x for x, _ in points]
+        ys = [y for _, y in points]
+        self.die = (min(xs), min(ys), max(xs), max(ys))
 
         for row in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
                                text, re.M):
@@ -270,20 +282,41 @@ class Def:
             ys += [y, y + height]
         return (min(xs), min(ys), max(xs), max(ys)), area
 
+    def area(self):
+        """Area of the die outline."""
+        points = self.outline
+        return abs(sum(x1 * y2 - x2 * y1 for (x1, y1), (x2, y2) in zip(points, points[1:] + points[:1]))) / 2
+
+    def inside(self, x, y):
+        """Whether a point lies inside the die outline or on its edge."""
+        crossings = 0
+        points = self.outline
+        for (x1, y1), (x2, y2) in zip(points, points[1:] + points[:1]):
+            if x1 == x2 and min(y1, y2) <= y <= max(y1, y2) and x == x1:
+                return True
+            if y1 == y2 and min(x1, x2) <= x <= max(x1, x2) and y == y1:
+                return True
+            if x1 == x2 and min(y1, y2) <= y < max(y1, y2) and x < x1:
+                crossings += 1
+        return crossings % 2 == 1
+
     def pin_edge(self, name, tolerance=0.001):
-        """The die edge that a pin's shapes touch, or None."""
+        """The die edges that a pin's shapes touch: top, bottom, left and right
+        of the die's box, or notch for an edge of the outline inside the box."""
         left, bottom, right, top = self.die
         edges = set()
+        points = self.outline
         for shape in self.pins[name]["shapes"]:
             x1, y1, x2, y2 = shape["box"]
-            if abs(y2 - top) <= tolerance:
-                edges.add("top")
-            if abs(y1 - bottom) <= tolerance:
-                edges.add("bottom")
-            if abs(x1 - left) <= tolerance:
-                edges.add("left")
-            if abs(x2 - right) <= tolerance:
-                edges.add("right")
+            for (ax, ay), (bx, by) in zip(points, points[1:] + points[:1]):
+                if ay == by and min(ax, bx) - tolerance <= x1 and x2 <= max(ax, bx) + tolerance:
+                    if abs(y2 - ay) <= tolerance or abs(y1 - ay) <= tolerance:
+                        edges.add("top" if abs(ay - top) <= tolerance else
+                                  "bottom" if abs(ay - bottom) <= tolerance else "notch")
+                if ax == bx and min(ay, by) - tolerance <= y1 and y2 <= max(ay, by) + tolerance:
+                    if abs(x1 - ax) <= tolerance or abs(x2 - ax) <= tolerance:
+                        edges.add("left" if abs(ax - left) <= tolerance else
+                                  "right" if abs(ax - right) <= tolerance else "notch")
         return edges
 
 

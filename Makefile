@@ -167,7 +167,8 @@ TOP_ENV        := LEVEL=$(TOP) BUILD_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) NETLIS
                   MACRO_LEFS='$(TOP_MACRO_LEFS)' \
                   MACRO_LIBS='$(TILE_BUILD)/views/$(TILE)_{CORNER}.lib $(foreach sram,$(TOP_SRAMS),$(KIT_LIB_DIR)/$(sram).lib)'
 
-.PHONY: skip_predictor.synth skip_predictor.floorplan skip_predictor.scan skip_predictor.grid skip_predictor.place
+.PHONY: skip_predictor.synth skip_predictor.floorplan skip_predictor.scan skip_predictor.grid skip_predictor.place \
+        skip_predictor.checks skip_predictor.early
 
 skip_predictor.synth: $(TOP_NETLIST)
 skip_predictor.floorplan: $(TOP_BUILD)/1_floorplan.odb
@@ -229,3 +230,35 @@ $(TOP_DEF): $(TOP_BUILD)/hash/place.sha
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Constraints and taps of the placed top, by the sign-off command
+skip_predictor.early: $(TOP_DEF)
+	signoff run signoff/$(TOP).toml --early $(TOP_DEF) -j $(THREADS)
+
+# Project checks
+TOP_LEF_OPTIONS := $(addprefix --lef ,$(TOP_MACRO_LEFS))
+
+skip_predictor.checks: $(TOP_NETLIST) $(TOP_DEF)
+	python3 scripts/check_slvt_share.py --netlist $(TOP_NETLIST) --def $(TOP_DEF)
+	python3 scripts/check_utilization.py --settings $(TOP_SETTINGS) --def $(TOP_DEF) $(TOP_LEF_OPTIONS)
+	python3 scripts/check_floorplan.py --settings $(TOP_SETTINGS) --def $(TOP_DEF) --scan-chains $(TOP_BUILD)/scan_chains.tsv \
+	    $(TOP_LEF_OPTIONS)
+
+# ---------------------------------------------------------------------------
+# Pictures
+# ---------------------------------------------------------------------------
+
+# Drawn by scripts/layout_picture.tcl from the placed DEF of each level.
+PICTURE_TOOL := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+.PHONY: pictures
+
+pictures: doc/images/$(TOP).png doc/images/$(TILE).png
+
+doc/images/$(TOP).png: $(TOP_DEF) scripts/layout_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=640 MACRO_LEFS='$(TOP_MACRO_LEFS)' \
+	    $(PICTURE_TOOL) scripts/layout_picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1 || { tail -5 $(TOP_BUILD)/logs/picture.log; exit 1; }
+
+doc/images/$(TILE).png: $(TILE_DEF) scripts/layout_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=300 \
+	    $(PICTURE_TOOL) scripts/layout_picture.tcl > $(TILE_BUILD)/logs/picture.log 2>&1 || { tail -5 $(TILE_BUILD)/logs/picture.log; exit 1; }

@@ -196,7 +196,7 @@ for {set index 0} {$index < [llength $tiles]} {incr index} {
     lassign [dict get $legs $leg] x0 y0 x1 y1
     set in_leg [expr {$index % $leg_tiles}]
     set column [expr {$in_leg / 2}]
-    set x [expr {[dict get $first_x $leg] + $column * [snap_up [expr {$tile_width + $channel}] $grid_x]}]
+    set x [expr {[dict get $first_x $leg] + $column * [snap [expr {$tile_width + $channel}] $grid_x]}]
     if {$in_leg % 2 == 0} {
         place_at $inst $x [snap_up [expr {$y0 + $margin}] $grid_y] R0
     } else {
@@ -218,9 +218,12 @@ foreach leg {north east} {
 
 # Each leg's entry registers stand where the operand bus enters the leg, so
 # that the reads and the rotation ahead of them stay in the SRAM block and the
-# wires beyond them run on the upper layers: the east leg's at the west end of
-# its middle channel, the north leg's in the row channel through which the bus
-# turns north.
+# wires beyond them run on the upper layers. The east leg's stand at the west
+# end of its middle channel. The bus turns north through the row channel
+# between the north leg's columns 1 and 2, and that leg's registers stand in
+# the upper half of the middle channel above the turn: the wires into and out
+# of them then cross the channel instead of crowding along the lower row's pin
+# band, which held a quarter more wire than detailed routing fills with ease.
 proc region_for {name boxes} {
     set region [odb::dbRegion_create [ord::get_db_block] $name]
     $region setRegionType INCLUSIVE
@@ -231,13 +234,14 @@ proc region_for {name boxes} {
     return [odb::dbGroup_create $region $name]
 }
 
-set north_columns [list [expr {[dict get $first_x north] + ($turn_column - 1) * [snap_up [expr {$tile_width + $channel}] $grid_x]}] \
-                        [expr {[dict get $first_x north] + $turn_column * [snap_up [expr {$tile_width + $channel}] $grid_x]}]]
+set north_columns [list [expr {[dict get $first_x north] + ($turn_column - 1) * [snap [expr {$tile_width + $channel}] $grid_x]}] \
+                        [expr {[dict get $first_x north] + $turn_column * [snap [expr {$tile_width + $channel}] $grid_x]}]]
 lassign $north_columns left_column right_column
 lassign [dict get $middle_channel north] north_low north_high
 lassign [dict get $middle_channel east] east_low east_high
 set entry_boxes [dict create \
-    north [list [list [expr {$left_column + $tile_width}] $notch_y $right_column $north_low]] \
+    north [list [list [expr {$left_column + $tile_width / 2}] [expr {($north_low + $north_high) / 2}] \
+                      [expr {$right_column + $tile_width / 2}] $north_high]] \
     east  [list [list $sram_x $east_low [expr {[dict get $first_x east] + $tile_width / 2}] $east_high]]]
 
 foreach {leg pattern} $floorplan_leg_entries {

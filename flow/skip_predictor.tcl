@@ -18,6 +18,7 @@ set floorplan_notch_height  0.50
 # southwest block, not by the top's own cells: the top's utilization of the
 # free area comes out below this starting value, which is held as a ceiling.
 set floorplan_utilization   52
+set floorplan_cells_bind    0
 
 # Tiles: two rows of three around each leg's middle channel, column k of a
 # leg holding the leg's tiles 2k (lower row, R0) and 2k+1 (upper row, MX).
@@ -46,10 +47,12 @@ set floorplan_west_strip    8.0
 set floorplan_south_strip   8.0
 set floorplan_sram_gap      2.16
 
-# Keep-out of every macro, left bottom right top, in um
-set floorplan_macros        {fakeram* sad_tile}
+# Macros by instance, their keep-out (left bottom right top, in um), their
+# orientations and the free space before their pin edges
+set floorplan_macros        {u_tile_* *u_bank.u_ram u_block_buffer.* *u_decision_ram.*}
 set floorplan_macro_halo    {1.08 1.08 1.08 1.08}
 set floorplan_macro_orient  {{u_tile_* {R0 MX}} {*u_bank* {R0 MY}} {*u_decision_ram* {R0 MY}} {* R0}}
+set floorplan_pin_clearance {{u_tile_* 20.0} {* 9.0}}
 
 # The die's edges and the grid that macros, rows and the outline snap to
 set floorplan_core_space    1.08
@@ -74,6 +77,7 @@ set pins_notch_reach        60.0
 set routing_signal_layers   M2-M7
 set routing_clock_layers    M4-M7
 set routing_top_layer       M7
+set routing_top_supply_layer M9
 
 # ---------------------------------------------------------------------------
 # Taps

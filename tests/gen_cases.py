@@ -226,6 +226,11 @@ class Run:
         self.event(TRIGGER_BEAT, beat_index, ACTION_CORE_RESET, cycles, self.segment, 0)
         self.reset_event = len(self.events) - 1
 
+    def write_at_beat(self, beat_index, address, data):
+        """Write when beat_index is accepted, also during a core reset."""
+        self.event(TRIGGER_BEAT, beat_index, ACTION_APB_WRITE, address, 0, data)
+        self.pending_ops.append(("write", address, data))
+
     def beat_index(self, desc_index, offset):
         return sum(d.beats for d in self.descriptors[:desc_index]) + offset
 
@@ -671,6 +676,30 @@ def run_core_reset():
 
 
 # ----------------------------------------------------------------------------
+# Configuration copy after a core reset
+# ----------------------------------------------------------------------------
+def run_reset_copy():
+    run = Run("reset_copy", 37)
+    rng = run.rng
+    row_pred = lambda y: (int(rng.integers(-30, 30)), int(rng.integers(-30, 30)))
+
+    run.write(ADDR_SKIP_THRESHOLD, 1500)
+    run.write(ADDR_CHECK_INTERVAL, 8)
+    run.frame(4, 1, noise_picture(rng, 16, 64), row_pred, exact_ctu(run, (1499, 1500, 1501, 1510)))
+    frame = run.frame(3, 1, noise_picture(rng, 16, 48), row_pred, exact_ctu(run))
+
+    # SKIP_THRESHOLD changes while the core is held in reset; the copy taken
+    # after the reset must show it as active and pending before any frame starts
+    reset_beat = run.beat_index(frame.first_desc + 1, 40)
+    run.core_reset(reset_beat, 200)
+    run.write_at_beat(reset_beat, ADDR_SKIP_THRESHOLD, 1600)
+    run.knob(KNOB_STATUS_READ, 7)
+    run.frame(4, 1, noise_picture(rng, 16, 64), row_pred, exact_ctu(run, (1599, 1600, 1601, 1610)))
+    run.build()
+    return run
+
+
+# ----------------------------------------------------------------------------
 # Register file reset in mid-traffic
 # ----------------------------------------------------------------------------
 def run_apb_reset():
@@ -947,6 +976,7 @@ RUNS = {
     "random":     run_random,
     "stress":     run_stress,
     "core_reset": run_core_reset,
+    "reset_copy": run_reset_copy,
     "apb_reset":  run_apb_reset,
     "predictors": run_predictors,
     "edges":      run_edges,

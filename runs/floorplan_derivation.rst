@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Run record: derivation of the top's outline
-==========================================
+===========================================
 
 1. Purpose
 ==========
@@ -59,7 +59,9 @@ SRAMs are turned only by mirroring, because a quarter turn would cross the poly 
 cells. Eleven banks of 84 um side by side would need about 280 um of width, so the banks stand upright in two rows of
 pairs, back to back, with the decision buffer in the twelfth slot. The block buffer stands in a row between the two
 bank rows. A pin channel p = 9 um lies west of every pair, and the channel east of the last pair is 13 um wide,
-because the operand bus turns north through it. A west strip of 8 um holds the intake beside the west pins, and an
+because the operand bus turns north through it. The SRAMs' inputs need about 50 ps of hold at every corner, some
+five buffers each: a channel serves two bank edges of 138 inputs in each row, 1,380 buffers or about 100
+um\ :sup:`2`, against 575 um\ :sup:`2` of rows beside an 84 um bank, which leaves room for the read multiplexers. A west strip of 8 um holds the intake beside the west pins, and an
 8 um south strip holds the control beside the decision pins. With the core margin of 1.08 um and the kit's grid:
 
    block width  = 18.144 + 2 x 42.768 + 33.44 + 13 = 150.12 um

@@ -1,6 +1,6 @@
-=====================================
+=======================================
 Run record: first placements of the top
-=====================================
+=======================================
 
 1. Result
 =========
@@ -29,7 +29,7 @@ routing.
    E    Held nets may use M4 to M7                                          +68.6     0          239 k
    F    No holding of long nets                                             +68.7     0          76 k
    G    Pin channels of 9 um and a 13 um channel east of the last pair      +62.2     0          75 k
-   H    North leg's entry registers in the upper half of its middle channel  +72.6     0          45 k
+   H    North entry registers in the upper half of the middle channel       +72.6     0          45 k
    ===  ==================================================================  ========  =========  ===========
 
 3. Diagnosis

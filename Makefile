@@ -144,6 +144,9 @@ sad_tile.checks: $(TILE_NETLIST) $(TILE_DEF)
 	python3 scripts/check_utilization.py --settings $(TILE_SETTINGS) --def $(TILE_DEF)
 	python3 scripts/check_floorplan.py --settings $(TILE_SETTINGS) --def $(TILE_DEF) --scan-chains $(TILE_BUILD)/scan_chains.tsv
 
+# Hold repair to GDS, the views from the routed tile and its final checks
+include flow/sad_tile.backend.mk
+
 # ---------------------------------------------------------------------------
 # Skip predictor top
 # ---------------------------------------------------------------------------

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # hold.tcl
-# Hold repair at the slow and fast corners
+# Port buffers and hold repair at SS and FF
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] backend.tcl]

@@ -112,3 +112,10 @@ sad_tile.clock_report: $(TILE_BUILD)/9_final.odb
 sad_tile.final_checks: sad_tile.scan_sim sad_tile.reset_sim sad_tile.clock_report
 	python3 scripts/check_slvt_share.py --netlist $(TILE_FINAL_V) --def $(TILE_FINAL_DEF)
 	python3 scripts/check_utilization.py --settings $(TILE_SETTINGS) --def $(TILE_FINAL_DEF)
+
+# Sign-off of the whole tile, then its own checks
+.PHONY: sad_tile.signoff
+
+sad_tile.signoff: sad_tile.backend
+	signoff run signoff/$(TILE).toml --out build/signoff/$(TILE) -j $(THREADS)
+	$(MAKE) sad_tile.final_checks

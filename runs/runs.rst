@@ -3,14 +3,25 @@ Run Table
 ===========
 
 Each run that reached a stage is listed below with its figures at SS. WNS and TNS are setup figures, hold is the
-worst hold slack, overflow is the global router's, and area is the placed standard-cell area. A dash means that the
-stage did not produce the figure.
+worst hold slack at SS or FF, overflow counts the global router's gcell edges over their adjusted capacity, and DRC
+counts the router's violations or, at sign-off, the deck's judged markers. Area is the placed standard-cell area, by
+the stage's own report (taps and buffers included) or by sign-off (taps left out). A dash means that the stage did
+not produce the figure.
 
 .. table:: Runs
 
-   ==========  ========  ===========  ========  ========  =======  ========  ====  ==========  ==================
-   Run         Level     Stage        WNS (ps)  TNS (ps)  Hold     Overflow  DRC   Area (um2)  Record
-   ==========  ========  ===========  ========  ========  =======  ========  ====  ==========  ==================
-   cffb38d     tile      synthesis    +3 est.   -         -        -         -     2,520       first_synthesis
-   cffb38d     top       synthesis    +4 est.   -         -        -         -     -           first_synthesis
-   ==========  ========  ===========  ========  ========  =======  ========  ====  ==========  ==================
+   ==========  ========  ==============  ========  ========  =======  ========  ====  ==========  ===================
+   Run         Level     Stage           WNS (ps)  TNS (ps)  Hold     Overflow  DRC   Area (um2)  Record
+   ==========  ========  ==============  ========  ========  =======  ========  ====  ==========  ===================
+   cffb38d     tile      synthesis       +3 est.   -         -        -         -     2,520       first_synthesis
+   cffb38d     top       synthesis       +4 est.   -         -        -         -     -           first_synthesis
+   70158c9     tile      hold repair     +5.1      0         +10.0    -         -     3,007       tile_backend
+   70158c9     tile      global route    +3.1      0         +9.6     0         -     3,044       tile_backend
+   70158c9     tile      detailed route  +5.9      0         +10.0    -         0     3,062       tile_backend
+   70158c9     tile      sign-off, FAIL  +4.1      0         +10.7    -         0     3,036       tile_backend
+   fb72d40     tile      hold repair     -5.8      -41.1     +10.0    -         -     3,037       tile_backend
+   fb72d40     tile      global route    -3.9      -3.9      +9.8     0         -     3,055       tile_backend
+   fb72d40     tile      detailed route  +5.8      0         +12.6    -         0     3,072       tile_backend
+   fb72d40     tile      sign-off, PASS  +5.7      0         +12.9    -         0     3,046       tile_backend
+   fb72d40     tile      netlist checks  -         -         -        -         -     -           tile_netlist_checks
+   ==========  ========  ==============  ========  ========  =======  ========  ====  ==========  ===================

@@ -30,6 +30,8 @@ routing.
    F    No holding of long nets                                             +68.7     0          76 k
    G    Pin channels of 9 um and a 13 um channel east of the last pair      +62.2     0          75 k
    H    North entry registers in the upper half of the middle channel       +72.6     0          45 k
+   I    From H, pin channels of 8 um and a 16 um channel east of the pairs  +45.5     0          52 k
+   J    From H, east entry registers in the lower half of its channel       +47.2     0          45 k
    ===  ==================================================================  ========  =========  ===========
 
 3. Diagnosis
@@ -50,7 +52,8 @@ thousand at the same slack.
 The crowded places of run G lay along the north leg's lower tile row, where the bus came up the row channel into
 the entry registers and ran west along the pin band of the tiles, and at the east pin edge of the north-east bank.
 Moving the north entry registers into the upper half of the middle channel, between the middles of columns 1 and 2,
-made the wires cross the channel and raised the slack by 10 ps.
+made the wires cross the channel and raised the slack by 10 ps. Runs I and J, a wider bus channel at the cost of the
+pin channels and the same move for the east leg, gained nothing and were not kept, so the flow stands at run H.
 
 4. Open
 =======

@@ -24,4 +24,6 @@ not produce the figure.
    fb72d40     tile      detailed route  +5.8      0         +12.6    -         0     3,072       tile_backend
    fb72d40     tile      sign-off, PASS  +5.7      0         +12.9    -         0     3,046       tile_backend
    fb72d40     tile      netlist checks  -         -         -        -         -     -           tile_netlist_checks
+   8840843     top       floorplan       -         -         -        -         -     3,844       floorplan_derivation
+   8840843     top       placement       +72.6     0         -        -         -     6,785       top_placement
    ==========  ========  ==============  ========  ========  =======  ========  ====  ==========  ===================

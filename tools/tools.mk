@@ -58,10 +58,11 @@ equivalence = rm -rf $(5) && mkdir -p $(5)/in/lib && \
 	$(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(KIT_SS_LIBS)) --ignore-assertions \
 	    $(addprefix --remove-port ,$(6)) --findings $(5)/in/findings.txt -o $(5)/in/ref.v $(2) \
 	    > $(5)/ref.log 2>&1 && \
+	python3 tools/x_findings.py $(5)/in/findings.txt tools/eqcheck.$(1).yaml && \
 	python3 tools/strip_ports.py $(3) $(5)/in/netlist.v $(6) && \
 	cp -r $(4) $(5)/in/stages && \
 	cp tools/eqcheck.$(1).yaml $(5)/job.yaml && \
 	( cd $$(realpath $(5)) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1 ); \
-	status=$$?; tail -3 $(5)/eqcheck.log; exit $$status
+	status=$$?; [ ! -f $(5)/eqcheck.log ] || tail -3 $(5)/eqcheck.log; exit $$status
 
-EQUIV_INPUTS := tools/tools.mk tools/strip_ports.py
+EQUIV_INPUTS := tools/tools.mk tools/strip_ports.py tools/x_findings.py

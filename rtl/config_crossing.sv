@@ -26,7 +26,7 @@ module config_crossing #(
   logic             request_synced;
   logic             acknowledge;
   logic             capture;
-  logic             captured_once;
+  logic             taken;
 
   // ---------------------------------------------------------------------------
   // Source, configuration clock
@@ -66,12 +66,15 @@ module config_crossing #(
   );
 
   // A core reset clears the acknowledge, so a request still high afterwards
-  // delivers its bundle again, as the first copy after the reset.
+  // delivers its bundle again. That bundle may have been launched before or
+  // during the reset, so it is taken but not announced: only bundles from the
+  // second capture on are launched after the reset ended and count as updates.
   assign capture = request_synced & !acknowledge;
 
   always_ff @(posedge clk) begin
     acknowledge <= core_reset_n & request_synced;
-    update      <= core_reset_n & capture;
+    taken       <= core_reset_n & (taken | capture);
+    update      <= core_reset_n & capture & taken;
   end
 
   always_ff @(posedge clk) begin
@@ -80,13 +83,12 @@ module config_crossing #(
     end
   end
 
-  // Second bundle since the core reset
+  // First update since the core reset
   // It arrives at least five pclk cycles after the reset ended, later than the
   // status crossing's destination may still take a request that the reset
   // dropped, so the status source waits for it before its first launch.
   always_ff @(posedge clk) begin
-    captured_once <= core_reset_n & (captured_once | update);
-    settled       <= core_reset_n & (settled | (captured_once & update));
+    settled <= core_reset_n & (settled | update);
   end
 
 endmodule

@@ -16,8 +16,9 @@ specification lists them as settled cases (Skip Predictor Specification, section
 2. Findings
 ===========
 
-The findings are listed below with their failing case, severity, fix and the run that covers them. Of the covering
-runs, only the first synthesis has been run.
+The findings are listed below with their failing case, severity, fix and the run that covers them. The testbench
+runs named here all passed at commit 969c11f, in the sign-off command's bench check. Covers that have not been run yet
+say so.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -35,38 +36,38 @@ runs, only the first synthesis has been run.
      - High
      - The window is recentred only at a row start and slides one column for every other CTU. A CTU's own
        predictor SADs are taken where the predictor falls, or marked invalid outside the range.
-     - ``+test=recentre``, with predictors that change in mid-row checked against the model, and
-       ``+test=workload`` for ``cycles_per_ctu`` over 40 CTUs. Planned.
+     - ``+test=predictors``, with predictors that change in mid-row and predictor SADs one either side of the
+       threshold, and ``+test=workload``, which measured 1,038.4 cycles per CTU over 40 CTUs with a row start.
    * - DR-2
      - At C = 10 nine columns are read. With one refilling bank, 8 x 80 + 16 = 656 cycles load after the row's
        last CTU, above 600, and 40 CTUs with a row start take 1,040.4 cycles per CTU.
      - High
      - C = 10 has eleven banks, two of them refilling, so at most seven columns and the block (576 cycles) load
        after the last CTU. The first columns load during that CTU.
-     - ``+test=workload`` at C = 10 for the preload of 576 cycles after the row's last CTU. Planned. C = 10 was set
-       by Run record: first synthesis and CANDIDATES.
+     - ``+test=workload``, which measured a preload of 576 cycles after the row's last CTU. C = 10 was set by Run
+       record: first synthesis and CANDIDATES.
    * - DR-3
      - Tile clock gates enabled by the input stage's valid close when the valid falls, while rows 14 and 15 and
        the round-63 best update are still in the pipeline. Offset +31 is never searched for the last CTU of each
        row.
      - High
      - The valid travels down the tile's pipeline, and each register group is gated by the valid of its own stage.
-     - ``+test=edge_round``, with the best vector at +31 on the last CTU before a row-start preload and at the end
-       of the stream, and the tile testbench runs. Planned.
+     - ``+test=edges``, with the best vector at +31 on the last CTU of every row and at the end of the stream, and
+       the tile testbench's ``+case=edges``.
    * - DR-4
      - In a frame of 17 CTU rows, row 16 waits for a partner row that never comes, and row 0 of the next frame waits
        for decision entries that row 16 still holds. The scheduler deadlocks.
      - High
      - The descriptor carries frame-start and last-row flags, and a lone last row is issued alone, in order.
-     - ``+test=frames``, with frames of one and of three rows, each followed by another frame, and the end of the
-       stream. Planned.
+     - ``+test=edges``, with frames of one and of three rows, each followed by another frame.
    * - DR-5
      - A boundary register on ``scan_en`` is itself on a chain, so in shift the scan data toggles the scan enable and
        the test enable of every clock gate in the tile.
      - High
      - ``clk`` and ``scan_en`` are not registered at the tile boundary, and ``scan_en`` reaches the flops and gates
        through a buffer tree.
-     - Scan shift simulation through every chain of the tile and of the top, not yet run.
+     - The tile's scan shift simulation through its four chains (Run record: tile netlist checks). The top's scan
+       shift simulation is not yet run.
    * - DR-6
      - The last checks of a frame return after its last decision and after the next frame has started. A frame
        evaluated at its end once all its checks have returned is never evaluated, and with all-skip content the
@@ -75,20 +76,21 @@ runs, only the first synthesis has been run.
      - Each check result carries the frame tag of its decision. The controller counts outstanding checks and
        misses per frame and evaluates a frame after its checks have returned, with effect from the next frame
        start. A frame does not start before the frame two before it has been evaluated.
-     - ``+test=late_checks``, with check results returned after the next frame has started, and
-       ``+test=threshold``, with every CTU a predicted skip. Planned.
+     - ``+test=thresholds``, ``+test=random`` and ``+test=stress``, with check results returned late, after later
+       frames have started, and frames in which every CTU is a predicted skip.
    * - DR-7
      - T >> 6 is 0 for T below 64, so a skip threshold lowered to 62 never rises again, and T + (T >> 6) overflows
        16 bits near 65,535.
      - Medium
      - The raise is ceil(T / 64), computed in 17 bits and clamped to the ceiling.
-     - ``+test=threshold``, at T = 62 with no misses and at T = 65,535. Planned.
+     - ``+test=thresholds``, at T = 62 with no misses (it rises to 63) and at T = 65,535 with the largest scale.
    * - DR-8
      - With three tile chains in each top chain, the register file's ``pclk`` flops share chains with ``clk`` flops,
        and the hop between the two trees is an untimed hold risk in shift.
      - Medium
      - Chain 16 holds the ``pclk`` flops alone, and no chain crosses clocks.
-     - Sign-off timing in the ``shift`` mode and the scan shift simulation, not yet run.
+     - The tile's sign-off in the ``shift`` mode, which passed. The top's shift-mode timing and scan shift
+       simulation are not yet run.
    * - DR-9
      - The top's registers (about 4,600 cells), bank rotation (about 3,600), reduction (about 4,600) and SRAM hold
        buffers give 18,000 to 19,000 cells before control, above the planned 16,000.
@@ -104,7 +106,8 @@ runs, only the first synthesis has been run.
      - Medium
      - Each frame is evaluated once, in frame order, when its last record has been issued and none of its checks is
        outstanding. A frame without checks counts as having no misses.
-     - ``+test=no_checks``. Planned.
+     - ``+test=thresholds``, with a frame that issues no check after a frame that lowered the threshold (60 rises to
+       61).
    * - SR-2
      - A core reset in mid-frame with the register file running left the core's copy of the configuration and the
        half-done handshakes undefined. A register file reset alone left it open whether its reset values reach the
@@ -112,15 +115,16 @@ runs, only the first synthesis has been run.
      - High
      - Both crossings restart. After a core reset the core reloads the whole configuration before it accepts a
        descriptor. After a register file reset the reset values apply from the next frame start.
-     - ``+test=reset_core`` and ``+test=reset_apb``, each reset in mid-traffic and with an access in the first cycle
-       after it ends. Planned.
+     - ``+test=core_reset``, ``+test=apb_reset`` and ``+test=reset_copy``, each reset in mid-traffic and with an
+       access in the first cycle after it ends. ``+test=reset_copy`` found that the core took a bundle launched during
+       its reset, fixed in commit 969c11f.
    * - SR-3
      - The top's IR-drop analysis had no load for the twelve tiles, which hold about 95% of the cells, so it could
        pass on the top's own cells and SRAMs alone.
      - High
      - The top's analysis applies each tile's own power, from its routed netlist and the workload's activity, at its
        supply pins, and the mesh and the tile connections are sized for that load.
-     - Sign-off IR check at the top, with the activity of ``+test=workload``, not yet run.
+     - The sign-off IR check at the top, which applies each tile's own power at its supply pins. Not yet run.
    * - SR-4
      - A predictor component of -6 full-resolution pixels rounds to -2 with halves away from zero and to -1 with
        floor((v + 2) / 4). Where pre-analysis and the block round differently, the window and the predictor's
@@ -128,21 +132,22 @@ runs, only the first synthesis has been run.
      - Medium
      - One rule, q(v) = floor((v + 2) / 4), for the row centre and the predictors, stated as a requirement on the
        stream's source.
-     - ``+test=rounding``. Planned.
+     - ``+test=predictors``, with row starts at (-2, -6), (-6, 2) and (-2, -2).
    * - SR-5
      - A write of ``SKIP_THRESHOLD`` and the evaluation of an earlier frame both change the pending threshold before
        one frame start, and which result survives was not defined.
      - Medium
      - Adjustments apply in frame order to the pending threshold. A software write replaces the pending value at the
        next frame start and discards the adjustments of frames started before it.
-     - ``+test=apb_midframe`` and ``+test=threshold``. Planned.
+     - ``+test=thresholds``, with two writes before one frame start and an evaluation in the same cycle as a frame
+       start, and ``+test=apb_reset``, in which an older frame's evaluation leaves the threshold unchanged.
    * - SR-6
      - Rate control changes ``rc_scale`` during a frame. The plan did not state when the scale is sampled, so CTUs
        of one frame could be classified with different scales.
      - Low
      - ``rc_scale`` is sampled at the search start of the frame's first CTU, in the ``rc_frame_start`` cycle, and
        held for all of that frame's CTUs.
-     - ``+test=random``, with ``rc_scale`` changed at random times. Planned.
+     - ``+test=random``, with ``rc_scale`` changed in every cycle.
 
 3. Later changes
 ================

@@ -27,7 +27,7 @@ step() {
 }
 
 function_level() {
-    signoff run "signoff/$1.toml" --only lock,design,bench,mutants -j 4 --out "$out/$1.function"
+    signoff run "signoff/$1.toml" --only lock,design,bench,mutants -j "$2" --out "$out/$1.function"
 }
 
 early_level() {
@@ -35,9 +35,9 @@ early_level() {
 }
 
 # Function of both levels, side by side
-function_level sad_tile > "$out/sad_tile.function.log" 2>&1 &
+function_level sad_tile 3 > "$out/sad_tile.function.log" 2>&1 &
 tile_job=$!
-function_level skip_predictor > "$out/skip_predictor.function.log" 2>&1 &
+function_level skip_predictor 8 > "$out/skip_predictor.function.log" 2>&1 &
 top_job=$!
 
 # Tile flow through placement, its equivalence and its targets

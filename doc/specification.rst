@@ -285,7 +285,7 @@ row of each leg is mirrored about the channel (MX), so both rows face the channe
 holds tiles 2k and 2k+1 of that leg. Plain channels between tiles are at most 12 um wide.
 
 At C = 10 the southwest block holds 13 SRAMs (the eleven window banks, the block buffer and the decision buffer) and
-the top's logic. Its geometry is derived in Run record: Floorplan derivation, and the outline's numbers are taken
+the top's logic. Its geometry is derived in Run record: derivation of the top's outline, and the outline's numbers are taken
 from that record.
 
 8.2 Buses
@@ -325,6 +325,11 @@ The rate-control pins are served by registers in the channel between the legs, w
 Tiles route on M1 to M5, and the top on M1 to M7. M8 and M9 carry the top's power mesh. The starting utilization is
 58% in the tile and 52% in the top, counted on the area that the macros, their halos and the notch leave. The outline
 is fixed at RTL freeze and then joins the specification's limits.
+
+At C = 10 the SRAM block sets both sides of the outline, 375.4 x 462.2 um, and the legs' spare height goes into
+their middle channels. The top's own cells then fill 7.3% of their rows at the floorplan and 12.9% after placement,
+far below 52%, because a smaller outline would not hold the SRAMs (Run record: derivation of the top's outline).
+The 52% is therefore kept as a ceiling, and the shortfall is listed as an open item.
 
 9. Clock, scan and power structure
 ==================================
@@ -481,7 +486,7 @@ meet the plan. The outline is derived from the measured cell area in three steps
 3. The southwest block's four slots must hold the 13 SRAMs of C = 10 with their halos and the top's cells. The
    top's utilization on the area that is left is checked against 52%.
 
-The derivation at C = 10 is given in Run record: Floorplan derivation, which is the source of the outline's numbers.
+The derivation at C = 10 is given in Run record: derivation of the top's outline, which is the source of the outline's numbers.
 The outline is fixed at RTL freeze and is an estimate until then. Apart from the synthesis counts of this section and
 of sections 1 and 9.2, no figure in this document is a measured result.
 

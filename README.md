@@ -42,7 +42,7 @@ Closed:
 - The testbench passes all eleven runs at the top and all five at the tile, with 100% line and branch coverage at the
   top and the mutant bars met at both levels.
 - `CANDIDATES` is set to 10 from the first synthesis, the outline is derived, and the floorplan is designed as an L
-  with the legs and the SRAM block of the plan (Run record: floorplan derivation).
+  with the legs and the SRAM block of the plan (Run record: derivation of the top's outline).
 
 Open:
 - The top's clock tree, routing, GDS and sign-off run.

@@ -90,11 +90,13 @@ set_output_delay {*}$config -min 0   [get_ports {scan_out[16]}]
 # ---------------------------------------------------------------------------
 
 # Reset pins get the port budget of their clock, from which the bound below
-# counts.
-set_input_delay  {*}$core   -max 330 [get_ports rst_n]
-set_input_delay  {*}$core   -min 0   [get_ports rst_n]
-set_input_delay  {*}$config -max 330 [get_ports presetn]
-set_input_delay  {*}$config -min 0   [get_ports presetn]
+# counts. The budget counts from the clock's edge, not from the registers'
+# mean arrival: the bound ignores clock latency, and a reference pin would
+# add the whole tree's latency to it.
+set_input_delay  -clock clk  -max 330 [get_ports rst_n]
+set_input_delay  -clock clk  -min 0   [get_ports rst_n]
+set_input_delay  -clock pclk -max 330 [get_ports presetn]
+set_input_delay  -clock pclk -min 0   [get_ports presetn]
 
 # Bounds of the asynchronous inputs and of the crossings, alike in every mode
 source [file join $constraints_dir skip_predictor.crossings.sdc]

@@ -226,6 +226,9 @@ $(TOP_DEF): $(TOP_BUILD)/hash/place.sha
 	$(call layout,$(TOP_ENV),flow/place.tcl,$(TOP_BUILD)/logs/4_place.log)
 	@grep -h "^scan chain\|^worst slack\|^tns\|^Design area" $(TOP_BUILD)/logs/4_place.log
 
+# Clock tree to GDS
+include flow/skip_predictor.backend.mk
+
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------

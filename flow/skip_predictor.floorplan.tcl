@@ -242,7 +242,8 @@ lassign [dict get $middle_channel east] east_low east_high
 set entry_boxes [dict create \
     north [list [list [expr {$left_column + $tile_width / 2}] [expr {($north_low + $north_high) / 2}] \
                       [expr {$right_column + $tile_width / 2}] $north_high]] \
-    east  [list [list $sram_x $east_low [expr {[dict get $first_x east] + $tile_width / 2}] $east_high]]]
+    east  [list [list [expr {$sram_x - $floorplan_entry_overlap}] $east_low \
+                      [expr {[dict get $first_x east] + $tile_width / 2}] $east_high]]]
 
 foreach {leg pattern} $floorplan_leg_entries {
     set group [region_for ${leg}_entry [dict get $entry_boxes $leg]]

@@ -32,6 +32,12 @@ set floorplan_middle_min    20.0
 # Leg entry registers by leg, placed where the operand bus enters the leg
 set floorplan_leg_entries   {north u_operand_broadcast.u_north.* east u_operand_broadcast.u_east.*}
 
+# The east leg's entry box reaches this far west of the leg into the bus
+# channel, in um. Ending at the leg's edge, it lined its registers and their
+# buffers up in a wall along that edge, where the bus arrives, and the global
+# route overflowed on M2 and M4 along it.
+set floorplan_entry_overlap 6.5
+
 # SRAMs of the southwest block. Window banks stand in two rows of pairs,
 # back to back, so that each pin edge faces a vertical channel. The decision
 # buffer takes the first slot, at the southwest corner beside the decision
@@ -134,7 +140,7 @@ set scan_not_last           {*sync*stage_first*}
 # Placement
 # ---------------------------------------------------------------------------
 
-set place_density           0.60
+set place_density           0.45
 set place_max_utilization   60
 
 # Most of the top's nets cross slots, so the placer keeps the netlist as it
@@ -146,3 +152,50 @@ set place_repair_timing     1
 set place_upper_layer_blocks u_tile_*
 set place_upper_layers      M4-M7
 set place_congestion_map    1
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+set cts_wire_layer          M5
+set cts_root_buffer         BUFx12f_ASAP7_75t_R
+set cts_buffers             {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_max_skew            30
+
+# SRAMs join the register tree after it is built, each on the one of its
+# nearest tree nets that clocks it closest to the registers.
+set cts_late_macros         fakeram*
+set cts_macro_clock_pin     clk
+set cts_macro_candidates    24
+
+# ---------------------------------------------------------------------------
+# Hold repair
+# ---------------------------------------------------------------------------
+
+# Setup is held at SS while hold is repaired at both corners, with the
+# tile's margin.
+set repair_corners          {SS FF}
+set hold_margin             10
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+
+# Capacity held back per layer for detailed routing. The top's wires are
+# long and straight, and its pins are few: the tiles' on M5, the SRAMs' on
+# M4. M6 and M7, the only layers over the macros, keep nothing back, the
+# lower layers less than in the tile.
+set groute_adjustments      {M2 0.20 M3 0.10 M4 0.20 M5 0.10 M6 0.0 M7 0.0}
+
+# ---------------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------------
+
+set route_rounds            3
+
+# ---------------------------------------------------------------------------
+# Fill
+# ---------------------------------------------------------------------------
+
+# Plain fillers only, one for each threshold flavour, as in the tile
+set fill_cells              {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_SL}

@@ -48,6 +48,9 @@ layout = mkdir -p $(dir $(3)) && start=$$(date +%s) && env $(1) $(LAYOUT_TOOL) $
 # Equivalence
 # ---------------------------------------------------------------------------
 
+# The job file of a level's equivalence proof
+equivalence_job = tools/eqcheck.$(1).yaml
+
 # $(call equivalence,TOP,RTL_FILES,NETLIST,STAGES,WORK_DIR,REMOVED_OUTPUTS)
 # The checker refuses paths through links and inputs in its working folder,
 # so it runs in the real folder with its inputs one level below.

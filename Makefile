@@ -48,7 +48,7 @@ FLOW_COMMON   := flow/common.tcl $(TILE_SETTINGS)
 TILE_ENV      := LEVEL=$(TILE) BUILD_DIR=$(TILE_BUILD) SDC_FILE=$(TILE_SDC) NETLIST=$(TILE_NETLIST)
 
 .PHONY: sad_tile sad_tile.synth sad_tile.floorplan sad_tile.scan sad_tile.grid sad_tile.place \
-        sad_tile.cts sad_tile.views sad_tile.eqcheck sad_tile.checks sad_tile.early
+        sad_tile.cts sad_tile.views sad_tile.equivalence sad_tile.checks sad_tile.early
 
 sad_tile: sad_tile.views sad_tile.checks
 sad_tile.synth: $(TILE_NETLIST)
@@ -125,14 +125,14 @@ $(TILE_BUILD)/views/$(TILE).lef: $(TILE_BUILD)/views/$(TILE)_SS.lib
 # Equivalence of the placed netlist with the RTL
 $(TILE_BUILD)/$(TILE).placed.v: $(TILE_DEF)
 
-$(TILE_BUILD)/hash/eqcheck.sha: FORCE $(TILE_BUILD)/$(TILE).placed.v $(TILE_RTL) tools/eqcheck.$(TILE).yaml $(EQUIV_INPUTS)
+$(TILE_BUILD)/hash/equivalence.sha: FORCE $(TILE_BUILD)/$(TILE).placed.v $(TILE_RTL) $(call equivalence_job,$(TILE)) $(EQUIV_INPUTS)
 	$(call content_hash)
 
-$(TILE_BUILD)/eqcheck/passed: $(TILE_BUILD)/hash/eqcheck.sha
-	$(call equivalence,$(TILE),$(TILE_RTL),$(TILE_BUILD)/$(TILE).placed.v,$(TILE_BUILD)/synth/stages,$(TILE_BUILD)/eqcheck,scan_out)
+$(TILE_BUILD)/equivalence/passed: $(TILE_BUILD)/hash/equivalence.sha
+	$(call equivalence,$(TILE),$(TILE_RTL),$(TILE_BUILD)/$(TILE).placed.v,$(TILE_BUILD)/synth/stages,$(TILE_BUILD)/equivalence,scan_out)
 	@touch $@
 
-sad_tile.eqcheck: $(TILE_BUILD)/eqcheck/passed
+sad_tile.equivalence: $(TILE_BUILD)/equivalence/passed
 
 # Constraints and taps of the placed tile, by the sign-off command
 sad_tile.early: $(TILE_DEF)

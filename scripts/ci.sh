@@ -42,7 +42,7 @@ top_job=$!
 
 # Tile flow through placement, its equivalence and its targets
 step sad_tile.place       make sad_tile.place
-step sad_tile.eqcheck     make sad_tile.eqcheck
+step sad_tile.equivalence make sad_tile.equivalence
 step sad_tile.checks      make sad_tile.checks
 step sad_tile.early       early_level sad_tile build/tile/sad_tile.placed.def
 

@@ -10,9 +10,9 @@ INSTANCE/scan_in[k] stands for chain k of a hardened block, whose length
 comes from that block's own report (CELL names the block's module, which
 the netlist gives for each instance). Each flop stores the complement of its
 scan input, so a chain of odd length passes its input inverted. FILE gets
-each chain's length and inversion as the scan bench's plusargs. A block
-chain that is missing or passed twice, a gap in a chain or an unreadable
-report fails.
+each chain's length and inversion as the scan bench's plusargs. A flop that
+the netlist lacks, a block chain that is missing or passed twice, a gap in a
+chain or an unreadable report fails.
 """
 
 import argparse
@@ -60,6 +60,8 @@ def top_chains(path, cells, blocks):
                 raise ValueError(f"{path}: chain {chain} has no position {position}")
             match = BLOCK_ENTRY.match(name)
             if not match:
+                if name not in cells:
+                    raise ValueError(f"{path}: chain {chain} flop {name} is not in the netlist")
                 length += 1
                 continue
             instance, block_chain = match.group(1), int(match.group(2))

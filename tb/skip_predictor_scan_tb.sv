@@ -168,6 +168,7 @@ module skip_predictor_scan_tb;
   logic [31:0] state [CHAINS];
   int          errors;
   int          compared [CHAINS];
+  int          wrong    [CHAINS];
   bit          done [2];
 
   function automatic void shift_edge(input int chain, input int edge_count);
@@ -178,6 +179,7 @@ module skip_predictor_scan_tb;
       expected = sent[chain][first] ^ inverted[chain];
       if (scan_out[chain] !== expected) begin
         errors++;
+        wrong[chain]++;
         if (errors <= MAX_ERRORS) begin
           $display("SCAN FAIL: chain %0d bit %0d: scan_out %b, expected %b", chain, first, scan_out[chain],
                    expected);
@@ -200,6 +202,7 @@ module skip_predictor_scan_tb;
     for (int chain = 0; chain < CHAINS; chain++) begin
       state[chain]    = 32'h1234_5678 + 32'h0101_0101 * chain;
       compared[chain] = 0;
+      wrong[chain]    = 0;
     end
   end
 
@@ -230,9 +233,9 @@ module skip_predictor_scan_tb;
   initial begin
     wait (done[0] && done[1]);
     for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("chain %0d: %0d flops, %s, %s, %0d bits compared", chain, length[chain],
+      $display("chain %0d: %0d flops, %s, %s, %0d bits compared, %0d wrong", chain, length[chain],
                chain < CORE_CHAINS ? "clk" : "pclk", inverted[chain] ? "inverted" : "not inverted",
-               compared[chain]);
+               compared[chain], wrong[chain]);
     end
     if (errors == 0) begin
       $display("SCAN PASS");

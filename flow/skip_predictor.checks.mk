@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------------------
+# skip_predictor.checks.mk
+# Latency, scan shift and reset checks of the top
+# ----------------------------------------------------------------------------
+
+TOP_CHECKS        := build/top_checks
+TOP_CHECK_THREADS := 4
+TOP_SRAM_MODELS   := $(foreach sram,$(TOP_SRAMS),tb/models/$(sram).sv)
+
+# The routed netlist once it exists, the placed one until then, and the
+# chains stitched in it
+TOP_ROUTED_V      := $(TOP_BUILD)/final/$(TOP).v
+TOP_CHECK_NETLIST ?= $(firstword $(wildcard $(TOP_ROUTED_V)) $(TOP_BUILD)/$(TOP).placed.v)
+TOP_CHECK_CHAINS  ?= $(TOP_BUILD)/scan_chains.tsv
+
+.PHONY: skip_predictor.latency_check skip_predictor.scan_sim skip_predictor.reset_sim
+
+# ---------------------------------------------------------------------------
+# Latency on the RTL
+# ---------------------------------------------------------------------------
+
+# Last reference-row read to decision write, for every CTU of the workload
+LATENCY_CASE  := tests/cases/top/workload
+LATENCY_BOUND := 16
+
+skip_predictor.latency_check: $(TOP_RTL) $(TOP_SRAM_MODELS) tb/models/icg_cell.sv tb/skip_predictor_latency_tb.sv
+	python3 scripts/latency_check.py --bench tb/skip_predictor_latency_tb.sv --case $(LATENCY_CASE) \
+	    --work $(TOP_CHECKS)/latency --bound $(LATENCY_BOUND) --threads $(TOP_CHECK_THREADS) \
+	    $(TOP_RTL) $(TOP_SRAM_MODELS) tb/models/icg_cell.sv
+
+# ---------------------------------------------------------------------------
+# Netlist runs
+# ---------------------------------------------------------------------------
+
+# Each tile instance runs the routed tile netlist. Both netlists are copied
+# at run time, the tile's first, so that the top's file list names the copy.
+define top_netlist_copies
+	python3 scripts/sim_netlist.py --netlist $(TILE_FINAL_V) --out $(1)/tile
+	python3 scripts/sim_netlist.py --netlist $(TOP_CHECK_NETLIST) --out $(1) \
+	    $(addprefix --source ,$(TOP_SRAM_MODELS) $(1)/tile/netlist.v $(2))
+endef
+
+# Scan shift through all 17 chains, in four states
+skip_predictor.scan_sim: $(TOP_CHECK_NETLIST) $(TOP_CHECK_CHAINS) $(TILE_FINAL_V) $(TILE_BUILD)/scan_chains.tsv
+	$(call top_netlist_copies,$(TOP_CHECKS)/scan_sim,tb/skip_predictor_scan_tb.sv)
+	python3 scripts/top_scan_chains.py --netlist $(TOP_CHECK_NETLIST) --chains $(TOP_CHECK_CHAINS) \
+	    --block $(TILE)=$(TILE_BUILD)/scan_chains.tsv --out $(TOP_CHECKS)/scan_sim/chains.f
+	$(call four_state_netlist_threads,$(TOP_CHECK_THREADS),$(TOP_CHECKS)/scan_sim/files.f,skip_predictor_scan_tb,$(TOP_CHECKS)/scan_sim/run.log,-f $(TOP_CHECKS)/scan_sim/chains.f)
+	@grep -q "^SCAN PASS" $(TOP_CHECKS)/scan_sim/run.log || { echo "scan_sim: no pass line in $(TOP_CHECKS)/scan_sim/run.log"; exit 1; }
+
+# Four-state reset, both resets and then each alone; RESET_PLUSARGS takes
+# +reset_cycles=N (0 applies no reset)
+RESET_PLUSARGS :=
+
+skip_predictor.reset_sim: $(TOP_CHECK_NETLIST) $(TILE_FINAL_V)
+	$(call top_netlist_copies,$(TOP_CHECKS)/reset_sim,tb/skip_predictor_reset_tb.sv)
+	$(call four_state_netlist_threads,$(TOP_CHECK_THREADS),$(TOP_CHECKS)/reset_sim/files.f,skip_predictor_reset_tb,$(TOP_CHECKS)/reset_sim/run.log,$(RESET_PLUSARGS))
+	@grep -q "^RESET PASS" $(TOP_CHECKS)/reset_sim/run.log || { echo "reset_sim: no pass line in $(TOP_CHECKS)/reset_sim/run.log"; exit 1; }

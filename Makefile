@@ -229,6 +229,9 @@ $(TOP_DEF): $(TOP_BUILD)/hash/place.sha
 # Clock tree to GDS
 include flow/skip_predictor.backend.mk
 
+# Latency, scan shift and reset checks beyond sign-off
+include flow/skip_predictor.checks.mk
+
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------

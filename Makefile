@@ -271,3 +271,4 @@ doc/images/$(TOP).png: $(TOP_DEF) scripts/layout_picture.tcl
 doc/images/$(TILE).png: $(TILE_DEF) scripts/layout_picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=300 \
 	    $(PICTURE_TOOL) scripts/layout_picture.tcl > $(TILE_BUILD)/logs/picture.log 2>&1 || { tail -5 $(TILE_BUILD)/logs/picture.log; exit 1; }
+include flow/handoff.mk

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # views.tcl
-# Abstract and timing model of the tile at one corner
+# Abstract and timing model of a level at one corner
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]

@@ -7,11 +7,14 @@ TOP_CHECKS        := build/top_checks
 TOP_CHECK_THREADS := 4
 TOP_SRAM_MODELS   := $(foreach sram,$(TOP_SRAMS),tb/models/$(sram).sv)
 
-# The routed netlist once it exists, the placed one until then, and the
-# chains stitched in it
-TOP_ROUTED_V      := $(TOP_BUILD)/final/$(TOP).v
-TOP_CHECK_NETLIST ?= $(firstword $(wildcard $(TOP_ROUTED_V)) $(TOP_BUILD)/$(TOP).placed.v)
+# The routed netlist where the back end gives a rule for it, the placed one
+# otherwise, and the chains stitched in it
+TOP_CHECK_NETLIST ?= $(if $(TOP_FINAL_V),$(TOP_FINAL_V),$(TOP_BUILD)/$(TOP).placed.v)
 TOP_CHECK_CHAINS  ?= $(TOP_BUILD)/scan_chains.tsv
+
+# Placement writes the stitching reports beside its DEF
+$(TOP_BUILD)/scan_chains.tsv: $(TOP_DEF)
+$(TILE_BUILD)/scan_chains.tsv: $(TILE_DEF)
 
 .PHONY: skip_predictor.latency_check skip_predictor.scan_sim skip_predictor.reset_sim
 
@@ -45,8 +48,10 @@ skip_predictor.scan_sim: $(TOP_CHECK_NETLIST) $(TOP_CHECK_CHAINS) $(TILE_FINAL_V
 	$(call top_netlist_copies,$(TOP_CHECKS)/scan_sim,tb/skip_predictor_scan_tb.sv)
 	python3 scripts/top_scan_chains.py --netlist $(TOP_CHECK_NETLIST) --chains $(TOP_CHECK_CHAINS) \
 	    --block $(TILE)=$(TILE_BUILD)/scan_chains.tsv --out $(TOP_CHECKS)/scan_sim/chains.f
-	$(call four_state_netlist_threads,$(TOP_CHECK_THREADS),$(TOP_CHECKS)/scan_sim/files.f,skip_predictor_scan_tb,$(TOP_CHECKS)/scan_sim/run.log,-f $(TOP_CHECKS)/scan_sim/chains.f)
-	@grep -q "^SCAN PASS" $(TOP_CHECKS)/scan_sim/run.log || { echo "scan_sim: no pass line in $(TOP_CHECKS)/scan_sim/run.log"; exit 1; }
+	$(call four_state_netlist_threads,$(TOP_CHECK_THREADS),$(TOP_CHECKS)/scan_sim/files.f,skip_predictor_scan_tb,\
+	    $(TOP_CHECKS)/scan_sim/run.log,-f $(TOP_CHECKS)/scan_sim/chains.f)
+	@grep -q "^SCAN PASS" $(TOP_CHECKS)/scan_sim/run.log \
+	    || { echo "scan_sim: no pass line in $(TOP_CHECKS)/scan_sim/run.log"; exit 1; }
 
 # Four-state reset, both resets and then each alone; RESET_PLUSARGS takes
 # +reset_cycles=N (0 applies no reset)
@@ -54,5 +59,7 @@ RESET_PLUSARGS :=
 
 skip_predictor.reset_sim: $(TOP_CHECK_NETLIST) $(TILE_FINAL_V)
 	$(call top_netlist_copies,$(TOP_CHECKS)/reset_sim,tb/skip_predictor_reset_tb.sv)
-	$(call four_state_netlist_threads,$(TOP_CHECK_THREADS),$(TOP_CHECKS)/reset_sim/files.f,skip_predictor_reset_tb,$(TOP_CHECKS)/reset_sim/run.log,$(RESET_PLUSARGS))
-	@grep -q "^RESET PASS" $(TOP_CHECKS)/reset_sim/run.log || { echo "reset_sim: no pass line in $(TOP_CHECKS)/reset_sim/run.log"; exit 1; }
+	$(call four_state_netlist_threads,$(TOP_CHECK_THREADS),$(TOP_CHECKS)/reset_sim/files.f,skip_predictor_reset_tb,\
+	    $(TOP_CHECKS)/reset_sim/run.log,$(RESET_PLUSARGS))
+	@grep -q "^RESET PASS" $(TOP_CHECKS)/reset_sim/run.log \
+	    || { echo "reset_sim: no pass line in $(TOP_CHECKS)/reset_sim/run.log"; exit 1; }

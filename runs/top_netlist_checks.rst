@@ -19,17 +19,17 @@ each a make target of ``flow/skip_predictor.checks.mk``, as listed below.
    ``skip_predictor.reset_sim``      Netlist      Control outputs known after both resets and after each alone
    ================================  ===========  ==========================================================
 
-Both netlist checks read the top netlist named by ``TOP_CHECK_NETLIST``, which is the routed netlist
-``build/top/final/skip_predictor.v`` once it exists and the placed netlist before, and the routed tile netlist
-``build/tile/final/sad_tile.v`` for each of the twelve tile instances. ``scripts/sim_netlist.py`` writes a run-time
+Both netlist checks read the top netlist named by ``TOP_CHECK_NETLIST``, by default the routed netlist
+``build/top/final/skip_predictor.v``, which the back end builds first where it is out of date, and the routed tile
+netlist ``build/tile/final/sad_tile.v`` for each of the twelve tile instances. ``scripts/sim_netlist.py`` writes a run-time
 copy of each netlist that names every LVT and SLVT cell by its RVT twin and delays each flop's output by 10 ps, as in
 the tile's own checks (Run record: tile checks beyond sign-off), and lists the kit's cell models where they lie in
 the platform. The SRAMs run the project's models in ``tb/models``. All three checks run on 4 threads.
 
-The runs below were made with the files of commit 644a2f1. The top was placed and routed again several times while they ran, so
-each netlist was first copied together with the stitching report written in the same layout run, and the targets
-were pointed at the copies through ``TOP_CHECK_NETLIST`` and ``TOP_CHECK_CHAINS``. The files are identified by the
-leading digits of their MD5 sums in the table below.
+The runs below were made with the checks of commit 644a2f1. The top was placed and routed again several times
+while they ran, so each netlist was first copied together with the stitching report of the same layout run, and the
+targets were pointed at the copies through ``TOP_CHECK_NETLIST`` and ``TOP_CHECK_CHAINS``. The files are identified
+by the leading digits of their MD5 sums in the table below.
 
 .. table:: Netlists checked
 

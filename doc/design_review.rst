@@ -66,8 +66,8 @@ say so.
      - High
      - ``clk`` and ``scan_en`` are not registered at the tile boundary, and ``scan_en`` reaches the flops and gates
        through a buffer tree.
-     - The tile's scan shift simulation through its four chains (Run record: tile netlist checks). The top's scan
-       shift simulation is not yet run.
+     - The scan shift simulations through the tile's four chains and through all 17 chains of the routed top
+       (Run record: tile checks beyond sign-off, Run record: top checks beyond sign-off).
    * - DR-6
      - The last checks of a frame return after its last decision and after the next frame has started. A frame
        evaluated at its end once all its checks have returned is never evaluated, and with all-skip content the
@@ -89,8 +89,8 @@ say so.
        and the hop between the two trees is an untimed hold risk in shift.
      - Medium
      - Chain 16 holds the ``pclk`` flops alone, and no chain crosses clocks.
-     - The tile's sign-off in the ``shift`` mode, which passed. The top's shift-mode timing and scan shift
-       simulation are not yet run.
+     - The tile's sign-off in the ``shift`` mode, which passed, and the scan shift simulation of the routed top, in
+       which chain 16 holds the 237 ``pclk`` flops alone. The top's shift-mode sign-off timing is not yet recorded.
    * - DR-9
      - The top's registers (about 4,600 cells), bank rotation (about 3,600), reduction (about 4,600) and SRAM hold
        buffers give 18,000 to 19,000 cells before control, above the planned 16,000.

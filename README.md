@@ -9,7 +9,7 @@ under a top (`skip_predictor`) with thirteen SRAMs.
 
 <img src="doc/images/skip_predictor.png" alt="Placed top level: north and east legs of tiles around the SRAM block" width="320">
 
-**Status: not signed off.** The tile passes the whole sign-off. The top is placed and its back end is in progress.
+**Status: not signed off.** The tile passes the whole sign-off. The top is routed to GDS; its sign-off is open.
 
 ## Targets and results
 
@@ -25,7 +25,7 @@ Tile figures come from the sign-off command's full run, the others from the runs
 | Port budgets | 377 / 472 / 330 ps, APB 2.5 ns | held by the SDC; early sign-off passes sdc, constrained, exceptions | 31ba260, CI |
 | SLVT share, each level | <= 35% | tile 9.3% (sign-off netlist), top 10.6% (placed) | fb72d40; 8840843 |
 | Static IR drop | 3% per rail: tile 1%, top 2% | tile 0.29%; top not yet run | fb72d40, tile sign-off |
-| Latency, last reference row to decision write | <= 16 cycles | not yet measured by the project's check; a throwaway trial measured 14 | - |
+| Latency, last reference row to decision write | <= 16 cycles | 14 cycles on all 132 CTUs of the workload | 8d5247b, `make skip_predictor.latency_check` |
 | Cycles per CTU, 40 CTUs in steady state | <= 1,040 | 1,038.4 with one row start; 1,024 within a row | 969c11f, `+test=workload` |
 | Row-start preload | < 600 cycles | 576 | 969c11f, `+test=workload` |
 | Tile size | about 24,000 cells | 16,669 synthesized (C = 10, the largest allowed) | cffb38d, first synthesis |
@@ -37,20 +37,23 @@ Tile figures come from the sign-off command's full run, the others from the runs
 
 Closed:
 - `sad_tile` passes the whole sign-off (SIGNOFF PASS), with the project's own scan shift, four-state reset, clock,
-  SLVT and utilization checks passing on its routed netlist (Run record: tile back end, Run record: tile netlist
-  checks).
+  SLVT and utilization checks passing on its routed netlist (Run record: tile back end and its sign-off, Run record: tile checks
+  beyond sign-off).
 - The testbench passes all eleven runs at the top and all five at the tile, with 100% line and branch coverage at the
   top and the mutant bars met at both levels.
 - `CANDIDATES` is set to 10 from the first synthesis, the outline is derived, and the floorplan is designed as an L
   with the legs and the SRAM block of the plan (Run record: derivation of the top's outline).
 
+Also closed: the latency bound (14 cycles), and the top's scan shift through all 17 chains and its four-state reset
+simulation on the routed netlist (Run record: top checks beyond sign-off).
+
 Open:
-- The top's clock tree, routing, GDS and sign-off run.
+- The top's whole sign-off run, and the misses listed in `signoff/pending`.
 - The top's utilization is 12.9% against the specification's 52%: the outline is set by the tiles' legs and the
   SRAM block, not by the top's cells, so 52% cannot be reached with the plan's floorplan.
 - The tile is 30.5% below its planned size at the largest allowed C; nothing was padded.
-- Flat timing across the hierarchy and the loop report, the top's scan shift and reset simulations and the latency
-  check are being written; the RTL is not yet frozen.
+- Flat timing across the hierarchy with the loop report has a script and a make target but no recorded run yet.
+  The RTL is not yet frozen.
 
 ## Building and testing
 

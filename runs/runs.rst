@@ -26,4 +26,8 @@ not produce the figure.
    fb72d40     tile      netlist checks  -         -         -        -         -     -           tile_netlist_checks
    8840843     top       floorplan       -         -         -        -         -     3,844       floorplan_derivation
    8840843     top       placement       +72.6     0         -        -         -     6,785       top_placement
+   a88f710     top       placement       +61.1     0         -        -         -     -           top_backend
+   a88f710     top       hold repair     +13.0     0         +10.0    -         -     -           top_backend
+   a88f710     top       global route    +60.4     0         +12.3    0         -     -           top_backend
+   a88f710     top       detailed route  +54.8     0         +10.8    -         160   -           top_backend
    ==========  ========  ==============  ========  ========  =======  ========  ====  ==========  ===================

@@ -58,9 +58,9 @@ model = "tb/models/fakeram_256x64.sv"
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
 stage  = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after placement"
+reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after placement, through the tiles' own chains"
 
 # ---------------------------------------------------------------------------
 # Power
@@ -156,3 +156,47 @@ sources.VSS = [
     ["M9", 330.08, 80.08], ["M9", 330.08, 86.08], ["M9", 330.08, 124.08], ["M9", 330.08, 130.08],
     ["M9", 330.08, 136.08], ["M9", 330.08, 174.08], ["M9", 330.08, 180.08], ["M9", 330.08, 186.08],
 ]
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+# The register file's values reach the core, and the threshold controller's
+# statistics the register file, by four-phase handshakes: the request and the
+# acknowledge each cross through a two-flop synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_skip_control.u_config_crossing.request", "u_skip_control.u_config_crossing.acknowledge",
+          "u_skip_control.u_status_crossing.request", "u_skip_control.u_status_crossing.acknowledge"]
+reason = "handshake request and acknowledge between clk and pclk, each through a two-flop synchronizer"
+
+# The held bundle stands still from the request until the acknowledge
+# returns, and is taken only in the cycle that the synchronized request
+# first shows.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_skip_control.u_config_crossing.held"]
+to     = ["u_skip_control.u_config_crossing.bundle"]
+reason = "configuration bundle held in pclk and captured in clk on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_skip_control.u_status_crossing.held"]
+to     = ["u_skip_control.u_status_crossing.status"]
+reason = "statistics held in clk and captured in pclk on the synchronized request"
+
+# Each reset is asserted asynchronously and released through its own
+# synchronizer; the entries hold in the functional mode.
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n"]
+to     = ["u_core_reset.u_sync.stage_first"]
+reason = "core reset pin, released through the core's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["presetn"]
+to     = ["u_apb_reset.u_sync.stage_first"]
+reason = "APB reset pin, released through the register file's reset synchronizer"

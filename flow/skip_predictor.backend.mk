@@ -105,9 +105,11 @@ SRAM_LIBS     := $(foreach sram,$(TOP_SRAMS),$(KIT_LIB_DIR)/$(sram).lib)
 .PHONY: skip_predictor.flat_timing
 
 $(TOP_SPEF): $(TOP_BUILD)/9_final.odb flow/spef.tcl
+	@mkdir -p $(@D)
 	$(call layout,$(TOP_ENV) SPEF_FILE=$@,flow/spef.tcl,$(TOP_BUILD)/logs/10_spef.log)
 
 $(TILE_SPEF): $(TILE_BUILD)/9_final.odb flow/spef.tcl
+	@mkdir -p $(@D)
 	$(call layout,$(TILE_ENV) SPEF_FILE=$@,flow/spef.tcl,$(TOP_BUILD)/logs/10_tile_spef.log)
 
 skip_predictor.flat_timing: $(TOP_FINAL_V) $(TILE_FINAL_V) $(TOP_SPEF) $(TILE_SPEF) scripts/flat_timing.tcl

@@ -1,0 +1,135 @@
+# ----------------------------------------------------------------------------
+# flat_timing.tcl
+# Flat timing of the top with its tiles, and the tiles' loops
+# ----------------------------------------------------------------------------
+
+set corner       $::env(CORNER)
+set kit_dir      $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $kit_dir/lib/NLDM
+set report_file  $::env(REPORT_FILE)
+set tile_pattern u_tile_*
+
+foreach name {TOP_NETLIST TILE_NETLIST TOP_SPEF TILE_SPEF SDC_FILE} {
+    if {![file exists $::env($name)]} {
+        error "$name: $::env($name) does not exist"
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+
+# The kit's cells and the SRAMs' views; each tile is read as its routed
+# netlist, not as its model.
+foreach vt {L R SL} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_*.lib]
+    foreach group {INVBUF SIMPLE AO OA} {
+        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_211120.lib.gz \
+                          $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_220122.lib.gz]
+    }
+}
+foreach lib $::env(SRAM_LIBS) {
+    read_liberty $lib
+}
+read_verilog $::env(TILE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design skip_predictor
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------------
+
+read_spef $::env(TOP_SPEF)
+set tiles [get_cells $tile_pattern]
+if {[llength $tiles] != 12} {
+    error "[llength $tiles] tile instances, not 12"
+}
+foreach tile $tiles {
+    read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
+}
+
+set channel [open $report_file w]
+proc line {text} {
+    global channel
+    puts $text
+    puts $channel $text
+}
+
+# A net without parasitics would be timed as ideal, so the run stops on one.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    puts $annotation
+    error "the annotation report has no count of unannotated drivers"
+}
+# An output that drives nothing, such as a full adder's unused carry or an
+# SRAM's unread data bit, has no wire to annotate.
+set loaded {}
+foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        error "the annotation report names $name, which is no pin"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        lappend loaded $name
+    }
+}
+if {[llength $loaded] || $partial > 0} {
+    puts $annotation
+    error "[expr {[llength $loaded] + $partial}] drivers of loaded nets have no parasitics, such as [lindex $loaded 0]"
+}
+line [format "annotation: %d drivers without parasitics, none of them loaded" $missing]
+
+# ---------------------------------------------------------------------------
+# Whole design
+# ---------------------------------------------------------------------------
+
+set setup [worst_slack -max]
+set hold  [worst_slack -min]
+line [format "flat %s: setup %.1f ps, hold %.1f ps, tns %.1f ps" $corner $setup $hold [total_negative_slack -max]]
+
+# ---------------------------------------------------------------------------
+# Loops of each tile
+# ---------------------------------------------------------------------------
+
+# The accumulator's add-and-clear loop and the best-select compare-and-select
+# loop, each from its registers back to them.
+set loops {
+    accumulator {*u_quads.upper_acc* *u_quads.lower_acc*}
+    best_select {*u_quad_best.best_* *u_whole_best.best_*}
+}
+
+proc loop_slack {registers delay} {
+    set paths [find_timing_paths -from $registers -to $registers -path_delay $delay -group_path_count 1]
+    if {![llength $paths]} {
+        return ""
+    }
+    get_property [lindex $paths 0] slack
+}
+
+line [format "%-10s %-12s %12s %12s %6s" tile loop "setup (ps)" "hold (ps)" flops]
+foreach tile [lsort -dictionary [lmap cell $tiles { get_full_name $cell }]] {
+    foreach {loop patterns} $loops {
+        set registers {}
+        foreach pattern $patterns {
+            lappend registers {*}[get_cells $tile/$pattern -filter "is_sequential"]
+        }
+        if {![llength $registers]} {
+            error "$tile has no register of the $loop loop"
+        }
+        set setup [loop_slack $registers max]
+        set hold  [loop_slack $registers min]
+        if {$setup eq "" || $hold eq ""} {
+            error "no path closes the $loop loop in $tile"
+        }
+        line [format "%-10s %-12s %12.1f %12.1f %6d" $tile $loop $setup $hold [llength $registers]]
+    }
+}
+close $channel

@@ -148,3 +148,62 @@ rate-control pins, 64 on M4 along the notch's west edge and 16 on M5 along its s
 where the pin meets the notch. The router treats the notch as an obstruction, and a pin that ends exactly on
 the notch edge touches it. The pins of the outer edges, which end on the die's box, have none. The pins are to be
 placed a grid step inside the notch edge, which needs the floorplan and every stage again.
+
+6. Sign-off
+===========
+
+The whole sign-off run (``build/signoff/skip_predictor_full``, patience 4, 8 jobs) started at the routed layout of
+this record. The first groups ended as below.
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 106 s
+   FAIL  structure    5 of 6 items passed, 111 s
+           fail unread_input: 32 unread inputs not listed under [[allow]] what = "unread_input": chk_data[10], ...
+   PASS  design       14 of 14 items passed, 126 s
+   PASS  coverage     3 of 3 items passed, 135 s
+   PASS  bench        15 of 15 items passed, 145 s
+   FAIL  equiv        5 of 6 items passed, 255 s
+           fail macros: 48 of 6081 macro inputs differ from the synthesised netlist: u_tile_9/scan_in[0], ...
+   PASS  placement    4 of 4 items passed, 334 s
+   FAIL  crossings    1 of 2 items passed, 460 s
+           fail unlisted/func: 129 crossings with no [[crossing]] entry: presetn (asynchronous) to ...
+   PASS  gatesim      22 of 22 items passed, 545 s
+   PASS  grid         7 of 7 items passed, 904 s
+   PASS  mutants      2 of 2 items passed, 1327 s
+
+The causes and what followed:
+
+- structure: the inputs that the interface ignores (``chk_data[15:3]``, the descriptor's reserved bits,
+  ``paddr[1:0]``) have no load. They need an ``[[allow]]`` entry naming each, which waits for the run's full list.
+- equiv: the tiles' ``scan_in`` pins are tied in the synthesized netlist and joined to the top's chains in the
+  layout. The configuration's ``[[inserted]]`` entry now names them (``u_tile_*/scan_in*``); not yet run again.
+- crossings: the two four-phase handshakes between ``clk`` and ``pclk``, their held bundles and the two reset pins
+  had no entry. They now have one each (synchronizer, qualified and reset, with reasons); not yet run again.
+
+The layout was built from the top's netlist as synthesized before the last change of the configuration crossing's
+RTL (commit 969c11f) and of the reset pins' input delays. The top's synthesis has since been run again by make, so
+the next make of any top stage rebuilds the top from its floorplan, and the next sign-off needs that layout.
+
+7. Flat timing and loops
+========================
+
+``make skip_predictor.flat_timing`` reads the top's and the tile's routed netlists, extracts each level's database
+once (the kit has one set of rules) and reads the tile's parasitics for each of the twelve instances. It stops on a
+missing file, on an annotation report that it cannot read (seen on the first run, whose report has another form)
+and on a loaded net without parasitics; 31 drivers without a load (unused carries and unread SRAM bits) have none.
+It was run on this layout by hand with the same commands, since make would now rebuild the top first.
+
+.. table:: Flat timing of the routed top with its tiles
+
+   ======  ==============  ==============  ====================================
+   Corner  Setup (ps)      Hold (ps)       Loops in every tile (setup, hold)
+   ======  ==============  ==============  ====================================
+   SS      +17.5           +29.7           accumulator +137.1, +44.7;
+                                           best select +725.4, +53.8
+   FF      +267.3          +10.8           -
+   ======  ==============  ==============  ====================================
+
+Flat setup at SS is 37 ps below the top's own figure (+54.8 ps), which times the tiles by their models; the worst
+flat path was not examined in this run. Each loop reads the same in all twelve tiles to 0.1 ps, since it starts and
+ends inside one tile, behind the tile's own tree.

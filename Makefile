@@ -257,14 +257,15 @@ skip_predictor.checks: $(TOP_NETLIST) $(TOP_DEF)
 # Pictures
 # ---------------------------------------------------------------------------
 
-# Drawn by scripts/layout_picture.tcl from the placed DEF of each level.
+# Drawn by scripts/layout_picture.tcl from the placed DEF of the tile and the
+# final DEF of the top.
 PICTURE_TOOL := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
 .PHONY: pictures
 
 pictures: doc/images/$(TOP).png doc/images/$(TILE).png
 
-doc/images/$(TOP).png: $(TOP_DEF) scripts/layout_picture.tcl
+doc/images/$(TOP).png: $(TOP_FINAL_DEF) scripts/layout_picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=640 MACRO_LEFS='$(TOP_MACRO_LEFS)' \
 	    $(PICTURE_TOOL) scripts/layout_picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1 || { tail -5 $(TOP_BUILD)/logs/picture.log; exit 1; }
 

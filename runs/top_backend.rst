@@ -172,6 +172,11 @@ this record. The first groups ended as below.
    PASS  grid         7 of 7 items passed, 904 s
    PASS  mutants      2 of 2 items passed, 1327 s
 
+Later in the same run lvs passed (7 of 7 items, 2,164 s), and the timer's reports of the functional mode read,
+before the check's own verdict, +48.0 ps of setup and +28.6 ps of hold at SS and +201.0 ps of setup and +18.7 ps
+of hold at TT, with no slew, capacitance or fanout violator at either corner. The other checks (timing's verdict,
+electrical, routing, power, drop, drc, levels, rtl) had not ended when this record was written.
+
 The causes and what followed:
 
 - structure: the inputs that the interface ignores (``chk_data[15:3]``, the descriptor's reserved bits,

@@ -174,8 +174,11 @@ this record. The first groups ended as below.
 
 Later in the same run lvs passed (7 of 7 items, 2,164 s), and the timer's reports of the functional mode read,
 before the check's own verdict, +48.0 ps of setup and +28.6 ps of hold at SS and +201.0 ps of setup and +18.7 ps
-of hold at TT, with no slew, capacitance or fanout violator at either corner. The other checks (timing's verdict,
-electrical, routing, power, drop, drc, levels, rtl) had not ended when this record was written.
+of hold at TT, with no slew, capacitance or fanout violator at either corner. rtl then failed: 2 of 5,409 registers'
+next states were undecided with differences elsewhere (``u_result_reduction.u_north.u_leg_merge.out_sad[15]``,
+``u_skip_control.u_threshold_controller.pending_threshold[2]``), and the tiles' ``scan_in`` pins differ as in equiv.
+The other checks (timing's verdict, electrical, routing, power, drop, drc, levels) had not ended when this record was
+written.
 
 The causes and what followed:
 

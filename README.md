@@ -7,7 +7,7 @@ full-resolution search, with every Nth predicted skip sent back as a check. It i
 (943 ps) at the SS corner as twelve instances of one hardened SAD tile (`sad_tile`, ten candidates per tile)
 under a top (`skip_predictor`) with thirteen SRAMs.
 
-<img src="doc/images/skip_predictor.png" alt="Placed top level: north and east legs of tiles around the SRAM block" width="320">
+<img src="doc/images/skip_predictor.png" alt="Routed top level: north and east legs of tiles around the SRAM block" width="320">
 
 **Status: not signed off.** The tile passes the whole sign-off. The top is routed to GDS; its sign-off is open.
 
@@ -20,8 +20,10 @@ Tile figures come from the sign-off command's full run, the others from the runs
 |---|---|---|---|
 | Core clock, SS, 5% OCV, tile | 943 ps, setup slack >= 0 | +5.7 ps (TT +66.0, FF +98.5) | fb72d40, tile sign-off |
 | Hold, SS and FF, tile | >= 0 | +27.2 ps SS, +12.9 ps FF | fb72d40, tile sign-off |
-| Core clock, SS, top | 943 ps | +72.6 ps placed, ideal clocks; not routed | 8840843, top placement |
-| APB clock | 200 MHz | in the top's placed timing above | 8840843, top placement |
+| Loops in each of the 12 tiles, SS, flat | one cycle | accumulator +137.1 ps, best select +725.4 ps | 02aa82a, `make skip_predictor.flat_timing` |
+| Core clock, SS, top | 943 ps | +54.8 ps routed; +17.5 ps flat with the twelve tiles' parasitics | 66e5e25, 02aa82a, top back end and flat timing |
+| APB clock | 200 MHz | in the top's routed timing above | 66e5e25, top back end |
+| Hold, FF, top | >= 0 | +10.8 ps routed and flat | 66e5e25, 02aa82a |
 | Port budgets | 377 / 472 / 330 ps, APB 2.5 ns | held by the SDC; early sign-off passes sdc, constrained, exceptions | 31ba260, CI |
 | SLVT share, each level | <= 35% | tile 9.3% (sign-off netlist), top 10.6% (placed) | fb72d40; 8840843 |
 | Static IR drop | 3% per rail: tile 1%, top 2% | tile 0.29%; top not yet run | fb72d40, tile sign-off |
@@ -31,7 +33,7 @@ Tile figures come from the sign-off command's full run, the others from the runs
 | Tile size | about 24,000 cells | 16,669 synthesized (C = 10, the largest allowed) | cffb38d, first synthesis |
 | Top's own size | about 16,000 cells | 23,630 synthesized | cffb38d, first synthesis |
 | Starting utilization | tile 58%, top 52% | tile 58.0% at the floorplan; top 12.9% placed | fb72d40; 8840843 |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS (27 of 27); top not yet run | fb72d40 |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS (27 of 27); top's first run unfinished, misses in `signoff/pending` | fb72d40; 66e5e25 |
 
 ## What is closed and what is open
 
@@ -52,8 +54,9 @@ Open:
 - The top's utilization is 12.9% against the specification's 52%: the outline is set by the tiles' legs and the
   SRAM block, not by the top's cells, so 52% cannot be reached with the plan's floorplan.
 - The tile is 30.5% below its planned size at the largest allowed C; nothing was padded.
-- Flat timing across the hierarchy with the loop report has a script and a make target but no recorded run yet.
-  The RTL is not yet frozen.
+- The routed top predates the configuration-crossing fix of commit 969c11f and is to be laid out again from the new
+  synthesis, with the rate-control pins a grid step inside the notch edge (160 router markers there now).
+- The RTL is not yet frozen.
 
 ## Building and testing
 

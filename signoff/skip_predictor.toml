@@ -63,6 +63,31 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after placement, through the tiles' own chains"
 
 # ---------------------------------------------------------------------------
+# Inputs that the interface ignores
+# ---------------------------------------------------------------------------
+
+# Skip Predictor Interface: the block counts beats from the descriptor and
+# does not check pix_tlast (section 5); descriptor bits 7, 15 and 31:20 are
+# reserved and ignored (section 4); check result bits 15:3 are ignored
+# (section 8); paddr[1:0] is ignored (section 11). Bit 0
+# of each predictor component cannot change q(v) = floor((v + 2) / 4)
+# (section 3.1), so pred_x[0] and pred_y[0], descriptor bits 32 and 48, have
+# no load either.
+[[allow]]
+what   = "unread_input"
+names  = [
+    "pix_tlast",
+    "chk_data[3]", "chk_data[4]", "chk_data[5]", "chk_data[6]", "chk_data[7]", "chk_data[8]", "chk_data[9]",
+    "chk_data[10]", "chk_data[11]", "chk_data[12]", "chk_data[13]", "chk_data[14]", "chk_data[15]",
+    "desc_data[7]", "desc_data[15]", "desc_data[20]", "desc_data[21]", "desc_data[22]", "desc_data[23]",
+    "desc_data[24]", "desc_data[25]", "desc_data[26]", "desc_data[27]", "desc_data[28]", "desc_data[29]",
+    "desc_data[30]", "desc_data[31]",
+    "desc_data[32]", "desc_data[48]",
+    "paddr[0]", "paddr[1]",
+]
+reason = "inputs that the interface ignores, or whose value cannot change the result"
+
+# ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------
 

@@ -153,6 +153,11 @@ the pins lie on the sides listed below (Skip Predictor Specification, section 8.
    Notch edges                ``rc_*``, near the inner corner
    =========================  ====================================================================================
 
+The pins on the west and south edges stand flush with the outline. The rate-control pins stand 72 nm inside the notch
+edges (M4 pins on the notch's west edge, M5 pins on its south edge): the router takes the notch as an obstruction,
+and the kit's spacing to a wide shape (72 nm on M4 and M5) then holds between it and each pin's end. The
+rate-control partition reaches each pin across the notch edge on the pin's layer.
+
 The top routes on M1 to M7, and M8 and M9 carry its power mesh.
 
 7. Power

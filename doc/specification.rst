@@ -318,6 +318,8 @@ The top's pins are placed by side as listed below.
    =========================  ====================================================================================
 
 The rate-control pins are served by registers in the channel between the legs, within the 330 ps budget of the port.
+They stand 72 nm inside the notch edges, the kit's spacing to a wide shape on M4 and M5: the router takes the notch as
+an obstruction, and pins flush with its edges each gave a short and an end-of-line marker in the final wiring check.
 
 8.4 Layers and utilization
 --------------------------

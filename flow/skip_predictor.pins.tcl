@@ -13,8 +13,9 @@ proc port_bits {pattern} {
 
 # Pins spread evenly over a stretch of one edge, on the tracks of their
 # layer. Side west or east takes a horizontal layer; south or north a
-# vertical one. The die lies to the east of a west edge, and so on.
-proc place_edge {pins side from to} {
+# vertical one. The die lies to the east of a west edge, and so on. A pin
+# stands setback um inside its edge.
+proc place_edge {pins side from to {setback 0.0}} {
     global pins_layer_horizontal pins_layer_vertical
     set vertical [expr {$side in {south north}}]
     set layer [[ord::get_db_tech] findLayer [expr {$vertical ? $pins_layer_vertical : $pins_layer_horizontal}]]
@@ -32,10 +33,10 @@ proc place_edge {pins side from to} {
     foreach pin $pins {
         set along [format %.3f [expr {$offset + $track * $pitch}]]
         switch $side {
-            west  { set location [list [expr {$::edge_x + $half_length}] $along] }
-            east  { set location [list [expr {$::edge_x - $half_length}] $along] }
-            south { set location [list $along [expr {$::edge_y + $half_length}]] }
-            north { set location [list $along [expr {$::edge_y - $half_length}]] }
+            west  { set location [list [expr {$::edge_x + $half_length + $setback}] $along] }
+            east  { set location [list [expr {$::edge_x - $half_length - $setback}] $along] }
+            south { set location [list $along [expr {$::edge_y + $half_length + $setback}]] }
+            north { set location [list $along [expr {$::edge_y - $half_length - $setback}]] }
         }
         set size [expr {$vertical ? [list $width [expr {2 * $half_length}]] : [list [expr {2 * $half_length}] $width]}]
         place_pin -pin_name $pin -layer [$layer getName] -location $location -pin_size $size
@@ -79,15 +80,20 @@ place_edge $south south $corner_gap [expr {$sram_x - $corner_gap}]
 
 # Rate control meets the block at the inner corner of the L, between the
 # legs: the scale comes in on the notch's south edge, the statistics leave on
-# its west edge.
+# its west edge. The router reads the notch as an obstruction, and the
+# kit's spacing to a wide shape (72 nm on M4 and M5) then holds between it
+# and a pin's end: the pins stand that far inside the notch edges, where a
+# pin flush with the edge gave a short and an end-of-line marker each.
 set edge_y $notch_y
-place_edge [port_bits rc_scale*] north [expr {$notch_x + $corner_gap}] [expr {$notch_x + $pins_notch_reach}]
+place_edge [port_bits rc_scale*] north [expr {$notch_x + $corner_gap}] [expr {$notch_x + $pins_notch_reach}] \
+    $pins_notch_setback
 set edge_x $notch_x
 set statistics {}
 foreach pattern {rc_frame_start rc_stat_valid rc_stat_tag* rc_stat_skips* rc_stat_checks* rc_stat_misses* rc_stat_threshold*} {
     lappend statistics {*}[port_bits $pattern]
 }
-place_edge $statistics east [expr {$notch_y + $corner_gap}] [expr {$notch_y + $pins_notch_reach}]
+place_edge $statistics east [expr {$notch_y + $corner_gap}] [expr {$notch_y + $pins_notch_reach}] \
+    $pins_notch_setback
 
 # ---------------------------------------------------------------------------
 # Every port placed

@@ -75,6 +75,7 @@ set pin_sides               {{pix_* left} {desc_* left} {p* left} {clk left} {rs
 set pins_layer_horizontal   M4
 set pins_layer_vertical     M5
 set pins_notch_reach        60.0
+set pins_notch_setback      0.072
 
 # ---------------------------------------------------------------------------
 # Routing layers
@@ -184,8 +185,21 @@ set hold_margin             10
 # Capacity held back per layer for detailed routing. The top's wires are
 # long and straight, and its pins are few: the tiles' on M5, the SRAMs' on
 # M4. M6 and M7, the only layers over the macros, keep nothing back, the
-# lower layers less than in the tile.
-set groute_adjustments      {M2 0.20 M3 0.10 M4 0.20 M5 0.10 M6 0.0 M7 0.0}
+# lower layers less than in the tile. The horizontal layers keep back 0.15.
+#
+# The operand bus's run east through the SRAM block's middle row, between the
+# bank rows, fills the horizontal layers there. On the placement of the
+# configuration-crossing fix's netlist, every trial route of the same
+# placement ended with one to six gcell edges one track over their adjusted
+# capacity, each with free tracks left, and the edges moved with each change:
+# reserves of 0.20, 0.15 and 0.10 on M2 and M4 left 4, 2 and 1; 150 rounds in
+# place of 50 left the same 2; M5 strap pairs 10.8 um apart left 6; taking the
+# strap pair off the column that held most of them (x = 120.2 um, whose via
+# stacks to the rails take M4 tracks) moved them to the east entry box's edge
+# and a tile corner. Detailed routing starts from such a route as long as no
+# edge is short of tracks and the overflow stays within the bound below.
+set groute_overflow_bound   8
+set groute_adjustments      {M2 0.15 M3 0.10 M4 0.15 M5 0.10 M6 0.0 M7 0.0}
 
 # ---------------------------------------------------------------------------
 # Detailed route

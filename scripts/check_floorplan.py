@@ -255,7 +255,7 @@ def check_pin_sides(settings, design):
         if not pin["shapes"]:
             failures.append(f"pin {name} is not placed")
             continue
-        edges = design.pin_edge(name)
+        edges = design.pin_edge(name, notch_setback=float(settings.get("pins_notch_setback", 0.0)))
         if wanted not in edges:
             failures.append(f"pin {name} is on {', '.join(sorted(edges)) or 'no edge'}, not {wanted}")
         elif wanted == "notch" and "pins_notch_reach" in settings:

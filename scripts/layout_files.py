@@ -300,23 +300,30 @@ class Def:
                 crossings += 1
         return crossings % 2 == 1
 
-    def pin_edge(self, name, tolerance=0.001):
+    def pin_edge(self, name, tolerance=0.001, notch_setback=0.0):
         """The die edges that a pin's shapes touch: top, bottom, left and right
-        of the die's box, or notch for an edge of the outline inside the box."""
+        of the die's box, or notch for an edge of the outline inside the box.
+        A pin counts on a notch edge when it stands up to notch_setback um
+        inside it."""
         left, bottom, right, top = self.die
         edges = set()
         points = self.outline
+        inset = tolerance + notch_setback
         for shape in self.pins[name]["shapes"]:
             x1, y1, x2, y2 = shape["box"]
             for (ax, ay), (bx, by) in zip(points, points[1:] + points[:1]):
                 if ay == by and min(ax, bx) - tolerance <= x1 and x2 <= max(ax, bx) + tolerance:
-                    if abs(y2 - ay) <= tolerance or abs(y1 - ay) <= tolerance:
-                        edges.add("top" if abs(ay - top) <= tolerance else
-                                  "bottom" if abs(ay - bottom) <= tolerance else "notch")
+                    if abs(ay - top) <= tolerance or abs(ay - bottom) <= tolerance:
+                        if abs(y2 - ay) <= tolerance or abs(y1 - ay) <= tolerance:
+                            edges.add("top" if abs(ay - top) <= tolerance else "bottom")
+                    elif -tolerance <= ay - y2 <= inset or -tolerance <= y1 - ay <= inset:
+                        edges.add("notch")
                 if ax == bx and min(ay, by) - tolerance <= y1 and y2 <= max(ay, by) + tolerance:
-                    if abs(x1 - ax) <= tolerance or abs(x2 - ax) <= tolerance:
-                        edges.add("left" if abs(ax - left) <= tolerance else
-                                  "right" if abs(ax - right) <= tolerance else "notch")
+                    if abs(ax - left) <= tolerance or abs(ax - right) <= tolerance:
+                        if abs(x1 - ax) <= tolerance or abs(x2 - ax) <= tolerance:
+                            edges.add("left" if abs(ax - left) <= tolerance else "right")
+                    elif -tolerance <= ax - x2 <= inset or -tolerance <= x1 - ax <= inset:
+                        edges.add("notch")
         return edges
 
 

@@ -247,11 +247,14 @@ skip_predictor.early: $(TOP_DEF)
 # Project checks
 TOP_LEF_OPTIONS := $(addprefix --lef ,$(TOP_MACRO_LEFS))
 
+# Each check runs, and the target fails after the last if any failed.
 skip_predictor.checks: $(TOP_NETLIST) $(TOP_DEF)
-	python3 scripts/check_slvt_share.py --netlist $(TOP_NETLIST) --def $(TOP_DEF)
-	python3 scripts/check_utilization.py --settings $(TOP_SETTINGS) --def $(TOP_DEF) $(TOP_LEF_OPTIONS)
+	@status=0; \
+	python3 scripts/check_slvt_share.py --netlist $(TOP_NETLIST) --def $(TOP_DEF) || status=1; \
+	python3 scripts/check_utilization.py --settings $(TOP_SETTINGS) --def $(TOP_DEF) $(TOP_LEF_OPTIONS) || status=1; \
 	python3 scripts/check_floorplan.py --settings $(TOP_SETTINGS) --def $(TOP_DEF) --scan-chains $(TOP_BUILD)/scan_chains.tsv \
-	    $(TOP_LEF_OPTIONS)
+	    $(TOP_LEF_OPTIONS) || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Pictures

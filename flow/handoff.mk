@@ -20,7 +20,7 @@ handoff: sad_tile.backend skip_predictor.backend $(TOP_SPEF) $(TILE_SPEF)
 # Every level from its RTL to GDS, the sign-off command on each, and the
 # project's own checks
 signoff: sad_tile.signoff skip_predictor.signoff skip_predictor.flat_timing skip_predictor.latency_check \
-         skip_predictor.scan_sim skip_predictor.reset_sim
+         skip_predictor.scan_sim skip_predictor.reset_sim skip_predictor.checks
 
 # ---------------------------------------------------------------------------
 # Views of the top for the chip

@@ -9,9 +9,10 @@ Utilization counts standard cells, taps and macros over the area of the
 placement rows, as the flow's floorplan does. The floorplan target is
 floorplan_utilization of the settings; placement, repair and taps may add up to
 place_max_utilization. A placed design below the target was not sized from its
-netlist and fails too, unless the settings say that macros bind the outline
-(floorplan_cells_bind 0), where the target is a ceiling. Macros stand
-outside the rows and count on neither side.
+netlist and fails too. Where the settings say that macros bind the outline
+(floorplan_cells_bind 0), the check says so and still fails a design under the
+target: the specification's starting utilization is then unmet, not waived.
+Macros stand outside the rows and count on neither side.
 """
 
 import argparse
@@ -47,11 +48,8 @@ def check(settings, design, lef):
     if placed > ceiling:
         failures.append(f"placed utilization {placed:.1f} % is over {ceiling:.0f} %")
     if settings.get("floorplan_cells_bind", "1") == "0":
-        print(f"utilization: the outline is bound by its macros, not by its cells, so the target "
-              f"{target:.0f} % is a ceiling and a lower utilization is expected")
-        if placed > target:
-            failures.append(f"placed utilization {placed:.1f} % is over the target {target:.0f} %")
-    elif placed < target - BELOW_TARGET:
+        print("utilization: the settings say that the macros, not the cells, bind the outline")
+    if placed < target - BELOW_TARGET:
         failures.append(f"placed utilization {placed:.1f} % is under the target {target:.0f} %")
     return failures
 

@@ -56,11 +56,15 @@ model = "tb/models/fakeram_256x64.sv"
 # Scan
 # ---------------------------------------------------------------------------
 
+# The stitching joins each tile's scan_in pins to the top's chains, where the
+# synthesized netlist ties them low. In the functional mode a tile reads
+# scan_in only under its own scan_en, which the top holds low with the top's,
+# so the pins are held at 0 in both netlists for the comparison.
 [[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
+hold   = { scan_en = 0, "u_tile_*/scan_in*" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after placement, through the tiles' own chains"
+reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after placement, through the tiles' own chains, whose scan_in pins are unread while scan_en is low"
 
 # ---------------------------------------------------------------------------
 # Inputs that the interface ignores

@@ -331,7 +331,8 @@ is fixed at RTL freeze and then joins the specification's limits.
 At C = 10 the SRAM block sets both sides of the outline, 375.4 x 462.2 um, and the legs' spare height goes into
 their middle channels. The top's own cells then fill 7.3% of their rows at the floorplan and 12.9% after placement,
 far below 52%, because a smaller outline would not hold the SRAMs (Run record: derivation of the top's outline).
-The 52% is therefore kept as a ceiling, and the shortfall is listed as an open item.
+The 52% target is therefore unmet at the top; the project's utilization check fails on it, and the shortfall is
+listed as an open item.
 
 9. Clock, scan and power structure
 ==================================

@@ -84,8 +84,9 @@ block 148.0 x 196.2 um, which holds neither the two bank rows nor the block buff
 
 The top's utilization binds nothing. At 52% the top's own cells need 7,393 um\ :sup:`2` of rows, and the outline
 leaves 52,596 um\ :sup:`2` once the macros, their 1.08 um halos and the notch are taken out, so the floorplan stands
-at 7.3% and the placement, with its repeaters, at 12.9%. A smaller outline would not hold the SRAMs, and 52% is
-checked as a ceiling.
+at 7.3% and the placement, with its repeaters, at 12.9%. A smaller outline would not hold the SRAMs. The target of
+52% is therefore unmet; ``scripts/check_utilization.py`` fails the top on it, and the miss stands in the pending
+list under ``utilization``.
 
 4. Result
 =========
@@ -99,8 +100,8 @@ The resulting outline is listed below, as the floorplan script and ``scripts/che
    ==================================  ======================================================
    Die box                             (0, 0) to (375.408, 462.240) um
    Width x height                      375.408 x 462.240 um
-   Box area                            173,528.6 um\ :sup:`2`
-   die_area_um2 (the L)                138,782.9 um\ :sup:`2`
+   die_area_um2 (the box)              173,528.6 um\ :sup:`2`, as the sign-off command reports it
+   Area of the L                       138,782.9 um\ :sup:`2`
    Notch                               150.336 x 231.120 um from (225.072, 231.120) to the NE corner
    Slot grid                           5 columns of 75.08 um by 4 rows of 115.56 um
    Plain channels between tiles        11.88 um

@@ -82,11 +82,15 @@ set_output_delay {*}$config -min 0            [get_ports {prdata pready pslverr}
 # ---------------------------------------------------------------------------
 
 # Reset pins keep the functional budget of their clock: the bound below
-# covers every path from them, so they are not held to the shift budget.
-set_input_delay  {*}$core   -max 330 [get_ports rst_n]
-set_input_delay  {*}$core   -min 0   [get_ports rst_n]
-set_input_delay  {*}$config -max 330 [get_ports presetn]
-set_input_delay  {*}$config -min 0   [get_ports presetn]
+# covers every path from them, so they are not held to the shift budget. As
+# in the functional mode, the budget counts from the clock's edge, not from
+# the registers' mean arrival: the bound ignores clock latency, and a
+# reference pin added the whole tree's latency (568 ps) to it, which missed
+# by 21.7 ps at SS in the top's sign-off.
+set_input_delay  -clock clk  -max 330 [get_ports rst_n]
+set_input_delay  -clock clk  -min 0   [get_ports rst_n]
+set_input_delay  -clock pclk -max 330 [get_ports presetn]
+set_input_delay  -clock pclk -min 0   [get_ports presetn]
 
 # Bounds of the asynchronous inputs and of the crossings, alike in every mode
 source [file join $constraints_dir skip_predictor.crossings.sdc]

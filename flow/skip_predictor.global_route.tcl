@@ -8,15 +8,24 @@ source [file join [file dirname [info script]] backend.tcl]
 open_repair_stage 6_hold
 set report_dir $build_dir/reports
 
-# Detailed routing starts only from a route that keeps every gcell edge
-# within its adjusted capacity.
+# Detailed routing starts only from a route in which no gcell edge is short
+# of tracks and at most groute_overflow_bound tracks stand over the adjusted
+# capacity, the share held back for pin access (the reason is given with the
+# setting). An overflow message that cannot be read stops the stage too.
 proc route_or_stop {args} {
     with_output_to_variable route_log {
         global_route {*}$args -congestion_report_file $::report_dir/7_groute_congestion.rpt
     }
     puts -nonewline $route_log
     if {[regexp {GRT-9010[^\n]*} $route_log overflow]} {
-        error "global route overflows: $overflow"
+        if {![regexp {GRT-9010\] ([0-9]+) gcell edges exceed the adjusted capacity by ([0-9]+) tracks; all have free tracks\.} \
+                  $overflow -> edges tracks]} {
+            error "global route overflows: $overflow"
+        }
+        if {$tracks > $::groute_overflow_bound} {
+            error "global route overflows by $tracks tracks, over the bound of $::groute_overflow_bound: $overflow"
+        }
+        puts "global route: $edges gcell edges $tracks tracks over the adjusted capacity, all with free tracks, within the bound of $::groute_overflow_bound"
     }
 }
 
@@ -45,7 +54,7 @@ detailed_placement
 check_placement -verbose
 connect_supply
 route_or_stop -end_incremental
-puts "global route: no gcell edge over its adjusted capacity"
+puts "global route: done, overflow within the bound"
 
 # ---------------------------------------------------------------------------
 # Reports

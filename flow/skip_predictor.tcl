@@ -108,6 +108,15 @@ set grid_sram_m5            {0.12 0.072 5.4 1.0}
 set grid_m6                 {0.288 0.096 10.8 1.08}
 set grid_m7                 {0.544 0.096 10.8 2.16}
 
+# Over the tiles, M6 straps every 5.4 um in place of the core grid's 10.8.
+# A tile's M5 straps are 0.12 um wide, about 3.9 ohm/um, and with crossings
+# every 10.8 um the sign-off drop at the top reached 4.08% (VDD) and 3.81%
+# (VSS) at the tiles against 2%, the top's cells staying near 1.5%; the
+# largest currents ran along the tiles' M5 straps between two crossings.
+# The denser straps take 11% of M6 over the tiles, where the bus used 30 to
+# 60% of it.
+set grid_tile_m6            {0.288 0.096 5.4 2.7}
+
 # M8 and M9 carry the mesh. Each rail has a strap every 25 um, so that bump
 # sites on a 50 um grid land on straps of their own rail.
 set grid_m8                 {1.6 10.9 25.0 4.0}

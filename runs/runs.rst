@@ -30,4 +30,13 @@ not produce the figure.
    a88f710     top       hold repair     +13.0     0         +10.0    -         -     -           top_backend
    a88f710     top       global route    +60.4     0         +12.3    0         -     -           top_backend
    a88f710     top       detailed route  +54.8     0         +10.8    -         160   -           top_backend
+   6507099     top       placement       +71.5     0         -        -         -     -           top_backend
+   6507099     top       hold repair     +14.3     0         +10.2    -         -     -           top_backend
+   6507099     top       global route    +42.7     0         +12.1    2         -     -           top_backend
+   6507099     top       detailed route  +50.0     0         +13.6    -         0     -           top_backend
+   6507099     top       sign-off groups -21.7     -21.7     +12.7    -         0     5,320       top_backend
+   86607a4     top       placement       +72.9     0         -        -         -     -           top_backend
+   86607a4     top       hold repair     +22.7     0         +10.2    -         -     -           top_backend
+   86607a4     top       global route    +39.2     0         +12.0    1         -     -           top_backend
+   86607a4     top       detailed route  +22.0     0         +11.1    -         0     -           top_backend
    ==========  ========  ==============  ========  ========  =======  ========  ====  ==========  ===================

@@ -490,8 +490,21 @@ meet the plan. The outline is derived from the measured cell area in three steps
    top's utilization on the area that is left is checked against 52%.
 
 The derivation at C = 10 is given in Run record: derivation of the top's outline, which is the source of the outline's numbers.
-The outline is fixed at RTL freeze and is an estimate until then. Apart from the synthesis counts of this section and
-of sections 1 and 9.2, no figure in this document is a measured result.
+Apart from the synthesis counts of this section and of sections 1 and 9.2, no figure in this document is a measured
+result.
+
+11.7 RTL freeze
+---------------
+
+The RTL is frozen at commit 969c11f, the last change to the RTL ("Announce configuration to the core only from the
+first bundle launched after its reset", from the reset-copy test of the second review). The runs that followed
+called for no RTL change: the top laid out from this RTL passed the sign-off command's rtl and equiv checks against
+it (Run record: back end of the top, to GDS, section 8.6), and its bench, coverage and mutant runs met their bars.
+A later RTL change needs its reason from a report, a review or a failing test, and the layout and sign-off again.
+
+The outline is fixed with the freeze: 375.408 x 462.240 um, with a bounding-box area (die_area_um2) of
+173,528.6 um\ :sup:`2`, as recorded in Run record: derivation of the top's outline, for the specification's limits
+as a goal.
 
 12. Settled cases
 =================

@@ -199,3 +199,22 @@ The latency was measured on the RTL and on one case, the workload. The scan shif
 the Verilator build did not finish. The reset run keeps the stream and check ports idle, and only the register file
 sees traffic during a reset. The netlist checks judged the routed top netlist of MD5 bcb7d6cf, and a later layout
 needs them run again.
+
+7. Later layouts
+================
+
+The scan shift and reset runs were repeated by make on the top's second and third layouts (Run record: back end of
+the top, to GDS, sections 8 and 9), each on its routed netlist with the routed tile netlist above.
+
+.. table:: Netlist checks of the later layouts
+
+   ==============  ============  ===================================================  ==============================
+   Layout          Netlist MD5   Scan shift                                           Reset
+   ==============  ============  ===================================================  ==============================
+   Second          -             17 of 17 chains, no wrong bit (``SCAN PASS``)        ``RESET PASS``, 8-cycle resets
+   Third           9563598d      17 of 17 chains, no wrong bit (``SCAN PASS``)        ``RESET PASS``, 8-cycle resets
+   ==============  ============  ===================================================  ==============================
+
+The second layout's netlist was replaced by the third's before its sum was taken. Both layouts keep the chains of
+section 3: chains 0 to 15 of 2,906 or 2,907 flops through three tile chains each, and chain 16 of 237 ``pclk``
+flops.

@@ -8,7 +8,8 @@
   "bench": {"top": "sad_tile_tb",
             "files": ["tb/models/icg_cell.sv", "tb/sad_tile_tb.sv"],
             "inc": [], "data": ["tests/cases/tile"], "seconds": 10,
-            "plusargs": ["+case=stream", "+case=edges", "+case=ties", "+case=predictor", "+case=reset"]},
+            "plusargs": ["+case=stream", "+case=edges", "+case=ties", "+case=predictor", "+case=reset",
+                         "+case=idle"]},
   "spec": "doc/specification.rst",
   "model": "model/tile_model.py",
   "macros": [],

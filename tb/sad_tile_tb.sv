@@ -102,6 +102,7 @@ module sad_tile_tb;
   logic [8*SLICE-1:0]        ref_rows[$];
   logic [8*BLOCK_PIXELS-1:0] cur_rows[$];
   int                        tail_cycles = TAIL_MIN;
+  bit                        idle_noise  = 1'b0;
   string                     case_name;
   string                     case_dir;
 
@@ -274,6 +275,12 @@ module sad_tile_tb;
         for (int q = 0; q < 4; q++)
           ctu.pred_sad[QUAD_SAD_BITS*q +: QUAD_SAD_BITS] = value[q + 1][QUAD_SAD_BITS-1:0];
         have_pred = 1'b1;
+      end else if (key == "idle") begin
+        key = "";
+        void'($sscanf(line, "idle %s", key));
+        if (key != "zero" && key != "noise")
+          fail_now($sformatf("%s:%0d: unparsed line", path, line_number));
+        idle_noise = (key == "noise");
       end else if (key == "tail") begin
         if ($sscanf(line, "tail %d", value[0]) != 1)
           fail_now($sformatf("%s:%0d: unparsed line", path, line_number));
@@ -321,6 +328,14 @@ module sad_tile_tb;
     pred_round     = ROUND_BITS'($urandom);
   endtask
 
+  // Row markers describe the row that op_valid announces, so without one they may carry anything
+  task automatic scramble_markers();
+    op_row_first = 1'($urandom);
+    op_row_last  = 1'($urandom);
+    op_ctu_first = 1'($urandom);
+    op_ctu_last  = 1'($urandom);
+  endtask
+
   task automatic next_cycle();
     @(negedge clk);
     if (reset_left > 0) begin
@@ -338,6 +353,8 @@ module sad_tile_tb;
     op_row_last  = 1'b0;
     op_ctu_first = 1'b0;
     op_ctu_last  = 1'b0;
+    if (idle_noise)
+      scramble_markers();
     scramble_data();
     scramble_predictor();
   endtask
@@ -439,8 +456,8 @@ module sad_tile_tb;
       next_cycle();
       drive_idle();
       if (t == 0)
-        $display("tile bench: case %s, %0d CTUs, %0d candidates, clock %0.3f ns", case_name, ctus.size(), C,
-                 period_ns);
+        $display("tile bench: case %s, %0d CTUs, %0d candidates, clock %0.3f ns, idle markers %s", case_name,
+                 ctus.size(), C, period_ns, idle_noise ? "noise" : "zero");
       if (t == JUDGE_AFTER)
         judging = 1'b1;
     end

@@ -344,13 +344,55 @@ def case_reset(rng, candidates):
     return ctus
 
 
+# ----------------------------------------------------------------------------
+# Idle cycles with noise on the row markers
+# ----------------------------------------------------------------------------
+def case_idle(rng, candidates):
+    last = candidates - 1
+    ctus = []
+
+    window, block = planted(rng, candidates, last, 63, noise=2)
+    ctus.append(Ctu("best at the last candidate of round 63, after 12 idle cycles", window, block, gap=12,
+                    pred_candidate=last, pred_round=63, want_best=(last, 63), want_quads=[(last, 63)] * 4))
+
+    for gap in (1, 2, 3):
+        window, block = uniform(rng, candidates)
+        ctus.append(Ctu(f"uniform random pixels, after a {gap}-cycle gap", window, block, gap=gap,
+                        **random_predictor(rng, candidates)))
+
+    window, block = planted(rng, candidates, 0, 0, noise=2)
+    ctus.append(Ctu("best at candidate 0 of round 0, 16 idle cycles before", window, block, gap=16,
+                    pred_candidate=0, pred_round=0, want_best=(0, 0), want_quads=[(0, 0)] * 4))
+
+    window, block = smooth(rng, candidates)
+    ctus.append(Ctu("smooth content, back to back", window, block, gap=0, **invalid_predictor(rng)))
+
+    window, block = uniform(rng, candidates, levels=4)
+    ctus.append(Ctu("low-contrast random pixels (0 to 3), 5 idle cycles before; idle reset after its result",
+                    window, block, gap=5, pred_candidate=last, pred_round=31,
+                    reset_at=FIRST_KEEP + 9, reset_cycles=6))
+
+    window, block = planted(rng, candidates, 4, 40, noise=2)
+    ctus.append(Ctu("best at candidate 4 of round 40, 9 idle cycles after the reset", window, block, gap=9,
+                    pred_candidate=4, pred_round=40, want_best=(4, 40), want_quads=[(4, 40)] * 4))
+
+    window, block = smooth(rng, candidates)
+    ctus.append(Ctu("smooth content after 40 idle cycles, ends the stimulus", window, block, gap=40,
+                    **random_predictor(rng, candidates)))
+    return ctus
+
+
 CASES = {
     "stream":    (case_stream,    "Random CTUs back to back and between bubbles of 1 to 40 cycles"),
     "edges":     (case_edges,     "Bests planted at the first and last candidate and round"),
     "ties":      (case_ties,      "Equal SADs within a round, across rounds, flat and maximum content"),
     "predictor": (case_predictor, "Predictor capture at every candidate and with pred_valid low"),
     "reset":     (case_reset,     "Reset in the middle of a CTU and while a result drains"),
+    "idle":      (case_idle,      "Idle cycles with noise on the row markers"),
 }
+
+# Markers in the cycles without op_valid: zero, or random in every cycle
+IDLE_MARKERS = {"idle": "noise"}
 
 
 # ----------------------------------------------------------------------------
@@ -405,6 +447,8 @@ def write_case(name, candidates, output=OUTPUT):
         f"// {title}",
         f"candidates {candidates}",
     ]
+    if name in IDLE_MARKERS:
+        lines.append(f"idle {IDLE_MARKERS[name]}")
     for index, ctu in enumerate(ctus):
         window = np.asarray(ctu.window, dtype=np.int64)
         block = np.asarray(ctu.block, dtype=np.int64)

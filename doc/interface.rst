@@ -439,4 +439,7 @@ input but ``clk`` and ``scan_en`` is registered at the tile's edge and every out
    ``scan_out``            out    4         Scan chain outputs
    ======================  =====  ========  ===============================================================
 
+The row markers ``op_row_first``, ``op_row_last``, ``op_ctu_first`` and ``op_ctu_last`` have a meaning only in a
+cycle in which ``op_valid`` is high, and the tile ignores them in every other cycle, whatever their value.
+
 Within a tile the lowest candidate wins an equal SAD, and a running best changes only on a strictly smaller SAD.

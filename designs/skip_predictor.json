@@ -21,7 +21,7 @@
             "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2",
                          "+test=stress +seed=1", "+test=stress +seed=2", "+test=core_reset",
                          "+test=apb_reset", "+test=predictors", "+test=edges", "+test=thresholds",
-                         "+test=reset_copy"]},
+                         "+test=reset_copy", "+test=split_race"]},
   "spec": "doc/specification.rst",
   "model": "model/skip_model.py",
   "macros": ["sad_tile", "fakeram_256x128", "fakeram7_64x256", "fakeram_256x64"],

@@ -27,6 +27,9 @@ module skip_predictor_tb;
   localparam int SEARCH       = 1024;
   localparam int PRELOAD_LIMIT = 600;
   localparam int INITIAL_APB_RESET = 30;
+  localparam int MAX_RACE      = 32768;
+  localparam int RACE_VALUES   = 12;
+  localparam int RACE_STEP     = 4;
 
   localparam int ROW_START_BEATS = skip_pkg::WINDOW_COLUMNS * skip_pkg::WINDOW_ROWS + skip_pkg::BLOCK_ROWS;
   localparam int SLIDE_BEATS     = skip_pkg::WINDOW_ROWS + skip_pkg::BLOCK_ROWS;
@@ -52,7 +55,8 @@ module skip_predictor_tb;
   localparam int KNOB_EARLY_BEATS = 8;
   localparam int KNOB_DEC_BURST   = 9;
   localparam int KNOB_TLAST_NOISE = 10;
-  localparam int KNOBS            = 11;
+  localparam int KNOB_SPLIT_RACE  = 11;
+  localparam int KNOBS            = 12;
 
   localparam int MISS_NONE   = 0;
   localparam int MISS_ALL    = 1;
@@ -235,6 +239,15 @@ module skip_predictor_tb;
   // ---------------------------------------------------------------------------
   int     errors;
   longint cycle;
+  bit     passed = 1'b0;
+
+  // Any run that ends without its pass line, also at a watchdog or a vector
+  // fault, ends with an error for the simulator's exit status
+  final begin
+    if (!passed) begin
+      $error("run %s failed with %0d errors", test_name, errors);
+    end
+  end
 
   function automatic void fail(input string message);
     $display("BENCH FAIL: cycle %0d (%0t ps): %s", cycle, $time, message);
@@ -325,6 +338,9 @@ module skip_predictor_tb;
   int          fr_outstanding [MAX_FRAMES];
   longint      fr_ready_cycle [MAX_FRAMES];
   longint      fr_hold_since [MAX_FRAMES];
+  int          fr_race_first [MAX_FRAMES];
+  int          fr_race_last  [MAX_FRAMES];
+  logic [31:0] fr_race_fits  [MAX_FRAMES];
 
   function automatic int frame_scale(input int f);
     return int'(frame_mem[f][11:0]);
@@ -350,6 +366,11 @@ module skip_predictor_tb;
 
   function automatic bit frame_ordered(input int f);
     return frame_mem[f][17];
+  endfunction
+
+  // SPLIT_THRESHOLD is rewritten without pause around this frame's start
+  function automatic bit frame_racing(input int f);
+    return frame_mem[f][19];
   endfunction
 
   function automatic int frame_miss_count(input int f);
@@ -399,7 +420,8 @@ module skip_predictor_tb;
   // Expected decision record
   // ---------------------------------------------------------------------------
   function automatic logic [63:0] expected_record(input int r, input int skip_threshold,
-                                                  input int f, output bit skip, output bit check);
+                                                  input int split_threshold, input int f,
+                                                  output bit skip, output bit check);
     logic [191:0] word;
     logic [7:0]   classes;
     int           skip_level;
@@ -409,7 +431,7 @@ module skip_predictor_tb;
     logic [63:0]  record;
     word        = record_mem[r];
     skip_level  = scaled(skip_threshold, fr_scale[f]);
-    split_level = scaled(fr_split[f], fr_scale[f]);
+    split_level = scaled(split_threshold, fr_scale[f]);
     for (int q = 0; q < 4; q++) begin
       best_sad = int'(word[64 + 14 * q +: 14]);
       pred_sad = int'(word[120 + 14 * q +: 14]);
@@ -621,6 +643,44 @@ module skip_predictor_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Split threshold race
+  // ---------------------------------------------------------------------------
+  longint race_time  [MAX_RACE];
+  int     race_split [MAX_RACE];
+  int     race_count;
+  int     race_split_before;
+
+  // Back-to-back writes of SPLIT_THRESHOLD that ignore frame starts, each
+  // logged with the pclk edge that ends its access phase
+  task automatic apb_race_write();
+    logic [31:0] value;
+    logic [31:0] read_data;
+    logic        error;
+    if (race_count == MAX_RACE) begin
+      fail("split threshold race log full");
+      knob[KNOB_SPLIT_RACE] = 0;
+      return;
+    end
+    if (race_count == 0) begin
+      race_split_before = int'(reg_split);
+    end
+    value = 32'(knob[KNOB_SPLIT_RACE] + RACE_STEP * (race_count % RACE_VALUES));
+    apb_transfer(1'b1, ADDR_SPLIT_THRESHOLD, value, 0, read_data, error);
+    apb_writes++;
+    if (error !== 1'b0) begin
+      fail($sformatf("write of %08h to %02h: pslverr %b", value, ADDR_SPLIT_THRESHOLD, error));
+    end
+    register_write(ADDR_SPLIT_THRESHOLD, value);
+    race_time[race_count]  = $time - 1;
+    race_split[race_count] = int'(value);
+    race_count++;
+  endtask
+
+  function automatic int race_value(input int k);
+    return k < 0 ? race_split_before : race_split[k];
+  endfunction
+
   // Writes and resets of the register file wait for every offered frame start,
   // and frame-start descriptors wait for them, so that no write lands within
   // the 20-cycle window in which the specification leaves its frame free.
@@ -691,6 +751,11 @@ module skip_predictor_tb;
         endcase
         if (op.blocking) begin
           apb_blocking--;
+        end
+      end else if (knob[KNOB_SPLIT_RACE] != 0) begin
+        // Idle cycles at random move the writes against the frame starts
+        if (random_apb() % 3 != 0) begin
+          apb_race_write();
         end
       end else if (knob[KNOB_STATUS_READ] != 0 && $time >= next_status_read) begin
         next_status_read = $time + knob[KNOB_STATUS_READ] * PCLK_PS;
@@ -904,6 +969,9 @@ module skip_predictor_tb;
         same_cycle_changes++;
       end
     end
+    if (frame_racing(f)) begin
+      race_window(f);
+    end
     fr_scale[f] = frame_random_scale(f) ? int'(rc_scale) : frame_scale(f);
     if (rc_scale !== frame_scale(f) && !frame_random_scale(f)) begin
       fail($sformatf("frame %0d sampled while rc_scale is %03h, not %03h", f, rc_scale, frame_scale(f)));
@@ -919,6 +987,56 @@ module skip_predictor_tb;
                      frame_mem[f][111:96]));
     end
   endtask
+
+  // SPLIT_THRESHOLD values that a racing frame may use: the last one written at
+  // least 20 pclk cycles before rc_frame_start rose, and every later one
+  // written before it rose. rc_frame_start is seen one edge after it rose.
+  task automatic race_window(input int f);
+    longint rise;
+    int     span;
+    rise = $time - longint'(clk_high_ps + clk_low_ps);
+    fr_race_last[f] = race_count - 1;
+    while (fr_race_last[f] >= 0 && race_time[fr_race_last[f]] > rise) begin
+      fr_race_last[f]--;
+    end
+    fr_race_first[f] = fr_race_last[f];
+    while (fr_race_first[f] >= 0 && race_time[fr_race_first[f]] > rise - 20 * PCLK_PS) begin
+      fr_race_first[f]--;
+    end
+    span = fr_race_last[f] - fr_race_first[f] + 1;
+    if (span >= RACE_VALUES) begin
+      fail($sformatf("frame %0d: %0d split threshold writes in the window, too many to tell apart", f, span));
+    end
+    fr_race_fits[f] = 32'((64'd1 << span) - 1);
+    $display("frame %0d: SPLIT_THRESHOLD writes %0d to %0d (%0d to %0d) are in its window, write %0d follows",
+             f, fr_race_first[f], fr_race_last[f], race_value(fr_race_first[f]),
+             race_value(fr_race_last[f]), fr_race_last[f] + 1);
+  endtask
+
+  // A racing frame's records must all fit one value of its window
+  function automatic logic [63:0] race_record(input int r, input int f, output bit skip,
+                                              output bit check);
+    logic [63:0] expected;
+    logic [63:0] candidate;
+    logic [31:0] fits;
+    fits = 32'h0;
+    for (int k = fr_race_first[f]; k <= fr_race_last[f]; k++) begin
+      candidate = expected_record(r, fr_skip[f], race_value(k), f, skip, check);
+      if (k == fr_race_last[f]) begin
+        expected = candidate;
+      end
+      if (dec_data === candidate) begin
+        fits[k - fr_race_first[f]] = 1'b1;
+      end
+    end
+    if ((fits & fr_race_fits[f]) == 32'h0) begin
+      fail($sformatf("record %0d of frame %0d: classes fit no SPLIT_THRESHOLD value written by the frame start (%0d to %0d)",
+                     r, f, race_value(fr_race_first[f]), race_value(fr_race_last[f])));
+      return expected;
+    end
+    fr_race_fits[f] &= fits;
+    return dec_data;
+  endfunction
 
   task automatic evaluate_frame();
     int f;
@@ -954,6 +1072,9 @@ module skip_predictor_tb;
     end
     $display("frame %0d evaluated at cycle %0d: %0d skips, %0d checks, %0d misses, threshold %0d", f,
              cycle, rc_stat_skips, rc_stat_checks, rc_stat_misses, rc_stat_threshold);
+    if (frame_racing(f)) begin
+      $display("frame %0d: its records fit SPLIT_THRESHOLD writes %b of its window", f, fr_race_fits[f]);
+    end
     fr_evaluated[f] = 1'b1;
     frames_evaluated++;
     stat_events++;
@@ -983,7 +1104,11 @@ module skip_predictor_tb;
     if (!fr_started[f]) begin
       fail($sformatf("record %s of frame %0d before its frame started", record_text(dec_data), f));
     end
-    expected = expected_record(record_index, fr_skip[f], f, skip, check);
+    if (frame_racing(f)) begin
+      expected = race_record(record_index, f, skip, check);
+    end else begin
+      expected = expected_record(record_index, fr_skip[f], fr_split[f], f, skip, check);
+    end
     if (dec_data !== expected) begin
       fail($sformatf("record %0d: got %s", record_index, record_text(dec_data)));
       $display("            expected %s (skip threshold %0d, scaled %0d, split %0d, scale %03h)",
@@ -1523,6 +1648,9 @@ module skip_predictor_tb;
       fr_outstanding[g] = 0;
       fr_ready_cycle[g] = -1;
       fr_hold_since[g]  = -1;
+      fr_race_first[g]  = -1;
+      fr_race_last[g]   = -1;
+      fr_race_fits[g]   = 32'h0;
       fr_skip[g]        = 0;
       fr_scale[g]       = 256;
       fr_interval[g]    = 16;
@@ -1641,6 +1769,8 @@ module skip_predictor_tb;
     apb_first_access_request = 1'b0;
     apb_reads = 0;
     apb_writes = 0;
+    race_count = 0;
+    race_split_before = 0;
     dec_stall_left = 0;
     progress_cycle = 0;
     finishing = 1'b0;
@@ -1725,6 +1855,7 @@ module skip_predictor_tb;
              test_name, same_cycle_starts, same_cycle_changes);
     if (errors == 0) begin
       $display("BENCH PASS");
+      passed = 1'b1;
     end else begin
       $display("BENCH FAIL: %0d errors", errors);
     end

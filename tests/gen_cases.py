@@ -51,6 +51,7 @@ KNOB_STATUS_READ = 7
 KNOB_EARLY_BEATS = 8
 KNOB_DEC_BURST   = 9
 KNOB_TLAST_NOISE = 10
+KNOB_SPLIT_RACE  = 11
 
 KNOB_DEFAULTS = {
     KNOB_DEC_READY:   100,
@@ -64,6 +65,7 @@ KNOB_DEFAULTS = {
     KNOB_EARLY_BEATS: 1,
     KNOB_DEC_BURST:   0,
     KNOB_TLAST_NOISE: 0,
+    KNOB_SPLIT_RACE:  0,
 }
 
 MISS_NONE   = 0
@@ -171,6 +173,7 @@ class FrameInfo:
     ordered: bool
     segment: int
     register_ops: List[Tuple[str, int, int]]
+    racing: bool = False
     intents: List[Tuple[int, int, Callable]] = field(default_factory=list)
 
 
@@ -236,7 +239,8 @@ class Run:
 
     def ordered_now(self, miss_mode, random_scale):
         k = self.knobs
-        return (k[KNOB_DEC_READY] == 100 and k[KNOB_DEC_STALL] == 0 and k[KNOB_DEC_BURST] == 0
+        return (k[KNOB_SPLIT_RACE] == 0 and k[KNOB_DEC_READY] == 100
+                and k[KNOB_DEC_STALL] == 0 and k[KNOB_DEC_BURST] == 0
                 and k[KNOB_CHK_MAX] <= 200 and miss_mode != MISS_RANDOM and not random_scale)
 
     # One frame
@@ -255,7 +259,8 @@ class Run:
                          scale=scale, miss_mode=miss_mode, miss_count=miss_count,
                          late=late or held, held=held, random_scale=random_scale,
                          ordered=self.ordered_now(miss_mode, random_scale),
-                         segment=self.segment, register_ops=self.pending_ops)
+                         segment=self.segment, register_ops=self.pending_ops,
+                         racing=self.knobs[KNOB_SPLIT_RACE] != 0)
         self.pending_ops = []
         mid_ops = mid_ops or {}
 
@@ -381,6 +386,7 @@ class Run:
                     | int(info.random_scale) << 16
                     | int(info.ordered) << 17
                     | int(info.held) << 18
+                    | int(info.racing) << 19
                     | info.miss_count << 20
                     | info.segment << 24
                     | (state.stat_threshold or 0) << 32
@@ -891,6 +897,37 @@ def run_edges():
                        block=plant(window, dx, dy, [0, 0, 0, 0], rng), intent=intent)
 
     run.frame(width, 2, noise_picture(rng, 32, 16 * width), zero_pred, zero_best)
+
+    # Single bits of one group's select in the quadrant minimum. A best of 4
+    # won by candidate 6 of a group exposes bit 2, and a best of 0 won by a
+    # later candidate of a group whose candidate 4 is near full scale exposes
+    # bit 13 of that entry. Column stripes of period 2 and 4 invert quadrant 2
+    # under the shift to candidate 4, in two value pairs that no other
+    # position of either window matches exactly.
+    probes = {1: (tile_dx(1, 6), (0, 4, 0, 0), None), 2: (tile_dx(5, 5), (0, 0, 0, 0), (1, 255, 0)),
+              3: (tile_dx(1, 6), (0, 4, 0, 0), None), 4: (tile_dx(5, 6), (0, 0, 0, 0), (2, 250, 5))}
+    probe_dy = {1: int(rng.integers(OFFSET_Y_MIN, DY_MAX + 1)), 2: int(rng.integers(OFFSET_Y_MIN, 0)),
+                3: DY_MAX, 4: int(rng.integers(0, DY_MAX + 1))}
+
+    def striped(picture, offsets):
+        for x, (dx, _, stripes) in probes.items():
+            if stripes is not None:
+                shift, high, low = stripes
+                top, left = candidate_origin(x, 0, offsets[0], dx, probe_dy[x])
+                for column in range(-shift, 8):
+                    picture[top + 8:top + 16, left + column] = high if (column // shift) % 2 == 0 else low
+
+    def probe(x, y, window, offset):
+        if x not in probes:
+            return random_block(x, y, window, offset)
+        dx, quads, _ = probes[x]
+        dy = probe_dy[x]
+        return CtuPlan(pred=(4 * (offset[0] + DX_MAX + 1), 0),
+                       block=plant(window, dx, dy, list(quads), rng),
+                       intent=all_of(best_at(dx, dy), pred_state(False),
+                                     lambda d, r, quads=quads: tuple(r.quad_best) == quads))
+
+    run.frame(5, 1, noise_picture(rng, 16, 80), zero_pred, probe, edits=striped)
     run.build()
     return run
 
@@ -969,6 +1006,43 @@ def run_thresholds():
 
 
 # ----------------------------------------------------------------------------
+# Split threshold written without pause across frame starts
+# ----------------------------------------------------------------------------
+RACE_BASE   = 1000
+RACE_VALUES = 12
+RACE_STEP   = 4
+
+
+def run_split_race():
+    run = Run("split_race", 97)
+    rng = run.rng
+    row_pred = lambda y: (int(rng.integers(-30, 30)), int(rng.integers(-30, 30)))
+
+    # Quadrant bests interleave the values that the bench writes in turn, so
+    # the classes of one frame name the one value that it used.
+    def ladder(x, y, window, offset):
+        quads = [RACE_BASE + RACE_STEP * (4 * x + q) + RACE_STEP // 2 for q in range(4)]
+        if x == 0:
+            dx, dy, pred = 0, 0, None
+        else:
+            dx, dy = int(rng.integers(OFFSET_X_MIN, DX_MAX + 1)), int(rng.integers(OFFSET_Y_MIN, DY_MAX + 1))
+            pred = (4 * (offset[0] + DX_MAX + 1), 0)
+        return CtuPlan(pred=pred, block=plant(window, dx, dy, quads, rng),
+                       intent=lambda d, r, quads=quads: tuple(r.quad_best) == tuple(quads))
+
+    run.write(ADDR_SKIP_THRESHOLD, 100)
+    run.write(ADDR_CEILING, 100)
+    run.write(ADDR_SPLIT_THRESHOLD, 2000)
+    run.knob(KNOB_SPLIT_RACE, RACE_BASE)
+    run.knob(KNOB_PIX_GAP, 20)
+    run.knobs_changed = True
+    for _ in range(24):
+        run.frame(3, 1, noise_picture(rng, 16, 48), row_pred, ladder)
+    run.build()
+    return run
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 RUNS = {
@@ -981,6 +1055,7 @@ RUNS = {
     "predictors": run_predictors,
     "edges":      run_edges,
     "thresholds": run_thresholds,
+    "split_race": run_split_race,
 }
 
 

@@ -124,7 +124,9 @@ say so.
      - High
      - The top's analysis applies each tile's own power, from its routed netlist and the workload's activity, at its
        supply pins, and the mesh and the tile connections are sized for that load.
-     - The sign-off IR check at the top, which applies each tile's own power at its supply pins. Not yet run.
+     - The sign-off IR check at the top, which applies each tile's own power at its supply pins, fed at the bump
+       sites. It fails: 4.08% on VDD with the first grid, 2.91% on VDD and 3.22% on VSS with denser M6 over the
+       tiles, against 2% (Run record: back end of the top, to GDS, sections 8.6 and 10). Open.
    * - SR-4
      - A predictor component of -6 full-resolution pixels rounds to -2 with halves away from zero and to -1 with
        floor((v + 2) / 4). Where pre-analysis and the block round differently, the window and the predictor's

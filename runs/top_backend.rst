@@ -416,3 +416,73 @@ different placement of the same netlist; the worst path was not examined in this
 
 Flat hold is thinner than the second layout's (+21.0 ps at SS, +13.0 ps at FF) but met; the worst hold path was
 not examined in this run.
+
+10. Sign-off of the third layout
+================================
+
+The whole sign-off run (``build/signoff/skip_predictor_full``, patience 4, 6 jobs) started on the third layout at
+commit 86607a4 and ran for 5,473 s through the checks below. The machine then ran out of memory: the kernel ended
+the sign-off command's own process (23.5 GB resident) while its drc step ran beside another sign-off run's mutation
+check, so the run wrote no verdict and no report. The checks it had ended are these, from its log.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 103 s
+   PASS  structure    7 of 7 items passed, 106 s
+   PASS  design       14 of 14 items passed, 132 s
+   PASS  coverage     3 of 3 items passed, 134 s
+   PASS  bench        15 of 15 items passed, 140 s
+   PASS  equiv        6 of 6 items passed, 152 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 398 s
+   PASS  crossings    7 of 7 items passed, 600 s
+   PASS  gatesim      22 of 22 items passed, 620 s
+   PASS  rtl          6 of 6 items passed, 1531 s
+   PASS  mutants      2 of 2 items passed, 2026 s
+   PASS  electrical   13 of 13 items passed, 3464 s
+   PASS  parasitics   3 of 3 items passed, 3474 s
+   PASS  slack        36 of 36 items passed, 3476 s
+   PASS  corners      11 of 11 items passed, 3477 s
+   PASS  lvs          7 of 7 items passed, 3552 s
+   PASS  grid         7 of 7 items passed, 3780 s
+   PASS  power        4 of 4 items passed, 4459 s
+   FAIL  clocks       15 of 16 items passed, 5472 s
+           fail port_skew/func/SS/clk: 0.085376 ns (at most 0.04715), u_stream_intake.beat_data[0]$_DFF_P_/CLK
+           at 0.5697, mean 0.4844; 149 of 520 port registers over
+   PASS  constrained  19 of 19 items passed, 5472 s
+   PASS  exceptions   3 of 3 items passed, 5473 s
+   PASS  sdc          23 of 23 items passed, 5473 s
+
+The worst slacks in its timing reports (``sta.tsv`` of each mode and corner) are +38.8 ps of setup at SS (TT
++217.4 ps, FF +271.3 ps) and +10.6 ps of hold at FF (+22.2 ps at SS), in the functional mode; the shift mode's
+reset bound now passes. Its bench and mutation checks ran on the bench before the survivor runs were added; the
+bench, coverage and mutation checks were run again on the new bench in their own run (section 10.1).
+
+The checks that the killed run had not ended, ir, drc, routing, macros, levels, goals, faults and record, were run
+again in runs of their own, one at a time beside each other only where memory allowed (section 10.1).
+
+10.1 Runs after the whole run
+-----------------------------
+
+The runs below followed the whole run on the same layout, each with its own output folder. The bench, coverage and
+mutation run used the bench with the survivor runs (commit 4dbc451; Run record: surviving mutants of the top).
+
+.. table:: Sign-off runs after the whole run, third layout
+
+   ==============================  ========  ===============================================================
+   Checks                          Verdict   Figures and misses
+   ==============================  ========  ===============================================================
+   design, bench, coverage,        pass      12 runs; 1,038.4 cycles per CTU, 1,024 in a row, preload 576;
+   mutants                                   100% lines and branches; mutants 28 of 30 (93.3%) and 20 of 20
+   macros                          pass      19 of 19 items
+   ir                              fail      2.91% on VDD (20.4 mV at tile 7), 3.22% on VSS (22.5 mV at
+                                             tile 5), limit 2%
+   routing                         __ROUTING__
+   drc                             __DRC__
+   ==============================  ========  ===============================================================
+
+The denser M6 over the tiles took the drop from 4.08% to 2.91% on VDD and from 3.81% to 3.22% on VSS, still at the
+tiles' supply nodes. The drop is listed in the pending list, as is the port registers' clock spread; a stronger mesh
+over the tiles (M7 straps closer than 10.8 um, or wider) and an ECO on the tree's branches to the far port registers
+are the next steps. Neither was run.

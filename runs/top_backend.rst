@@ -478,8 +478,14 @@ mutation run used the bench with the survivor runs (commit 4dbc451; Run record: 
    macros                          pass      19 of 19 items
    ir                              fail      2.91% on VDD (20.4 mV at tile 7), 3.22% on VSS (22.5 mV at
                                              tile 5), limit 2%
-   routing                         __ROUTING__
-   drc                             __DRC__
+   routing                         pass      6 of 6 items, wire length 1,135,800 um
+   levels                          pass      1 of 1 item
+   goals                           error     the bench's cycles-per-CTU figure is measured only in a run
+                                             that holds the bench
+   record                          error     ``runs/signoff.csv`` has no row for the top, which only a whole
+                                             run with ``--record`` writes
+   drc                             none      not finished: 103 of 358 windows read after 50 minutes, when the
+                                             run was stopped so that this work could land; drc is not judged
    ==============================  ========  ===============================================================
 
 The denser M6 over the tiles took the drop from 4.08% to 2.91% on VDD and from 3.81% to 3.22% on VSS, still at the

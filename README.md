@@ -10,9 +10,10 @@ under a top (`skip_predictor`) with thirteen SRAMs.
 <img src="doc/images/skip_predictor.png" alt="Routed top level: north and east legs of tiles around the SRAM block" width="320">
 
 **Status: not signed off.** The tile passes the whole sign-off. The top is routed to GDS at commit 86607a4. Its
-whole sign-off run was ended by the machine's memory limit after 24 of its checks (one miss, clocks); the checks
-it had not ended were run on their own (ir fails, macros passes, routing and drc __RDRC__). The misses are listed
-below and in `signoff/pending`. The RTL is frozen at commit 969c11f (Skip Predictor Specification, section 11.7).
+whole sign-off run was ended by the machine's memory limit after 24 of its checks, of which clocks failed; the
+checks that it had not ended were run on their own. Of those, ir fails, macros, routing and levels pass, drc did
+not finish in the session and was stopped, and goals and record need a whole run. The misses are listed below and
+in `signoff/pending`. The RTL is frozen at commit 969c11f (Skip Predictor Specification, section 11.7).
 
 ## Targets and results
 
@@ -71,7 +72,9 @@ Open:
   The next steps are an ECO that evens out the tree's branches to the far port registers, and a stronger mesh over
   the tiles.
 - The top's whole sign-off run has no verdict of its own: it was ended by the memory limit, and its missing checks
-  were run separately. One whole run at a time, with nothing beside it, is needed.
+  were run separately. The top's drc was not judged: its run had read 103 of 358 windows after 50 minutes when it
+  was stopped to land this work. goals and record need a whole run with `--record`, which writes the top's row in
+  `runs/signoff.csv`. One whole run at a time, with nothing beside it, is needed.
 - The top's utilization is 12.9% against the specification's 52%: the outline is set by the tiles' legs and the
   SRAM block, not by the top's cells, so 52% cannot be reached with the plan's floorplan. The project's utilization
   check fails on it.

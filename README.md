@@ -18,8 +18,9 @@ in `signoff/pending`. The RTL is frozen at commit 969c11f (Skip Predictor Specif
 ## Targets and results
 
 The table gives each target of the requirements against the latest measured figure and the commit that produced it.
-Sign-off figures come from the sign-off command's full runs (tile at fb72d40, top at 86607a4), the others from the
-runs named.
+Sign-off figures come from the sign-off command's whole run of the tile at fb72d40, and from its whole run of the
+top at 86607a4, which the memory limit ended after 24 checks, with the later runs of the remaining checks (Run
+record: back end of the top, to GDS, section 10). The others come from the runs named.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
@@ -41,7 +42,7 @@ runs named.
 | Top's own size | about 16,000 cells | 23,630 synthesized | cffb38d, first synthesis |
 | Starting utilization | tile 58%, top 52% | tile 58.0% at the floorplan; top 12.9% placed: open | fb72d40; 86607a4 |
 | Coverage, mutants | 90% lines and branches; mutant bars | 100% and 100% at both levels; tile mutants 96.7% and 95.0% (survivors 5 and 109); top 93.3% (28 of 30, survivors 6 and 21) and 100% (20 of 20) | 8550bf9, 4dbc451 (bench, coverage and mutation checks of their own) |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS (27 of 27); top not signed off: clocks and ir fail, misses in `signoff/pending` | fb72d40; 86607a4 |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS (27 of 27); top not signed off: clocks and ir fail, drc not judged, misses in `signoff/pending` | fb72d40; 86607a4 |
 
 ## What is closed and what is open
 

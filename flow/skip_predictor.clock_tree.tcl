@@ -49,6 +49,18 @@ set_wire_rc -clock -layer $cts_wire_layer
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
 detailed_placement
 
+# The clock gates keep the size that the tree builder gave them, as the
+# branches below them were built for it: the repairs that follow would size
+# them as logic and move their registers' clock arrival.
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match $cts_gate_master [[$inst getMaster] getName]]} {
+        lappend gates [$inst getName]
+    }
+}
+set_dont_touch $gates
+puts "clock tree: [llength $gates] clock gates held at their size"
+
 # ---------------------------------------------------------------------------
 # SRAMs on the register tree
 # ---------------------------------------------------------------------------
@@ -85,43 +97,292 @@ proc arrival_at {iterm} {
     get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
 }
 
-# Each SRAM is tried on the tree nets whose drivers stand nearest its clock
-# pin, and joins the one that brings its clock closest to the registers'
-# mean arrival.
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# SRAMs' clock pins
+# ---------------------------------------------------------------------------
+
+# Each SRAM is tried on the tree nets whose drivers stand nearest its clock
+# pin, and joins the one that brings its clock closest to the registers'
+# mean arrival.
+estimate_parasitics -placement
+# An SRAM's clock pin weighs 25 fF, fifty register clock pins, and the
+# nearest tree nets' drivers stand up to 120 um away from it. Hung on a tree
+# net, it slowed everything below that net: on the third layout two SRAMs
+# on one BUFx4 branch made a clock gate of the stream intake 105 ps late,
+# and with it 128 port registers. Each SRAM's clock pin is therefore driven
+# by a clock buffer of its own. For each candidate net the buffer stands
+# beside the net's driver, so that the net takes one buffer input and the
+# long wire hangs on the buffer. A candidate whose other loads, or the cells
+# they drive, come more than the bound later is taken only where none stays
+# within it.
+
+# Pins whose arrival shows what a load on the net costs: the outputs of the
+# cells that the net drives, or the register clock pins themselves
+proc probe_pins {net skip} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || $iterm eq $skip} continue
+        set inst [$iterm getInst]
+        set probe "[$inst getName]/[[$iterm getMTerm] getName]"
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                set probe "[$inst getName]/[[$output getMTerm] getName]"
+            }
+        }
+        lappend pins [get_pins $probe]
+    }
+    return $pins
+}
+
+proc probe_arrivals {pins} {
+    return [lmap pin $pins {get_property $pin arrival_max_rise}]
+}
+
+proc latest_shift {before after} {
+    set shift 0.0
+    foreach b $before a $after {
+        set shift [expr {max($shift, $a - $b)}]
+    }
+    return $shift
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+set sram_buffer_master [[ord::get_db] findMaster $cts_macro_buffer]
+set index 0
 foreach entry $sram_clocks {
     lassign $entry iterm root_name
     set target [mean_clock_arrival $root_name]
     lassign [centre_of [$iterm getBBox]] pin_x pin_y
+    # The SRAM's own buffer and net
+    set buffer [odb::dbInst_create $block $sram_buffer_master sram_clkbuf_$index]
+    set buffer_net [odb::dbNet_create $block sram_clknet_$index]
+    $buffer_net setSigType CLOCK
+    $iterm connect $buffer_net
+    [$buffer findITerm $cts_macro_buffer_output] connect $buffer_net
+    set buffer_input [$buffer findITerm $cts_macro_buffer_input]
+    incr index
     set candidates {}
     foreach net [tree_nets [$block findNet $root_name]] {
-        foreach driver [$net getITerms] {
-            if {![$driver isOutputSignal]} continue
-            lassign [centre_of [$driver getBBox]] x y
-            lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
-        }
+        set driver [driver_of $net]
+        if {$driver eq ""} continue
+        lassign [centre_of [$driver getBBox]] x y
+        lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net [expr {round($x)}] [expr {round($y)}]]
     }
     if {![llength $candidates]} {
         error "the tree of $root_name has no net to clock [[$iterm getInst] getName]"
     }
+    set candidates [lrange [lsort -real -index 0 $candidates] 0 [expr {$cts_macro_candidates - 1}]]
     set best {}
-    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$cts_macro_candidates - 1}]] {
-        lassign $candidate distance net
-        $iterm connect $net
+    foreach candidate $candidates {
+        lassign $candidate distance net x y
+        set probes [probe_pins $net ""]
+        estimate_parasitics -placement
+        set before [probe_arrivals $probes]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        $buffer_input connect $net
         set arrival [arrival_at $iterm]
-        $iterm disconnect
+        set shift [latest_shift $before [probe_arrivals $probes]]
+        $buffer_input disconnect
         set miss [expr {abs($arrival - $target)}]
-        if {![llength $best] || $miss < [lindex $best 0]} {
-            set best [list $miss $net $arrival $distance]
+        set rank [list [expr {$shift > $cts_macro_max_shift}] $miss]
+        if {![llength $best] || [lindex $rank 0] < [lindex $best 0 0] ||
+            [lindex $rank 0] == [lindex $best 0 0] && $miss < [lindex $best 0 1]} {
+            set best [list $rank $net $arrival $distance $shift $x $y]
         }
     }
-    lassign $best miss net arrival distance
-    $iterm connect $net
-    puts [format "clock tree: %s on %s, driver %.1f um away, arrival %.1f ps for a mean of %.1f ps" \
-              [[$iterm getInst] getName] [$net getName] [expr {$distance / 1000.0}] $arrival $target]
+    lassign $best rank net arrival distance shift x y
+    $buffer setLocation $x $y
+    $buffer_input connect $net
+    puts [format "clock tree: %s on %s by %s, driver %.1f um away, arrival %.1f ps for a mean of %.1f ps, loads %.1f ps later" \
+              [[$iterm getInst] getName] [$net getName] [$buffer getName] [expr {$distance / 1000.0}] $arrival $target $shift]
 }
+# The SRAMs' buffers stand on the sites of the tree's buffers until the
+# cells are legalized.
+detailed_placement
+
+# ---------------------------------------------------------------------------
+# Port registers' groups
+# ---------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival at the registers on port
+# paths, and each of them is to be clocked within 5% of the period of that
+# mean. The tree builder balances its sinks, and a clock gate is one sink:
+# the registers behind a gate arrive the gate's own branch later. On the
+# third layout the stream intake's two gates left their registers 74 ps late
+# and 38 ps early at SS, and a few leaf buffers of the rate control 55 ps
+# late, against 47 ps.
+#
+# Port registers are grouped by the clock gate or leaf buffer that drives
+# their clock pins. A group whose mean lies further than the tolerance from
+# the mean of the other port registers moves, at the gate's or the buffer's
+# clock input, to the tree net near it that brings it closest to that mean.
+
+# Clock pins of the registers on paths from the inputs and to the outputs,
+# by clock, clock sources aside
+proc port_register_pins {clock_name} {
+    set sources [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[lsearch -exact $sources [get_full_name $port]] < 0} {
+            lappend inputs $port
+        }
+    }
+    set found {}
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                        [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+        if {[$pin is_top_level_port]} continue
+        set inst [get_cells -of_objects $pin]
+        set master [get_property $inst ref_name]
+        if {[string match $::cts_gate_master $master]} continue
+        set clock_pin [get_pins -quiet [get_full_name $inst]/$::cts_register_clock_pin]
+        if {$clock_pin eq ""} continue
+        set clocks [lmap clock [get_property $clock_pin clocks] {get_full_name $clock}]
+        if {[lsearch -exact $clocks $clock_name] < 0} continue
+        dict set found $clock_pin 1
+    }
+    return [dict keys $found]
+}
+
+# The database terminal that a group moves: the clock gate's clock input, or
+# the leaf buffer's input
+proc group_head {clock_pin} {
+    set iterm [[sta::sta_to_db_inst [$clock_pin instance]] findITerm $::cts_register_clock_pin]
+    foreach driver [[$iterm getNet] getITerms] {
+        if {![$driver isOutputSignal]} continue
+        foreach input [[$driver getInst] getITerms] {
+            if {[$input isInputSignal] && [[$input getMTerm] getName] in $::cts_head_inputs} {
+                return $input
+            }
+        }
+    }
+    return ""
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Nearest distance from a point to a pin of the net, in database units
+proc net_distance {net x y} {
+    set best -1
+    foreach iterm [$net getITerms] {
+        lassign [centre_of [$iterm getBBox]] px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best < 0 || $distance < $best} {
+            set best $distance
+        }
+    }
+    return $best
+}
+
+set port_pins [port_register_pins clk]
+set groups {}
+foreach pin $port_pins {
+    set head [group_head $pin]
+    if {$head eq ""} {
+        error "no clock driver for [get_full_name $pin]"
+    }
+    dict lappend groups $head $pin
+}
+puts [format "clock tree: %d port registers of clk in %d groups" [llength $port_pins] [dict size $groups]]
+
+proc report_port_spread {label} {
+    set mean [mean_arrival $::port_pins]
+    set low 1e9
+    set high -1e9
+    foreach pin $::port_pins {
+        set arrival [get_property $pin arrival_max_rise]
+        set low [expr {min($low, $arrival - $mean)}]
+        set high [expr {max($high, $arrival - $mean)}]
+    }
+    puts [format "clock tree: port registers %s, mean %.1f ps, from %+.1f to %+.1f ps" $label $mean $low $high]
+}
+report_port_spread "as built"
+
+set clock_root [$block findNet clk]
+for {set round 1} {$round <= $cts_port_rounds} {incr round} {
+    estimate_parasitics -placement
+    # Groups by their distance from the others' mean, the furthest first
+    set order {}
+    dict for {head pins} $groups {
+        set others [lmap pin $port_pins {expr {[lsearch -exact $pins $pin] < 0 ? $pin : [continue]}}]
+        set miss [expr {[mean_arrival $pins] - [mean_arrival $others]}]
+        lappend order [list [expr {abs($miss)}] $head]
+    }
+    set moved 0
+    foreach entry [lsort -real -decreasing -index 0 $order] {
+        lassign $entry miss head
+        if {$miss <= $cts_port_tolerance} break
+        set pins [dict get $groups $head]
+        set others [lmap pin $port_pins {expr {[lsearch -exact $pins $pin] < 0 ? $pin : [continue]}}]
+        set iterm $head
+        set current [$iterm getNet]
+        lassign [centre_of [$iterm getBBox]] x y
+        # The head's own output nets lie downstream: never a candidate.
+        set downstream {}
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                set downstream [concat $downstream [tree_nets [$output getNet]]]
+            }
+        }
+        set candidates {}
+        foreach net [tree_nets $clock_root] {
+            if {$net eq $current || [lsearch -exact $downstream $net] >= 0} continue
+            lappend candidates [list [net_distance $net $x $y] $net]
+        }
+        set candidates [lrange [lsort -real -index 0 $candidates] 0 [expr {$cts_port_candidates - 1}]]
+        estimate_parasitics -placement
+        set target [mean_arrival $others]
+        set best [list [expr {abs([mean_arrival $pins] - $target)}] $current 0]
+        $iterm disconnect
+        foreach candidate $candidates {
+            lassign $candidate distance net
+            set probes [probe_pins $net ""]
+            estimate_parasitics -placement
+            set before [probe_arrivals $probes]
+            $iterm connect $net
+            estimate_parasitics -placement
+            set error [expr {abs([mean_arrival $pins] - $target)}]
+            set shift [latest_shift $before [probe_arrivals $probes]]
+            $iterm disconnect
+            if {$shift <= $cts_macro_max_shift && $error < [lindex $best 0] - 1.0} {
+                set best [list $error $net $distance]
+            }
+        }
+        lassign $best error net distance
+        $iterm connect $net
+        if {$net ne $current} {
+            incr moved
+            puts [format "clock tree: %s (%d port registers) from %s to %s, %.1f um away, %.1f ps from the others' mean, was %.1f" \
+                      [iterm_name $head] [llength $pins] [$current getName] [$net getName] [expr {$distance / 1000.0}] $error $miss]
+        }
+    }
+    estimate_parasitics -placement
+    report_port_spread "after round $round"
+    if {!$moved} break
+}
+
 
 # Port budgets count from the mean arrival at the registers once the tree
 # stands, so the constraints are read again with the tree built.
@@ -138,6 +399,8 @@ estimate_parasitics -placement
 repair_timing -setup -max_utilization $place_max_utilization
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+report_port_spread "after setup repair"
 
 # Buffers and resized cells join the supply nets.
 connect_supply

@@ -32,8 +32,14 @@ add_pdn_stripe -grid core -layer M2 -width $grid_rail_width -pitch $grid_rail_pi
 add_straps core M5 $grid_m5
 add_straps core M6 $grid_m6
 add_straps core M7 $grid_m7
-add_straps core M8 $grid_m8
-add_straps core M9 $grid_m9
+foreach layer {M8 M9} {
+    foreach {net offsets} $grid_mesh_offsets {
+        foreach offset $offsets {
+            add_pdn_stripe -grid core -layer $layer -width $grid_mesh_width -pitch $grid_mesh_pitch \
+                -offset $offset -nets $net
+        }
+    }
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

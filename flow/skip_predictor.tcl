@@ -99,14 +99,22 @@ set tap_distance            25
 
 # Rails on M1 and M2 under every row, and M5 straps over the top's own
 # cells, as in the tile. M6 and M7 reach down to the tiles' M5 supply pins
-# and to M5 straps over the SRAMs, whose supply pins run across them on M4;
-# they stay sparse, since the operand bus runs over the tiles on them.
+# and to M5 straps over the SRAMs, whose supply pins run across them on M4.
 set grid_rail_width         0.018
 set grid_rail_pitch         0.54
 set grid_m5                 {0.12 0.072 5.4 0.3}
 set grid_sram_m5            {0.12 0.072 5.4 1.0}
 set grid_m6                 {0.288 0.096 10.8 1.08}
-set grid_m7                 {0.544 0.096 10.8 2.16}
+
+# M7 straps every 5.4 um. On the third layout, at 10.8 um, the currents
+# that fed each tile ran up to 12 um along M7 (0.74 ohm/um) from an M8
+# crossing and 5 um along the tiles' M6 straps between two M7 crossings,
+# and the sign-off drop reached 2.91% (VDD) and 3.22% (VSS) at the tiles
+# against 2%. Rebuilt on that layout's routed database and solved with the
+# same resistances and sources, the grid dropped 1.93% on VDD with M7 every
+# 5.4 um, and 1.55% with the M8-M9 mesh below as well. The straps take 24%
+# of M7, where the routes used 11% of its tracks.
+set grid_m7                 {0.544 0.096 5.4 2.16}
 
 # Over the tiles, M6 straps every 5.4 um in place of the core grid's 10.8.
 # A tile's M5 straps are 0.12 um wide, about 3.9 ohm/um, and with crossings
@@ -117,10 +125,13 @@ set grid_m7                 {0.544 0.096 10.8 2.16}
 # 60% of it.
 set grid_tile_m6            {0.288 0.096 5.4 2.7}
 
-# M8 and M9 carry the mesh. Each rail has a strap every 25 um, so that bump
-# sites on a 50 um grid land on straps of their own rail.
-set grid_m8                 {1.6 10.9 25.0 4.0}
-set grid_m9                 {1.6 10.9 25.0 4.0}
+# M8 and M9 carry the mesh: in each 25 um, two straps of each rail, 6.25 um
+# apart, so that bump sites on a 50 um grid land on straps of their own
+# rail (the first of each pair) and no M7 strap runs more than about 9 um to
+# an M8 strap of its rail. Width, pitch, and each rail's strap offsets.
+set grid_mesh_width         1.6
+set grid_mesh_pitch         25.0
+set grid_mesh_offsets       {VDD {4.0 10.25} VSS {16.5 22.75}}
 set grid_cut_pitch_m6_m7    0.078
 set grid_cut_pitch_m8_m9    0.114
 
@@ -177,6 +188,20 @@ set cts_max_skew            30
 set cts_late_macros         fakeram*
 set cts_macro_clock_pin     clk
 set cts_macro_candidates    24
+set cts_macro_max_shift     4
+set cts_macro_buffer        BUFx8_ASAP7_75t_R
+set cts_macro_buffer_input  A
+set cts_macro_buffer_output Y
+
+# Groups of port registers, by clock gate or leaf buffer, further than the
+# tolerance (ps) from the other port registers' mean move to the best of the
+# tree nets nearest their gate or buffer.
+set cts_gate_master         ICGx*
+set cts_register_clock_pin  CLK
+set cts_head_inputs        {A CLK}
+set cts_port_tolerance      12
+set cts_port_candidates     40
+set cts_port_rounds         3
 
 # ---------------------------------------------------------------------------
 # Hold repair

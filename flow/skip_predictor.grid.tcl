@@ -32,14 +32,8 @@ add_pdn_stripe -grid core -layer M2 -width $grid_rail_width -pitch $grid_rail_pi
 add_straps core M5 $grid_m5
 add_straps core M6 $grid_m6
 add_straps core M7 $grid_m7
-foreach layer {M8 M9} {
-    foreach {net offsets} $grid_mesh_offsets {
-        foreach offset $offsets {
-            add_pdn_stripe -grid core -layer $layer -width $grid_mesh_width -pitch $grid_mesh_pitch \
-                -offset $offset -nets $net
-        }
-    }
-}
+add_straps core M8 $grid_m8
+add_straps core M9 $grid_m9
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -52,12 +46,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $grid_cut_pitch_m8_m9
 # ---------------------------------------------------------------------------
 
 # The tile's supply pins are its M5 straps. Over each tile its own grid's M6
-# straps, twice as dense as the core grid's, cross them and are joined where
-# they meet, and reach up to the core grid's M7 straps.
+# and M7 straps, twice as dense as the core grid's, cross them and are
+# joined where they meet, and reach up to the core grid's M8 straps.
 define_pdn_grid -name tiles -macro -cells $floorplan_tile_master -voltage_domains CORE \
     -halo $floorplan_macro_halo
 add_straps tiles M6 $grid_tile_m6
 add_pdn_connect -grid tiles -layers {M5 M6}
+if {[info exists grid_tile_m7]} {
+    add_straps tiles M7 $grid_tile_m7
+    add_pdn_connect -grid tiles -layers {M7 M8}
+}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $grid_cut_pitch_m6_m7
 
 # ---------------------------------------------------------------------------

@@ -105,16 +105,7 @@ set grid_rail_pitch         0.54
 set grid_m5                 {0.12 0.072 5.4 0.3}
 set grid_sram_m5            {0.12 0.072 5.4 1.0}
 set grid_m6                 {0.288 0.096 10.8 1.08}
-
-# M7 straps every 5.4 um. On the third layout, at 10.8 um, the currents
-# that fed each tile ran up to 12 um along M7 (0.74 ohm/um) from an M8
-# crossing and 5 um along the tiles' M6 straps between two M7 crossings,
-# and the sign-off drop reached 2.91% (VDD) and 3.22% (VSS) at the tiles
-# against 2%. Rebuilt on that layout's routed database and solved with the
-# same resistances and sources, the grid dropped 1.93% on VDD with M7 every
-# 5.4 um, and 1.55% with the M8-M9 mesh below as well. The straps take 24%
-# of M7, where the routes used 11% of its tracks.
-set grid_m7                 {0.544 0.096 5.4 2.16}
+set grid_m7                 {0.544 0.096 10.8 2.16}
 
 # Over the tiles, M6 straps every 5.4 um in place of the core grid's 10.8.
 # A tile's M5 straps are 0.12 um wide, about 3.9 ohm/um, and with crossings
@@ -125,13 +116,28 @@ set grid_m7                 {0.544 0.096 5.4 2.16}
 # 60% of it.
 set grid_tile_m6            {0.288 0.096 5.4 2.7}
 
-# M8 and M9 carry the mesh: in each 25 um, two straps of each rail, 6.25 um
-# apart, so that bump sites on a 50 um grid land on straps of their own
-# rail (the first of each pair) and no M7 strap runs more than about 9 um to
-# an M8 strap of its rail. Width, pitch, and each rail's strap offsets.
-set grid_mesh_width         1.6
-set grid_mesh_pitch         25.0
-set grid_mesh_offsets       {VDD {4.0 10.25} VSS {16.5 22.75}}
+# Over the tiles, M7 straps every 5.4 um too, joined to M8. On the third
+# layout, with M7 every 10.8 um and each rail's M8 and M9 straps 25 um
+# apart, the sign-off drop still reached 2.91% (VDD) and 3.22% (VSS) at the
+# tiles against 2%: the currents ran up to 12 um along M7 (0.74 ohm/um) to an
+# M8 strap of their rail. M7 every 5.4 um over the whole core took the drop
+# to 1.93% but left the global route 14 tracks over the reserve at the bus
+# turn south of the east leg, against the flow's bound of 8; over the tiles
+# alone it leaves 7.
+set grid_tile_m7            {0.544 0.096 5.4 2.16}
+
+# M8 and M9 carry the mesh, which no signal uses: straps of 1.4 um, the two
+# rails alternating every 2.5 um, so that each rail has a strap every 5 um
+# and bump sites on a 50 um grid, the two rails 12.5 um apart, land on
+# straps of their own rail. The wide-metal spacing is 1.0 um.
+#
+# Each grid was rebuilt on the third layout's routed design and its drop
+# solved with sign-off's resistances, powers and sources (a scratch run,
+# not a sign-off): 2.91% and 3.22% as built, as sign-off found; 1.87% and
+# 1.86% with the tiles' M7 and two straps of each rail every 25 um on M8
+# and M9; 1.43% and 1.37% with the tiles' M7 and this mesh.
+set grid_m8                 {1.4 1.1 5.0 4.1}
+set grid_m9                 {1.4 1.1 5.0 4.1}
 set grid_cut_pitch_m6_m7    0.078
 set grid_cut_pitch_m8_m9    0.114
 

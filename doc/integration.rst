@@ -169,6 +169,13 @@ the bump sites, and the drop of the chip's supply up to them is not part of that
 each tile's own power at its supply pins, and the SRAMs count 4 mW for each of the eleven window banks, 3 mW for the
 block buffer and 1.5 mW for the decision buffer, 48.5 mW in all.
 
+The mesh's straps are 1.4 um wide on M8 (horizontal) and M9 (vertical), the two rails alternating every 2.5 um, so
+that each rail has a strap every 5 um on each layer. The analysis takes a bump site of each rail every 50 um in both
+directions: VDD at (17.58 + 50 i, 17.58 + 50 j) um and VSS at (30.08 + 50 i, 30.08 + 50 j) um in the die's
+coordinates, inside the outline. Each site is 16 um across and feeds the M9 strap under its centre at three points
+6 um apart. The rail's straps cross under each of its sites. A chip whose bumps stand elsewhere, or are fewer, needs
+the drop analysed again with its own sites.
+
 8. Scan
 =======
 

@@ -46,16 +46,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $grid_cut_pitch_m8_m9
 # ---------------------------------------------------------------------------
 
 # The tile's supply pins are its M5 straps. Over each tile its own grid's M6
-# and M7 straps, twice as dense as the core grid's, cross them and are
-# joined where they meet, and reach up to the core grid's M8 straps.
+# straps, twice as dense as the core grid's, cross them and are joined where
+# they meet, and reach up to the core grid's M7 straps.
 define_pdn_grid -name tiles -macro -cells $floorplan_tile_master -voltage_domains CORE \
     -halo $floorplan_macro_halo
 add_straps tiles M6 $grid_tile_m6
 add_pdn_connect -grid tiles -layers {M5 M6}
-if {[info exists grid_tile_m7]} {
-    add_straps tiles M7 $grid_tile_m7
-    add_pdn_connect -grid tiles -layers {M7 M8}
-}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $grid_cut_pitch_m6_m7
 
 # ---------------------------------------------------------------------------

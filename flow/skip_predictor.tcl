@@ -116,26 +116,21 @@ set grid_m7                 {0.544 0.096 10.8 2.16}
 # 60% of it.
 set grid_tile_m6            {0.288 0.096 5.4 2.7}
 
-# Over the tiles, M7 straps every 5.4 um too, joined to M8. On the third
-# layout, with M7 every 10.8 um and each rail's M8 and M9 straps 25 um
-# apart, the sign-off drop still reached 2.91% (VDD) and 3.22% (VSS) at the
-# tiles against 2%: the currents ran up to 12 um along M7 (0.74 ohm/um) to an
-# M8 strap of their rail. M7 every 5.4 um over the whole core took the drop
-# to 1.93% but left the global route 14 tracks over the reserve at the bus
-# turn south of the east leg, against the flow's bound of 8; over the tiles
-# alone it leaves 7.
-set grid_tile_m7            {0.544 0.096 5.4 2.16}
-
 # M8 and M9 carry the mesh, which no signal uses: straps of 1.4 um, the two
 # rails alternating every 2.5 um, so that each rail has a strap every 5 um
 # and bump sites on a 50 um grid, the two rails 12.5 um apart, land on
 # straps of their own rail. The wide-metal spacing is 1.0 um.
 #
-# Each grid was rebuilt on the third layout's routed design and its drop
-# solved with sign-off's resistances, powers and sources (a scratch run,
-# not a sign-off): 2.91% and 3.22% as built, as sign-off found; 1.87% and
-# 1.86% with the tiles' M7 and two straps of each rail every 25 um on M8
-# and M9; 1.43% and 1.37% with the tiles' M7 and this mesh.
+# On the third layout, with M7 every 10.8 um and each rail's M8 and M9 straps
+# 25 um apart, the sign-off drop reached 2.91% (VDD) and 3.22% (VSS) at the
+# tiles against 2%: the currents ran up to 12 um along M7 (0.74 ohm/um) to
+# an M8 strap of their rail. Its grid was rebuilt on its routed design with
+# other straps and the drop solved with sign-off's resistances, powers and
+# sources (scratch runs, not sign-off): 2.91% and 3.22% as built; 1.44% and
+# 1.77% with this mesh; 1.43% and 1.37% with M7 every 5.4 um over the tiles
+# as well, whose global route then ended 13 tracks over the reserve at the
+# bus turn south of the east leg (bound 8); 1.93% (VDD) with M7 every 5.4 um
+# over the whole core and the old mesh, 14 tracks over.
 set grid_m8                 {1.4 1.1 5.0 4.1}
 set grid_m9                 {1.4 1.1 5.0 4.1}
 set grid_cut_pitch_m6_m7    0.078

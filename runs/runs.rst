@@ -39,4 +39,8 @@ not produce the figure.
    86607a4     top       hold repair     +22.7     0         +10.2    -         -     -           top_backend
    86607a4     top       global route    +39.2     0         +12.0    1         -     -           top_backend
    86607a4     top       detailed route  +22.0     0         +11.1    -         0     -           top_backend
+   fdb39ce     top       placement       +67.6     0         -        -         -     -           top_backend
+   fdb39ce     top       hold repair     +15.5     0         +10.0    -         -     -           top_backend
+   fdb39ce     top       global route    +36.1     0         +11.5    2         -     -           top_backend
+   fdb39ce     top       detailed route  +28.5     0         +11.7    -         0     -           top_backend
    ==========  ========  ==============  ========  ========  =======  ========  ====  ==========  ===================

@@ -5,13 +5,15 @@ Run record: back end of the top, to GDS
 1. Result
 =========
 
-Three layouts of the top are recorded here. The first (sections 2 to 7, commit a88f710) was built from the netlist
+Four layouts of the top are recorded here. The first (sections 2 to 7, commit a88f710) was built from the netlist
 synthesized before the configuration crossing's last RTL change (commit 969c11f), and its final wiring check found
 160 markers at the rate-control pins. The second (section 8, commit 6507099) was built from the current netlist
 with those pins 72 nm inside the notch edges; its sign-off groups found the top's static drop at 4.08% against 2%.
 The third (section 9, commit 86607a4) adds M6 straps over the tiles. Its global route ended one track over the
 adjusted capacity on one gcell edge, with free tracks there, its detailed route and final wiring check with no
-violation, and its last stage with +22.0 ps of setup at SS and +11.1 ps of hold at FF. The SRAMs' typical views are
+violation, and its last stage with +22.0 ps of setup at SS and +11.1 ps of hold at FF. The fourth (section 11, commit
+fdb39ce) clocks each SRAM by a buffer of its own and carries the supply on a denser M8-M9 mesh; its last stage ends
+with +28.5 ps of setup at SS and +11.7 ps of hold at FF, and no violation. The SRAMs' typical views are
 derated by 10%, which makes every SRAM figure an estimate.
 
 2. Clock tree
@@ -492,3 +494,113 @@ The denser M6 over the tiles took the drop from 4.08% to 2.91% on VDD and from 3
 tiles' supply nodes. The drop is listed in the pending list, as is the port registers' clock spread; a stronger mesh
 over the tiles (M7 straps closer than 10.8 um, or wider) and an ECO on the tree's branches to the far port registers
 are the next steps. Neither was run.
+
+11. Fourth layout
+=================
+
+11.1 Why
+--------
+
+The third layout's sign-off (section 10) failed two checks: the port registers' clock arrivals at SS spread 85.4 ps
+from their mean against 47.2 ps (149 of 520 over), and the static drop reached 2.91% on VDD and 3.22% on VSS at the
+tiles against 2%.
+
+11.2 Clock
+----------
+
+The port registers' arrivals were read from the third layout's final database with sign-off's SS parasitics (a
+scratch timing session). Two groups made the spread: the 128 registers behind the stream intake's beat gate
+arrived 74 ps after the mean of all 521, and the 128 behind its word gate 38 ps before it. The same split already
+stood after the clock stage. Timed right after the tree was built, before the SRAMs joined it, the port registers
+lay within -11.3 and +6.9 ps of their mean; after the SRAMs joined it the beat gate's clock pin was 105 ps later.
+The path to that gate, traced buffer by buffer, showed why: two SRAMs (clock pins of 25 fF each, on wires of 78
+and 114 um) had joined nets on its way, one of them driven by a ``BUFx4``, and every sink below those nets came
+later.
+
+The clock stage now gives each SRAM's clock pin a ``BUFx8`` of its own. For each of the 24 candidate nets the
+buffer stands beside the net's driver, so that the net takes one buffer input and the long wire hangs on the
+buffer, and a candidate that makes the net's other loads, or the cells they drive, more than 4 ps later is taken
+only where none stays within that. The clock gates keep the size that the tree builder gave them (``set_dont_touch``).
+A last step moves any group of port registers, by clock gate or leaf buffer, that lies more than 12 ps from the
+mean of the others to a better tree net; in this layout it moved four leaf buffers whose port registers lay 15.0 to
+17.1 ps late, and the spread went from -4.9/+17.0 to -4.1/+6.7 ps at the stage.
+
+.. table:: Port registers' clock arrival at SS against their mean
+
+   ======================================================  ==============================  ========
+   Layout and timing                                       From the mean (ps)              Over 47.2
+   ======================================================  ==============================  ========
+   Third, clock stage, placement estimate                  -41.4 to +71.9                  135
+   Third, sign-off (clocks check)                          85.4 at the worst               149
+   Third, final database, sign-off's SS parasitics         -49.9 to +76.3                  134
+   Fourth, clock stage, placement estimate                 -4.1 to +6.7                    0
+   Fourth, final database, the flow's SS extraction        -11.6 to +11.5                  0
+   ======================================================  ==============================  ========
+
+The SRAMs' clock arrivals at the stage lie within -16.5 and +9.3 ps of the registers' mean, window bank 4 aside
+at +48.1 ps.
+
+11.3 Supply mesh
+----------------
+
+Each trial grid was built anew on the third layout's routed design (all signal wires and supply wires removed,
+the grid script run with other settings), and its drop solved with sign-off's layer and via resistances, its
+instance powers and its bump sources. These are scratch runs, not sign-off; the first row equals sign-off's figures.
+
+.. table:: Trial grids on the third layout's design
+
+   =========================================================  ========  ========  ==========================
+   Grid                                                       VDD (%)   VSS (%)   Global route of the grid
+   =========================================================  ========  ========  ==========================
+   As built: M7 every 10.8 um, M8 and M9 1.6 um every 25 um   2.91      3.22      1 track over (third layout)
+   M7 every 5.4 um                                            1.93      not run   not run
+   M7 every 5.4 um, M8-M9 two straps a rail per 25 um         1.55      not run   14 tracks over, stopped
+   M7 every 5.4 um over the tiles only, M8-M9 as above        1.87      1.86      7 tracks over (trial)
+   As above, M8-M9 1.4 um, rails alternating every 2.5 um     1.43      1.37      13 tracks over, stopped
+   M7 as built, M8-M9 1.4 um, rails alternating every 2.5 um  1.44      1.77      2 tracks over (this layout)
+   =========================================================  ========  ========  ==========================
+
+Denser or wider M8 alone did not help while each rail's M8 straps stood 25 um apart: the currents that feed a tile
+ran up to 12 um along M7 (0.74 ohm/um) to the nearest M8 strap of their rail. Denser M7 cut that but took routing
+tracks at the bus turn south of the east leg, where the global route then stopped over the flow's bound. M8 and M9
+carry no signal, so the mesh there was made as dense as the wide-metal spacing allows: 1.4 um straps, the rails
+alternating every 2.5 um, each rail every 5 um on each layer, and the bump sites, 50 um apart for each rail and
+12.5 um between the rails, still land on straps of their own rail. The bump model is unchanged: each bump feeds
+the one M9 strap under its centre at three points, although two more straps of its rail now lie under it.
+
+The same solver on this layout's final DEF, with the third layout's instance powers, gives 1.31% on VDD and 1.65%
+on VSS.
+
+11.4 Stages
+-----------
+
+.. table:: Stages of the fourth layout
+
+   ==============  ========  ==============  ============  ============  ====================================
+   Stage           Time (s)  SS setup (ps)   SS hold (ps)  FF hold (ps)  Other
+   ==============  ========  ==============  ============  ============  ====================================
+   Placement       132       +67.6           -             -             -
+   Clock tree      41        +40.1           -             -             13 SRAM buffers, 4 groups moved
+   Hold repair     7         +15.5           +30.9         +10.0         1,457 hold buffers
+   Global route    28        +36.1           +38.9         +11.5         2 tracks over on 2 edges, free;
+                                                                         1,636 hold buffers
+   Detailed route  137       +28.5           +27.7         +11.7         57,795 violations in round 0, none
+                                                                         from the sixth round
+   Fill, DEF       19        +28.5           +27.7         +11.7         final check: 0 markers
+   GDS             227       -               -             -             -
+   ==============  ========  ==============  ============  ============  ====================================
+
+11.5 Checks of this layout beyond sign-off
+------------------------------------------
+
+.. table:: Flat timing of the fourth layout with its tiles
+
+   ======  ==============  ==============  ====================================
+   Corner  Setup (ps)      Hold (ps)       Loops in every tile (setup, hold)
+   ======  ==============  ==============  ====================================
+   SS      +17.5           +27.7           accumulator +137.1, +44.7;
+                                           best select +725.4, +53.8
+   FF      +258.1          +11.7           -
+   ======  ==============  ==============  ====================================
+
+Flat hold is better than the third layout's (+3.1 ps at SS, +5.5 ps at FF).

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # clock_report.tcl
-# Insertion delay and skew of the routed tile's clock
+# Insertion delay and skew of a routed level's clock
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]

@@ -119,3 +119,11 @@ skip_predictor.flat_timing: $(TOP_FINAL_V) $(TILE_FINAL_V) $(TOP_SPEF) $(TILE_SP
 	        REPORT_FILE=$(TOP_FLAT_DIR)/flat_$$corner.txt,scripts/flat_timing.tcl,$(TOP_FLAT_DIR)/flat_$$corner.log) \
 	    && cat $(TOP_FLAT_DIR)/flat_$$corner.txt || exit 1; \
 	done
+
+# Insertion delay and skew of the routed top, one corner a session
+.PHONY: skip_predictor.clock_report
+skip_predictor.clock_report: $(TOP_BUILD)/9_final.odb
+	@for corner in SS TT FF; do \
+	    $(call layout,$(TOP_ENV) CORNER=$$corner,flow/clock_report.tcl,$(TOP_BUILD)/reports/clock_$$corner.log) \
+	    && grep -h "^clock \|^  earliest\|skew$$" $(TOP_BUILD)/reports/clock_$$corner.log || exit 1; \
+	done

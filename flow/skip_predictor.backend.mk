@@ -14,12 +14,13 @@ TOP_GDS       := $(TOP_FINAL_DIR)/$(TOP).gds
 TOP_LAYOUT_HOOK := tools/layout_top.tcl
 
 .PHONY: skip_predictor.cts skip_predictor.hold skip_predictor.groute skip_predictor.route \
-        skip_predictor.finish skip_predictor.gds skip_predictor.backend
+        skip_predictor.eco skip_predictor.finish skip_predictor.gds skip_predictor.backend
 
 skip_predictor.cts: $(TOP_BUILD)/5_cts.odb
 skip_predictor.hold: $(TOP_BUILD)/6_hold.odb
 skip_predictor.groute: $(TOP_BUILD)/7_groute.odb
 skip_predictor.route: $(TOP_BUILD)/8_route.odb
+skip_predictor.eco: $(TOP_BUILD)/8_eco.odb
 skip_predictor.finish: $(TOP_FINAL_DEF)
 skip_predictor.gds: $(TOP_GDS)
 skip_predictor.backend: $(TOP_GDS)
@@ -61,12 +62,20 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/hash/route.sha
 	$(call layout,$(TOP_ENV) STAGE_SCRIPT=flow/detailed_route.tcl,flow/skip_predictor.stage.tcl,$(TOP_BUILD)/logs/8_route.log)
 	@grep -h "^8_route \|^route:" $(TOP_BUILD)/logs/8_route.log
 
-# Fill, final database, DEF and netlist
-$(TOP_BUILD)/hash/finish.sha: FORCE $(TOP_BUILD)/8_route.odb $(TOP_BACKEND) flow/finish.tcl $(TOP_SDC) $(TOP_SDC_PARTS)
+# ECO on the routed design: limits of the scan enable's nets
+$(TOP_BUILD)/hash/eco.sha: FORCE $(TOP_BUILD)/8_route.odb $(TOP_BACKEND) flow/skip_predictor.eco.tcl $(TOP_SDC) $(TOP_SDC_PARTS)
+	$(call content_hash,$(TOP_SETTINGS),Hold repair|Detailed route|ECO|Routing layers)
+
+$(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/hash/eco.sha
+	$(call layout,$(TOP_ENV) STAGE_SCRIPT=flow/skip_predictor.eco.tcl,flow/skip_predictor.stage.tcl,$(TOP_BUILD)/logs/8_eco.log)
+	@grep -h "^8_eco \|^eco:" $(TOP_BUILD)/logs/8_eco.log
+
+# Fill, final database, DEF and netlist, from the ECO's database
+$(TOP_BUILD)/hash/finish.sha: FORCE $(TOP_BUILD)/8_eco.odb $(TOP_BACKEND) flow/finish.tcl $(TOP_SDC) $(TOP_SDC_PARTS)
 	$(call content_hash,$(TOP_SETTINGS),Hold repair|Fill|Taps|Routing layers)
 
 $(TOP_BUILD)/9_final.odb $(TOP_FINAL_DEF) $(TOP_FINAL_V) &: $(TOP_BUILD)/hash/finish.sha
-	$(call layout,$(TOP_ENV) STAGE_SCRIPT=flow/finish.tcl,flow/skip_predictor.stage.tcl,$(TOP_BUILD)/logs/9_final.log)
+	$(call layout,$(TOP_ENV) STAGE_SCRIPT=flow/finish.tcl STAGE_INPUT=8_eco,flow/skip_predictor.stage.tcl,$(TOP_BUILD)/logs/9_final.log)
 	@grep -h "^9_final \|^fill:\|check_drc:" $(TOP_BUILD)/logs/9_final.log
 
 # GDS of the routed DEF with the kit's cells and the tile's GDS; the SRAMs

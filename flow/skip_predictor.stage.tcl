@@ -19,6 +19,15 @@ proc read_repair_liberty {corners} {
     }
 }
 
+# A stage may read the database of another stage than the one that its
+# script opens: the top's fill stage reads the ECO's.
+if {[info exists ::env(STAGE_INPUT)]} {
+    rename open_repair_stage open_named_repair_stage
+    proc open_repair_stage {name} {
+        open_named_repair_stage $::env(STAGE_INPUT)
+    }
+}
+
 set stage_script $::env(STAGE_SCRIPT)
 set channel [open $stage_script]
 set stage_body [read $channel]

@@ -243,6 +243,17 @@ set groute_adjustments      {M2 0.15 M3 0.10 M4 0.15 M5 0.10 M6 0.0 M7 0.0}
 set route_rounds            3
 
 # ---------------------------------------------------------------------------
+# ECO
+# ---------------------------------------------------------------------------
+
+# Limits of the nets that the functional constraints hold constant, repaired
+# on the routed top with these ports free, keeping a tenth of each slew limit
+# in hand.
+set eco_free_ports          {scan_en}
+set eco_rounds              2
+set eco_slew_margin         10
+
+# ---------------------------------------------------------------------------
 # Fill
 # ---------------------------------------------------------------------------
 

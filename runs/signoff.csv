@@ -11,3 +11,19 @@ sad_tile,setup_slack_ns,0.005735
 sad_tile,synth_cells,16669
 sad_tile,timed_endpoints,14174
 sad_tile,wire_length_um,105975
+skip_predictor,bench_cycles_per_ctu,1038.4
+skip_predictor,bench_cycles_per_ctu_in_row,1024
+skip_predictor,bench_preload_cycles,576
+skip_predictor,cell_area_um2,5133.27
+skip_predictor,core_area_um2,171724
+skip_predictor,die_area_um2,173529
+skip_predictor,excepted_endpoints,516
+skip_predictor,exceptions,16
+skip_predictor,hold_slack_ns,0.010612
+skip_predictor,max_delays_ns,0.943
+skip_predictor,period_ns,0.943
+skip_predictor,power_mw,248.169
+skip_predictor,setup_slack_ns,0.037533
+skip_predictor,synth_cells,23573
+skip_predictor,timed_endpoints,34088
+skip_predictor,wire_length_um,1.12244e+06

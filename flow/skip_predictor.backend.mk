@@ -93,11 +93,15 @@ $(TOP_GDS): $(TOP_BUILD)/hash/gds.sha
 	    || { tail -5 $(TOP_BUILD)/logs/9_gds.log; exit 1; }
 	@grep -h "^gds:" $(TOP_BUILD)/logs/9_gds.log
 
-# Sign-off of the whole top
+# Sign-off of the whole top, alone on the machine. Its rtl check reads the
+# design at about 19 GB and proves it at about 22 GB; with 10 jobs both runs
+# of the fourth layout lost that reader to the memory limit (47 GB), and a
+# run with 6 jobs passed it on the third.
+TOP_SIGNOFF_JOBS := 6
 .PHONY: skip_predictor.signoff
 
 skip_predictor.signoff: skip_predictor.backend
-	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP)_full -j $(THREADS)
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP)_full -j $(TOP_SIGNOFF_JOBS)
 
 # ---------------------------------------------------------------------------
 # Flat timing across the hierarchy

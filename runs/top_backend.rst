@@ -604,3 +604,82 @@ on VSS.
    ======  ==============  ==============  ====================================
 
 Flat hold is better than the third layout's (+3.1 ps at SS, +5.5 ps at FF).
+
+The clock report (``make skip_predictor.clock_report``, one corner a session) gives at SS: ``clk`` reaches its 5,197
+register and block clock pins in 277.6 to 505.9 ps (mean 483.8 ps; the earliest are the tiles' pins, clocked ahead
+by the tile's own insertion delay), and ``pclk`` its 237 registers in 174.1 to 181.1 ps. At FF the spreads are 129.1
+and 10.8 ps. The scan shift (17 of 17 chains, no wrong bit) and the four-state reset (``RESET PASS``) passed on
+this layout's routed netlist before the ECO below; the SLVT share of the routed top is 8.2% (3,197 of 39,177 cells).
+The utilization check fails as before (12.9% against 52%), and with it one of the floorplan check's eight items.
+
+11.6 Whole sign-off run and the ECO
+-----------------------------------
+
+The whole sign-off run with ``--record`` (``build/signoff/skip_predictor``, 10 jobs) started on this layout at commit
+fdb39ce. The project's own checks and two scratch solves of the drop ran beside it, and the kernel's out-of-memory
+killer ended the rtl check's reader (19.5 GB resident); the run was stopped after 31 checks, when the ECO below had
+been written, so it wrote no verdict. Its checks, from its log:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, coverage, bench (16 items), equiv, placement, gatesim (24 items),
+         crossings, lvs, power, mutants, parasitics, slack (36 of 36), corners, grid, constrained,
+         exceptions, sdc
+   ERROR rtl          read_slang: yosys exited with -9: no output (the out-of-memory kill)
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 38 pins over; worst u_tile_7/scan_en 0.366 ns (at most 0.3035),
+           load_slew368095/A 0.3683 ns (at most 0.32)
+   FAIL  drc          3 of 4 items passed
+           fail pending/*: nothing fails under the pending row skip_predictor:drc: remove the row
+           note: the deck ran on 358 of the die's 1786 windows; 297100 markers lie in 14 rules that
+           stock blocks break too, and are not judged
+   FAIL  clocks       16 of 17 items passed
+           fail pending/port_skew/func/SS/clk: nothing fails under the pending row
+           skip_predictor:clocks:port_skew/func/SS/clk: remove the row
+
+drc and the port registers' spread now pass, and failed only on their rows of the pending list, which are gone.
+ir, routing, macros, levels, goals, faults and record had not ended.
+
+The slew misses lie on the scan enable's tree. The functional constraints hold ``scan_en`` at 0, so the flow's
+timer checked no slew on its nets and its repairs left them alone; with the port free, the flow's timer finds the
+same pins at up to 0.375 ns. A scripted ECO stage on the routed database (``flow/skip_predictor.eco.tcl``, make
+target ``skip_predictor.eco``) frees the port, repairs slew and capacitance with a tenth of each limit in hand,
+routes the changed nets and extracts again. It resized two cells and added two buffers; the router ended with no
+violation, the timer with no slew or capacitance violation, and setup and hold stayed at +28.5 ps (SS) and +11.7
+ps (FF). The fill stage reads the ECO's database.
+
+11.7 Whole sign-off run after the ECO
+-------------------------------------
+
+The whole sign-off run with ``--record`` (``build/signoff/skip_predictor``, 10 jobs, nothing else on the machine)
+ran on the layout with the ECO at commit 5e1c25d for 6,454 s. Its verdict:
+
+.. code-block:: text
+
+   ERROR rtl          0 of 1 items passed, 455 s
+           error run: read_slang: yosys exited with -9: no output; ...
+   PASS  lock, size, design, structure, coverage, bench, equiv, gatesim, placement, lvs, crossings,
+         parasitics, mutants, corners, grid, constrained, exceptions, sdc, levels, goals
+   PASS  electrical   13 of 13 items passed, 2889 s
+   PASS  slack        36 of 36 items passed, 2899 s
+   PASS  power        4 of 4 items passed, 3345 s
+   PASS  drc          3 of 3 items passed, 3639 s
+           note: the deck ran on 358 of the die's 1786 windows; --seed draws others
+           note: 297124 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  clocks       16 of 16 items passed, 4512 s
+   PASS  ir           2 of 2 items passed, 6089 s
+   PASS  routing      6 of 6 items passed, 6423 s
+   PASS  macros       19 of 19 items passed, 6454 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL skip_predictor (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna,
+   rebuilt, faults, record
+
+The kernel's log shows the out-of-memory killer ending the rtl check's reader (18.5 GB resident) at that time, as in
+the run before. The run's worst slacks are +37.5 ps of setup at SS (TT +205.6 ps, FF +278.2 ps) and +10.6 ps of
+hold at FF (+25.8 ps at SS), read from its timing reports; the drop is 1.37% on VDD (9.6 mV) and 1.68% on VSS
+(11.7 mV); power 248.2 mW. The rtl check then ran alone (``--only rtl``, 1 job, its own output folder) on the same
+commit and layout, beside the end of the whole run, and passed: ``PASS rtl 6 of 6 items passed, 1424 s``.
+
+The top is therefore not signed off: no single whole run has passed. The next whole run is to have 6 jobs and the
+machine to itself (``make skip_predictor.signoff``); the rtl item stands in the pending list until then.
+

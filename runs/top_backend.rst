@@ -683,3 +683,7 @@ commit and layout, beside the end of the whole run, and passed: ``PASS rtl 6 of 
 The top is therefore not signed off: no single whole run has passed. The next whole run is to have 6 jobs and the
 machine to itself (``make skip_predictor.signoff``); the rtl item stands in the pending list until then.
 
+After the whole run, make ran flat timing, the scan shift and the four-state reset again on the layout with the ECO
+(netlist MD5 431bdd1a): flat timing is unchanged (+17.5 ps setup and +27.7 ps hold at SS, +11.7 ps hold at FF, the
+loops as in section 11.5), the scan shift passes 17 of 17 chains with no wrong bit, and the reset run passes.
+

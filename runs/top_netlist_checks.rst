@@ -206,7 +206,7 @@ needs them run again.
 The scan shift and reset runs were repeated by make on the top's second, third and fourth layouts (Run record: back
 end of the top, to GDS, sections 8, 9 and 11), each on its routed netlist with the routed tile netlist above. On the
 fourth layout they ran before its ECO, which resized two cells and added two buffers on the scan enable's nets, and
-were not run again after it. In that run the simulator reported an internal fault of its own and started anew, and the
+again after it (commit 0cfee79's layout, the same as 5e1c25d's). In that run the simulator reported an internal fault of its own and started anew, and the
 scan shift took about 70 minutes instead of 10 to 14; a second run of the
 same files in another folder, with 2 threads, passed in 10.6 minutes.
 
@@ -218,6 +218,8 @@ same files in another folder, with 2 threads, passed in 10.6 minutes.
    Second          -             17 of 17 chains, no wrong bit (``SCAN PASS``)        ``RESET PASS``, 8-cycle resets
    Third           9563598d      17 of 17 chains, no wrong bit (``SCAN PASS``)        ``RESET PASS``, 8-cycle resets
    Fourth, before  -             17 of 17 chains, no wrong bit (``SCAN PASS``)        ``RESET PASS``, 8-cycle resets
+   the ECO
+   Fourth, after   431bdd1a      17 of 17 chains, no wrong bit (``SCAN PASS``)        ``RESET PASS``, 8-cycle resets
    the ECO
    ==============  ============  ===================================================  ==============================
 

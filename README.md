@@ -34,7 +34,7 @@ runs named.
 | APB clock | 200 MHz | met in both modes at every corner (slack check, 36 of 36 items) | 5e1c25d, top sign-off |
 | Port budgets | 377 / 472 / 330 ps, APB 2.5 ns | held by the SDC; sdc, constrained and exceptions pass | 5e1c25d, top sign-off |
 | Port registers' clock arrival | within 47.2 ps of their mean | clocks passes (16 of 16 items); -11.6 to +11.5 ps at SS on the flow's extraction | 5e1c25d, top sign-off; fdb39ce, scratch timing |
-| SLVT share, each level | <= 35% | tile 9.3%, top 8.2% (routed, 39,177 cells) | fb72d40; fdb39ce |
+| SLVT share, each level | <= 35% | tile 9.3%, top 8.2% (routed, 39,179 cells) | fb72d40; 5e1c25d |
 | Static IR drop | 3% per rail: tile 1%, top 2% | tile 0.29%; top 1.37% VDD, 1.68% VSS | fb72d40; 5e1c25d, top ir check |
 | Power, workload | - | top 248.2 mW with each tile at 11.17 mW; the power check passes | 5e1c25d, top power check |
 | Latency, last reference row to decision write | <= 16 cycles | 14 cycles on all 132 CTUs of the workload | 8d5247b, `make skip_predictor.latency_check` |

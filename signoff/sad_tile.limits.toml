@@ -25,3 +25,8 @@ uncertainty_ns = [0.008, 0.028]
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+# Outline fixed at RTL freeze: 61.992 x 82.080 um at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5089

@@ -84,3 +84,8 @@ macro_mw.fakeram_256x64 = 1.5
 [[goal]]
 figure = "bench_cycles_per_ctu"
 max = 1040
+
+# Outline fixed at RTL freeze: the L in a 375.408 x 462.240 um box
+[[goal]]
+figure = "die_area_um2"
+max = 173529

@@ -39,8 +39,16 @@ SYNTH_INPUTS := tools/synth.tcl tools/tools.mk
 # Layout
 # ---------------------------------------------------------------------------
 
+# Files that hold laypnr's own commands, which the layout scripts under flow/
+# source by the names below: procedures for every stage, the repair on
+# extracted wires of the route stage at both levels, and the top's ECO.
+LAYOUT_PROCS := tools/layout_procs.tcl
+ROUTE_HOOK   := tools/route_repair.tcl
+ECO_HOOK     := tools/eco_repair.tcl
+LAYOUT_HOOKS := LAYOUT_PROCS_TCL=$(LAYOUT_PROCS) POST_DETAIL_ROUTE_TCL=$(ROUTE_HOOK) ECO_REPAIR_TCL=$(ECO_HOOK)
+
 # $(call layout,SETTINGS,SCRIPT,LOG), the stage's settings as NAME=VALUE words
-layout = mkdir -p $(dir $(3)) && start=$$(date +%s) && env $(1) $(LAYOUT_TOOL) $(2) > $(3) 2>&1 \
+layout = mkdir -p $(dir $(3)) && start=$$(date +%s) && env $(LAYOUT_HOOKS) $(1) $(LAYOUT_TOOL) $(2) > $(3) 2>&1 \
 	&& echo "$(notdir $(basename $(3))) $$(($$(date +%s) - start)) s" > $(basename $(3)).time \
 	|| { tail -20 $(3); exit 1; }
 

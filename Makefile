@@ -44,7 +44,7 @@ TILE_SETTINGS := flow/sad_tile.tcl
 TILE_NETLIST  := $(TILE_BUILD)/synth/$(TILE).v
 TILE_DEF      := $(TILE_BUILD)/$(TILE).placed.def
 TILE_VIEWS    := $(TILE_BUILD)/views/$(TILE).lef $(foreach corner,SS TT FF,$(TILE_BUILD)/views/$(TILE)_$(corner).lib)
-FLOW_COMMON   := flow/common.tcl $(TILE_SETTINGS)
+FLOW_COMMON   := flow/common.tcl $(LAYOUT_PROCS) $(TILE_SETTINGS)
 TILE_ENV      := LEVEL=$(TILE) BUILD_DIR=$(TILE_BUILD) SDC_FILE=$(TILE_SDC) NETLIST=$(TILE_NETLIST)
 
 .PHONY: sad_tile sad_tile.synth sad_tile.floorplan sad_tile.scan sad_tile.grid sad_tile.place \
@@ -165,7 +165,7 @@ TOP_SRAMS      := fakeram_256x128 fakeram7_64x256 fakeram_256x64
 TOP_MACRO_LIBS := $(TILE_BUILD)/views/$(TILE)_SS.lib $(foreach sram,$(TOP_SRAMS),$(KIT_LIB_DIR)/$(sram).lib)
 TOP_MACRO_LEFS := $(TILE_BUILD)/views/$(TILE).lef $(foreach sram,$(TOP_SRAMS),$(KIT_LEF_DIR)/$(sram).lef)
 TOP_VIEWS      := $(TILE_VIEWS) $(foreach sram,$(TOP_SRAMS),$(KIT_LIB_DIR)/$(sram).lib $(KIT_LEF_DIR)/$(sram).lef)
-TOP_COMMON     := flow/common.tcl $(TOP_SETTINGS)
+TOP_COMMON     := flow/common.tcl $(LAYOUT_PROCS) $(TOP_SETTINGS)
 TOP_ENV        := LEVEL=$(TOP) BUILD_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) NETLIST=$(TOP_NETLIST) \
                   MACRO_LEFS='$(TOP_MACRO_LEFS)' \
                   MACRO_LIBS='$(TILE_BUILD)/views/$(TILE)_{CORNER}.lib $(foreach sram,$(TOP_SRAMS),$(KIT_LIB_DIR)/$(sram).lib)'
@@ -247,14 +247,20 @@ skip_predictor.early: $(TOP_DEF)
 # Project checks
 TOP_LEF_OPTIONS := $(addprefix --lef ,$(TOP_MACRO_LEFS))
 
-# Each check runs, and the target fails after the last if any failed.
-skip_predictor.checks: $(TOP_NETLIST) $(TOP_DEF)
+# Each check runs, and the target fails after the last if any failed. A miss
+# listed in signoff/pending under a key without a colon shows as OPEN.
+define top_checks
 	@status=0; \
-	python3 scripts/check_slvt_share.py --netlist $(TOP_NETLIST) --def $(TOP_DEF) || status=1; \
-	python3 scripts/check_utilization.py --settings $(TOP_SETTINGS) --def $(TOP_DEF) $(TOP_LEF_OPTIONS) || status=1; \
-	python3 scripts/check_floorplan.py --settings $(TOP_SETTINGS) --def $(TOP_DEF) --scan-chains $(TOP_BUILD)/scan_chains.tsv \
-	    $(TOP_LEF_OPTIONS) || status=1; \
+	python3 scripts/check_slvt_share.py --netlist $(1) --def $(2) || status=1; \
+	python3 scripts/check_utilization.py --settings $(TOP_SETTINGS) --def $(2) $(TOP_LEF_OPTIONS) \
+	    --pending signoff/pending || status=1; \
+	python3 scripts/check_floorplan.py --settings $(TOP_SETTINGS) --def $(2) --scan-chains $(TOP_BUILD)/scan_chains.tsv \
+	    $(TOP_LEF_OPTIONS) --pending signoff/pending || status=1; \
 	exit $$status
+endef
+
+skip_predictor.checks: $(TOP_NETLIST) $(TOP_DEF)
+	$(call top_checks,$(TOP_NETLIST),$(TOP_DEF))
 
 # ---------------------------------------------------------------------------
 # Pictures

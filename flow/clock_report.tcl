@@ -6,7 +6,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 open_stage 9_final 1
-extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+extract_for_timing $kit_dir/rcx_patterns.rules
 
 # ---------------------------------------------------------------------------
 # Insertion delay at every register

@@ -17,7 +17,7 @@ file mkdir $report_dir
 # The tree's trunks run on the upper layers, whose resistance is a third of
 # the platform's average clock wire.
 set_wire_rc -clock -layer $cts_wire_layer
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
+build_clock_tree $cts_root_buffer $cts_buffers $cts_max_skew
 detailed_placement
 
 # Port budgets count from the mean arrival at the registers once the tree
@@ -33,6 +33,10 @@ set_propagated_clock [all_clocks]
 # Hold is left for the stage that sees the fast corner.
 estimate_parasitics -placement
 repair_timing -setup -max_utilization $place_max_utilization
+
+# The tree's buffers took sites beside the scan enable's tree, whose limits
+# are repaired again with the enable free.
+repair_design_scan_free -max_utilization $place_max_utilization
 detailed_placement
 check_placement -verbose
 

@@ -11,6 +11,13 @@ set kit_dir    $::env(FLOW_HOME)/platforms/asap7
 
 source [file join [file dirname [info script]] $level.tcl]
 
+# The router's own commands stand in procedures from the file that
+# LAYOUT_PROCS_TCL names, kept with the tools.
+if {![info exists ::env(LAYOUT_PROCS_TCL)]} {
+    error "LAYOUT_PROCS_TCL names no file of layout procedures"
+}
+source $::env(LAYOUT_PROCS_TCL)
+
 # ---------------------------------------------------------------------------
 # Kit
 # ---------------------------------------------------------------------------
@@ -75,6 +82,25 @@ proc read_constraints {} {
     puts -nonewline $findings
     if {[regexp {not found|does nothing} $findings]} {
         error "$sdc_file names objects that the design lacks"
+    }
+}
+
+# The functional constraints hold the scan enable at 0 and the shift mode's
+# at 1, so under either the timer checks no slew, capacitance or fanout on
+# the nets that it drives, and repair leaves them as they are. On the top's
+# fourth layout sign-off found 38 of its pins over their slew limit. Each
+# repair of limits before routing therefore runs with the enable free; the
+# port has no input delay, so freeing it times no new path.
+set scan_enable_ports {scan_en}
+
+proc repair_design_scan_free {args} {
+    global scan_enable_ports
+    foreach port $scan_enable_ports {
+        unset_case_analysis [get_ports $port]
+    }
+    repair_design {*}$args
+    foreach port $scan_enable_ports {
+        set_case_analysis 0 [get_ports $port]
     }
 }
 

@@ -8,7 +8,6 @@ source [file join [file dirname [info script]] backend.tcl]
 open_repair_stage 7_groute
 set report_dir $build_dir/reports
 set rules_file $kit_dir/rcx_patterns.rules
-set_extraction_rules_file $rules_file
 
 # ---------------------------------------------------------------------------
 # Route
@@ -21,10 +20,13 @@ detailed_route -output_drc $report_dir/8_route_drc.rpt
 # ---------------------------------------------------------------------------
 
 # Each round repairs setup, hold and limits, routes the changed nets again
-# and extracts anew; a round that loses is taken back.
-repair_routed_timing -rounds $route_rounds -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules_file] \
-    -route_args [list -output_drc $report_dir/8_route_drc.rpt]
+# and extracts anew; a round that loses is taken back. The repair is the
+# router's own step, sourced from the hook that POST_DETAIL_ROUTE_TCL names;
+# without one the stage stops.
+if {![info exists ::env(POST_DETAIL_ROUTE_TCL)]} {
+    error "POST_DETAIL_ROUTE_TCL names no hook for the repair on extracted wires"
+}
+source $::env(POST_DETAIL_ROUTE_TCL)
 connect_supply
 
 # ---------------------------------------------------------------------------
@@ -34,7 +36,7 @@ connect_supply
 puts "route: [detailed_route_num_drvs] violations left"
 report_wire_length -detailed_route -summary
 
-extract_parasitics -for_timing -ext_model_file $rules_file
+extract_for_timing $rules_file
 report_corners 8_route
 report_design_area
 

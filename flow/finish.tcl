@@ -46,7 +46,7 @@ if {$empty > 1e-6} {
 # Checks of the final wiring
 # ---------------------------------------------------------------------------
 
-puts "wiring: [check_wiring] faults"
+puts "wiring: [count_wiring_faults] faults"
 drt::check_drc -output_file $report_dir/9_final_drc.rpt
 
 # ---------------------------------------------------------------------------
@@ -62,7 +62,7 @@ write_verilog -remove_cells [concat $tap_master $fill_cells] $final_dir/$level.v
 # Reports
 # ---------------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $rules_file
+extract_for_timing $rules_file
 report_corners 9_final
 report_design_area
 report_clock_skew -clock clk

@@ -41,9 +41,9 @@ set core_area   [expr {$cell_area * 100.0 / $floorplan_utilization}]
 set sites       [expr {int(floor(($floorplan_pin_edge - 2 * $floorplan_core_space) / $site_width + 1e-6))}]
 set rows        [expr {2 * int(ceil($core_area / ($sites * $site_width) / $row_height / 2))}]
 
-initialize_floorplan -rows $rows -sites $sites -core_space $floorplan_core_space -site $floorplan_site
+initialize_rows $rows $sites $floorplan_core_space $floorplan_site
 source $kit_dir/openRoad/make_tracks.tcl
-align_tracks
+align_tracks_to_rows
 
 set core [$block getCoreArea]
 set core_um2 [expr {[$core dx] * [$core dy] / 1e6}]

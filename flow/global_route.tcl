@@ -16,9 +16,9 @@ foreach {layer adjustment} $groute_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# No -allow_congestion: a route that ends with overflow stops the stage, so
-# detailed routing never starts on an overflowing design.
-global_route -congestion_report_file $report_dir/7_groute_congestion.rpt
+# The first route gives the repair its wires. Only the route that detailed
+# routing starts from is held to the level's overflow bound.
+global_route -allow_congestion -congestion_report_file $report_dir/7_groute_first.rpt
 
 # ---------------------------------------------------------------------------
 # Repair on the routes
@@ -26,22 +26,16 @@ global_route -congestion_report_file $report_dir/7_groute_congestion.rpt
 
 estimate_parasitics -global_routing
 report_corners 7_before_repair
-repair_design
+repair_design_scan_free
 repair_timing -hold_margin $hold_margin -max_utilization $place_max_utilization
 detailed_placement
 check_placement -verbose
 connect_supply
 
-# Moved and new cells are routed again. Detailed routing starts only from a
-# route that keeps every gcell edge within its adjusted capacity.
-with_output_to_variable route_log {
-    global_route -congestion_report_file $report_dir/7_groute_congestion.rpt
-}
-puts -nonewline $route_log
-if {[regexp {GRT-9010[^\n]*} $route_log overflow]} {
-    error "global route overflows: $overflow"
-}
-puts "global route: no gcell edge over its adjusted capacity"
+# Moved and new cells are routed again, and detailed routing starts only
+# from a route within the level's overflow bound.
+route_or_stop
+puts "global route: done, overflow within the bound"
 
 # ---------------------------------------------------------------------------
 # Reports

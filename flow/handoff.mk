@@ -17,10 +17,12 @@ handoff: sad_tile.backend skip_predictor.backend $(TOP_SPEF) $(TILE_SPEF)
 	   $(wildcard constraints/$(TOP).*.sdc) $(HANDOFF_DIR)/$(TOP)/
 	@ls -l $(HANDOFF_DIR)/*
 
-# Every level from its RTL to GDS, the sign-off command on each, and the
-# project's own checks
-signoff: sad_tile.signoff skip_predictor.signoff skip_predictor.flat_timing skip_predictor.latency_check \
-         skip_predictor.scan_sim skip_predictor.reset_sim skip_predictor.checks
+# Every level from its RTL to GDS, the sign-off command on each with its
+# figures recorded, and the project's own checks. The top's sign-off comes
+# last, alone on the machine.
+signoff: sad_tile.signoff skip_predictor.backend skip_predictor.flat_timing skip_predictor.latency_check \
+         skip_predictor.scan_sim skip_predictor.reset_sim skip_predictor.clock_report skip_predictor.final_checks \
+         skip_predictor.signoff
 
 # ---------------------------------------------------------------------------
 # Views of the top for the chip

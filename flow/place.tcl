@@ -29,7 +29,7 @@ if {[info exists place_upper_layer_blocks]} {
         }
     }
     set upper_nets [lsort -unique $upper_nets]
-    set_net_routing -layers $place_upper_layers [get_nets $upper_nets]
+    route_nets_on_layers $place_upper_layers [get_nets $upper_nets]
     puts "upper layers: [llength $upper_nets] nets on $place_upper_layers"
 }
 
@@ -54,9 +54,9 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 
 estimate_parasitics -placement
 
-# scan_en is held by case analysis in the functional mode, yet it reaches
-# every scan flop and clock gate: it gets its buffer tree here as well.
-repair_design -case_ports -max_utilization $place_max_utilization
+# scan_en reaches every scan flop and clock gate: it gets its buffer tree
+# here as well.
+repair_design_scan_free -max_utilization $place_max_utilization
 
 detailed_placement
 
@@ -82,7 +82,7 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
     > $report_dir/place_setup.txt
 report_checks -path_delay max -group_path_count 3 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.txt
-report_failing_paths -format tsv -file $report_dir/place_failing.tsv
+write_failing_paths $report_dir/place_failing.tsv
 
 # An unclocked register, an unconstrained end or a missing port delay stops
 # the stage.
@@ -94,7 +94,7 @@ if {[string trim $setup_findings] ne ""} {
 
 # The router's view of the placed design, as a map of crowded places
 if {[info exists place_congestion_map] && $place_congestion_map} {
-    if {[check_routability -report_file $report_dir/place_congestion.rpt]} {
+    if {[placed_design_routes $report_dir/place_congestion.rpt]} {
         puts "congestion: the placed design routes without overflow"
     } else {
         puts "congestion: overflow remains, see $report_dir/place_congestion.rpt"

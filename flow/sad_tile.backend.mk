@@ -42,7 +42,7 @@ $(TILE_BUILD)/7_groute.odb: $(TILE_BUILD)/hash/groute.sha
 	@grep -h "^7_groute \|^global route:" $(TILE_BUILD)/logs/7_groute.log
 
 # Detailed route and repair on extracted wires
-$(TILE_BUILD)/hash/route.sha: FORCE $(TILE_BUILD)/7_groute.odb $(TILE_BACKEND) flow/detailed_route.tcl \
+$(TILE_BUILD)/hash/route.sha: FORCE $(TILE_BUILD)/7_groute.odb $(TILE_BACKEND) flow/detailed_route.tcl $(ROUTE_HOOK) \
                               $(TILE_SDC) $(SDC_PARTS)
 	$(call content_hash,$(TILE_SETTINGS),Hold repair|Detailed route|Routing layers)
 
@@ -117,5 +117,5 @@ sad_tile.final_checks: sad_tile.scan_sim sad_tile.reset_sim sad_tile.clock_repor
 .PHONY: sad_tile.signoff
 
 sad_tile.signoff: sad_tile.backend
-	signoff run signoff/$(TILE).toml --out build/signoff/$(TILE) -j $(THREADS)
+	signoff run signoff/$(TILE).toml --out build/signoff/$(TILE) -j $(THREADS) --record
 	$(MAKE) sad_tile.final_checks

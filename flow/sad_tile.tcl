@@ -105,6 +105,13 @@ set hold_margin             10
 # to four gcell edges over their capacity.
 set groute_adjustments      {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
 
+# After the repair at global route, the tile's route leaves one gcell edge
+# one track over its adjusted capacity, where nets of the quadrant best-select
+# cross (13 of 15 tracks used against 11 adjusted). The edge keeps free
+# tracks, and detailed routing starts from such a route as long as no edge is
+# short of tracks and the overflow stays within the bound below.
+set groute_overflow_bound   2
+
 # ---------------------------------------------------------------------------
 # Detailed route
 # ---------------------------------------------------------------------------

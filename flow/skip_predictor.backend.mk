@@ -55,7 +55,8 @@ $(TOP_BUILD)/7_groute.odb: $(TOP_BUILD)/hash/groute.sha
 	@grep -h "^7_groute \|^global route:\|GRT-9011" $(TOP_BUILD)/logs/7_groute.log
 
 # Detailed route and repair on extracted wires
-$(TOP_BUILD)/hash/route.sha: FORCE $(TOP_BUILD)/7_groute.odb $(TOP_BACKEND) flow/detailed_route.tcl $(TOP_SDC) $(TOP_SDC_PARTS)
+$(TOP_BUILD)/hash/route.sha: FORCE $(TOP_BUILD)/7_groute.odb $(TOP_BACKEND) flow/detailed_route.tcl $(ROUTE_HOOK) \
+                             $(TOP_SDC) $(TOP_SDC_PARTS)
 	$(call content_hash,$(TOP_SETTINGS),Hold repair|Detailed route|Routing layers)
 
 $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/hash/route.sha
@@ -63,7 +64,8 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/hash/route.sha
 	@grep -h "^8_route \|^route:" $(TOP_BUILD)/logs/8_route.log
 
 # ECO on the routed design: limits of the scan enable's nets
-$(TOP_BUILD)/hash/eco.sha: FORCE $(TOP_BUILD)/8_route.odb $(TOP_BACKEND) flow/skip_predictor.eco.tcl $(TOP_SDC) $(TOP_SDC_PARTS)
+$(TOP_BUILD)/hash/eco.sha: FORCE $(TOP_BUILD)/8_route.odb $(TOP_BACKEND) flow/skip_predictor.eco.tcl $(ECO_HOOK) \
+                           $(TOP_SDC) $(TOP_SDC_PARTS)
 	$(call content_hash,$(TOP_SETTINGS),Hold repair|Detailed route|ECO|Routing layers)
 
 $(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/hash/eco.sha
@@ -101,7 +103,13 @@ TOP_SIGNOFF_JOBS := 6
 .PHONY: skip_predictor.signoff
 
 skip_predictor.signoff: skip_predictor.backend
-	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP)_full -j $(TOP_SIGNOFF_JOBS)
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP)_full -j $(TOP_SIGNOFF_JOBS) --record
+
+# Threshold flavours, utilization and floorplan targets of the final top
+.PHONY: skip_predictor.final_checks
+
+skip_predictor.final_checks: $(TOP_FINAL_V) $(TOP_FINAL_DEF)
+	$(call top_checks,$(TOP_FINAL_V),$(TOP_FINAL_DEF))
 
 # ---------------------------------------------------------------------------
 # Flat timing across the hierarchy

@@ -46,7 +46,7 @@ puts "clock tree: [llength $sram_clocks] SRAM clock pins held off the tree"
 # tile's own insertion delay, which the models give as the clock tree path,
 # so the tile is clocked that much earlier than the top's registers.
 set_wire_rc -clock -layer $cts_wire_layer
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
+build_clock_tree $cts_root_buffer $cts_buffers $cts_max_skew
 detailed_placement
 
 # The clock gates keep the size that the tree builder gave them, as the
@@ -397,6 +397,10 @@ set_propagated_clock [all_clocks]
 # Hold is left for the stage that sees the fast corner.
 estimate_parasitics -placement
 repair_timing -setup -max_utilization $place_max_utilization
+
+# The tree's buffers took sites beside the scan enable's tree, whose limits
+# are repaired again with the enable free.
+repair_design_scan_free -max_utilization $place_max_utilization
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

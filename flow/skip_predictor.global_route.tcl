@@ -8,27 +8,6 @@ source [file join [file dirname [info script]] backend.tcl]
 open_repair_stage 6_hold
 set report_dir $build_dir/reports
 
-# Detailed routing starts only from a route in which no gcell edge is short
-# of tracks and at most groute_overflow_bound tracks stand over the adjusted
-# capacity, the share held back for pin access (the reason is given with the
-# setting). An overflow message that cannot be read stops the stage too.
-proc route_or_stop {args} {
-    with_output_to_variable route_log {
-        global_route {*}$args -congestion_report_file $::report_dir/7_groute_congestion.rpt
-    }
-    puts -nonewline $route_log
-    if {[regexp {GRT-9010[^\n]*} $route_log overflow]} {
-        if {![regexp {GRT-9010\] ([0-9]+) gcell edges exceed the adjusted capacity by ([0-9]+) tracks; all have free tracks\.} \
-                  $overflow -> edges tracks]} {
-            error "global route overflows: $overflow"
-        }
-        if {$tracks > $::groute_overflow_bound} {
-            error "global route overflows by $tracks tracks, over the bound of $::groute_overflow_bound: $overflow"
-        }
-        puts "global route: $edges gcell edges $tracks tracks over the adjusted capacity, all with free tracks, within the bound of $::groute_overflow_bound"
-    }
-}
-
 # ---------------------------------------------------------------------------
 # Routes
 # ---------------------------------------------------------------------------
@@ -36,7 +15,10 @@ proc route_or_stop {args} {
 foreach {layer adjustment} $groute_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-route_or_stop
+
+# The first route gives the repair its wires. Only the route that detailed
+# routing starts from is held to the level's overflow bound.
+global_route -allow_congestion -congestion_report_file $report_dir/7_groute_first.rpt
 
 # ---------------------------------------------------------------------------
 # Repair on the routes
@@ -48,7 +30,7 @@ route_or_stop
 estimate_parasitics -global_routing
 report_corners 7_before_repair
 global_route -start_incremental
-repair_design
+repair_design_scan_free
 repair_timing -hold_margin $hold_margin -max_utilization $place_max_utilization
 detailed_placement
 check_placement -verbose

@@ -19,7 +19,7 @@ set_routing_layers -signal $routing_signal_layers -clock $routing_clock_layers
 
 # A routed stage is extracted; an earlier one is estimated from placement.
 if {[design_is_routed]} {
-    extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+    extract_for_timing $kit_dir/rcx_patterns.rules
 } else {
     estimate_parasitics -placement
 }

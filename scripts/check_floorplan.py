@@ -20,7 +20,9 @@ import sys
 import check_utilization
 from layout_files import Def, ReadError, kit_lef, read_settings, tcl_list, unescape
 
-PASS_THROUGH = ("BUF", "INV", "HB")
+# Repair also builds inverter chains of clock inverters (CKINVDC) on data nets.
+INVERTERS = ("INV", "CKINVDC")
+PASS_THROUGH = ("BUF", "HB") + INVERTERS
 
 # Coordinates are read in microns from database units; shapes that touch
 # differ by rounding only.
@@ -305,7 +307,7 @@ class Connectivity:
             if pin in self.outputs(owner):
                 continue
             if self.master(owner).startswith(PASS_THROUGH):
-                inverting = 1 if self.master(owner).startswith("INV") else 0
+                inverting = 1 if self.master(owner).startswith(INVERTERS) else 0
                 for output in self.outputs(owner):
                     out_net = self.net_of.get((owner, output))
                     for item in self.loads(out_net, seen) if out_net else []:
@@ -327,7 +329,7 @@ class Connectivity:
                     source = (owner, pin)
             if source is None or source[0] == "PIN" or not self.master(source[0]).startswith(PASS_THROUGH):
                 return source, inversions
-            inversions += 1 if self.master(source[0]).startswith("INV") else 0
+            inversions += 1 if self.master(source[0]).startswith(INVERTERS) else 0
             net = self.net_of.get((source[0], "A"))
         return None, inversions
 
@@ -509,8 +511,10 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--scan-chains")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--pending")
     arguments = parser.parse_args()
     try:
+        listed = check_utilization.listed_misses(arguments.pending)
         settings = read_settings(arguments.settings)
         design = Def(arguments.def_file)
         lef = kit_lef(arguments.lef)
@@ -532,6 +536,7 @@ def main():
         ("routing layers", lambda: check_layers(settings, design, lef)),
     ]
     failed = 0
+    opened = 0
     for name, item in items:
         try:
             notes, failures = item()
@@ -541,8 +546,14 @@ def main():
             print(f"{name}: {note}")
         for failure in failures:
             print(f"{name}: FAIL, {failure}")
-        failed += bool(failures)
-    print(f"check_floorplan: {'FAIL' if failed else 'PASS'} ({len(items) - failed} of {len(items)} items pass)")
+        verdict, line = check_utilization.item_verdict(name, failures, listed)
+        if line:
+            print(line)
+        failed += verdict == "FAIL"
+        opened += verdict == "OPEN"
+    passed = len(items) - failed - opened
+    summary = "FAIL" if failed else "OPEN" if opened else "PASS"
+    print(f"check_floorplan: {summary} ({passed} of {len(items)} items pass, {opened} listed as open)")
     return 1 if failed else 0
 
 

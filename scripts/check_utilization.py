@@ -13,6 +13,10 @@ netlist and fails too. Where the settings say that macros bind the outline
 (floorplan_cells_bind 0), the check says so and still fails a design under the
 target: the specification's starting utilization is then unmet, not waived.
 Macros stand outside the rows and count on neither side.
+
+With --pending, a failure whose item is listed in the pending file under a key
+without a colon is reported as OPEN and does not fail the run; a listed item
+that passes fails it, since its row is stale.
 """
 
 import argparse
@@ -54,22 +58,54 @@ def check(settings, design, lef):
     return failures
 
 
+# ---------------------------------------------------------------------------
+# Listed misses
+# ---------------------------------------------------------------------------
+
+def listed_misses(pending_file):
+    """Keys without a colon in the pending file, the project's own misses."""
+    if pending_file is None:
+        return set()
+    keys = set()
+    with open(pending_file) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields and not fields[0].startswith("#") and ":" not in fields[0]:
+                keys.add(fields[0])
+    return keys
+
+
+def item_verdict(item, failures, listed):
+    """PASS, OPEN for a listed miss, or FAIL, with the line to print."""
+    if failures and item in listed:
+        return "OPEN", f"{item}: OPEN, listed in the pending file"
+    if failures:
+        return "FAIL", None
+    if item in listed:
+        return "FAIL", f"{item}: FAIL, listed in the pending file but passes: the row is stale"
+    return "PASS", None
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--settings", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--pending")
     arguments = parser.parse_args()
     try:
+        listed = listed_misses(arguments.pending)
         failures = check(read_settings(arguments.settings), Def(arguments.def_file), kit_lef(arguments.lef))
     except (ReadError, KeyError, OSError, ValueError) as error:
         print(f"check_utilization: FAIL, cannot check: {error}")
         return 1
     for failure in failures:
         print(f"check_utilization: FAIL, {failure}")
-    if not failures:
-        print("check_utilization: PASS")
-    return 1 if failures else 0
+    verdict, line = item_verdict("utilization", failures, listed)
+    if line:
+        print(line)
+    print(f"check_utilization: {verdict}")
+    return 1 if verdict == "FAIL" else 0
 
 
 if __name__ == "__main__":

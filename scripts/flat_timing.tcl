@@ -91,9 +91,11 @@ line [format "annotation: %d drivers without parasitics, none of them loaded" $m
 # Whole design
 # ---------------------------------------------------------------------------
 
-set setup [worst_slack -max]
-set hold  [worst_slack -min]
-line [format "flat %s: setup %.1f ps, hold %.1f ps, tns %.1f ps" $corner $setup $hold [total_negative_slack -max]]
+set flat_setup [worst_slack -max]
+set flat_hold  [worst_slack -min]
+set misses     {}
+line [format "flat %s: setup %.1f ps, hold %.1f ps, tns %.1f ps" $corner $flat_setup $flat_hold \
+          [total_negative_slack -max]]
 
 # ---------------------------------------------------------------------------
 # Loops of each tile
@@ -130,6 +132,25 @@ foreach tile [lsort -dictionary [lmap cell $tiles { get_full_name $cell }]] {
             error "no path closes the $loop loop in $tile"
         }
         line [format "%-10s %-12s %12.1f %12.1f %6d" $tile $loop $setup $hold [llength $registers]]
+        if {$setup < 0 || $hold < 0} {
+            lappend misses "$tile $loop"
+        }
     }
 }
+
+# ---------------------------------------------------------------------------
+# Verdict
+# ---------------------------------------------------------------------------
+
+if {$flat_setup < 0 || $flat_hold < 0} {
+    lappend misses "the whole design"
+}
+if {[llength $misses]} {
+    line "flat $corner: FAIL, negative slack in [join $misses {, }]"
+} else {
+    line "flat $corner: PASS"
+}
 close $channel
+if {[llength $misses]} {
+    error "flat timing at $corner: negative slack in [join $misses {, }]"
+}

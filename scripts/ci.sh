@@ -27,17 +27,19 @@ step() {
 }
 
 function_level() {
-    signoff run "signoff/$1.toml" --only lock,design,bench,mutants -j "$2" --out "$out/$1.function"
+    signoff run "signoff/$1.toml" --only "$3" -j "$2" --out "$out/$1.function"
 }
 
 early_level() {
     signoff run "signoff/$1.toml" --early "$2" -j 4 --out "$out/$1.early"
 }
 
-# Function of both levels, side by side
-function_level sad_tile 3 > "$out/sad_tile.function.log" 2>&1 &
+# Function of both levels, side by side. The top's mutants are left to its
+# whole sign-off: their proof model of the flat design alone took 18 minutes
+# and 25 GB, against the aim of 20 minutes for all of CI.
+function_level sad_tile 3 lock,design,bench,mutants > "$out/sad_tile.function.log" 2>&1 &
 tile_job=$!
-function_level skip_predictor 8 > "$out/skip_predictor.function.log" 2>&1 &
+function_level skip_predictor 4 lock,design,bench > "$out/skip_predictor.function.log" 2>&1 &
 top_job=$!
 
 # Tile flow through placement, its equivalence and its targets

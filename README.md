@@ -96,8 +96,10 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs lock, design, bench and mutants at both levels, the tile's flow through placement with its equivalence
-proof and floorplan targets, and the early sign-off of the placed tile and the synthesized top.
+It runs lock, design and bench at both levels and the tile's mutants, the tile's flow through placement with its
+equivalence proof and floorplan targets, and the early sign-off of the placed tile and the synthesized top. The top's
+mutants run in its whole sign-off only (`make skip_predictor.signoff`, `make signoff`): the model that their proofs
+build of the flat design took 18 minutes and 25 GB on its own, so with them CI took 26 to 32 minutes.
 
 Other targets: `make sad_tile.signoff` (the tile to GDS, its whole sign-off and its own checks),
 `make skip_predictor.signoff` (the top to GDS and its whole sign-off, with 6 jobs and nothing else on the machine:

@@ -192,12 +192,14 @@ A column is 80 beats, window rows 0 to 79 from the top. Row 79 is stored but nev
 block rows 0 to 15. ``pix_tlast`` is high on the last block beat of each CTU and low elsewhere. The block counts
 beats from the descriptor and does not check ``pix_tlast``.
 
-``pix_tready`` is low while no bank is free for the next column, while both block slots are full, and between a
-CTU's last beat and the acceptance of the next descriptor. With the stream offered at full rate, consecutive CTUs of
-a row are searched back to back, one every 1,024 cycles. The window buffer has ``WINDOW_BANKS`` banks, 11 at
-C = 10, of which two refill while nine are read. At a row start the first two columns load into the refilling banks
-while the previous row's last CTU is still searched, and the remaining 7 columns and the block (576 beats) load after
-it.
+``pix_tready`` is low while no bank is free for the next column, while both block slots are full, and between a CTU's
+last beat and the acceptance of the next descriptor. With the stream offered at full rate, consecutive CTUs of a row
+are searched back to back, one every 1,024 cycles. A CTU whose last beat is accepted, or whose entry's previous
+record is taken, near the end of the previous search can start later, by the rule of Skip Predictor Specification,
+section 4. With ``dec_ready`` high its record then leaves later by the same number of cycles. The window buffer has
+``WINDOW_BANKS`` banks, 11 at C = 10, of which two refill while nine are read. At a row start the first two columns
+load into the refilling banks while the previous row's last CTU is still searched, and the remaining 7 columns and
+the block (576 beats) load after it.
 
 6. Search results and classification
 ====================================

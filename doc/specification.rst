@@ -158,6 +158,29 @@ return, if the routed legs need them.
 Rounds and CTUs run back to back. Row 0 of the next round follows row 15 in the next cycle, and the first row of the
 next CTU can follow the last row of the previous one. Bubbles fall only between CTUs.
 
+The search sequencer starts the oldest CTU that has not been searched. Its first row must be read exactly in the
+latest of the cycles given below, where S is the cycle in which the previous search read its first row, so that its
+last row is read in cycle S + 1,023. A transfer is counted in the cycle in which valid and ready are both high. The
+first CTU of a frame also waits for the evaluation of the frame two before it (Skip Predictor Interface, section 9.1).
+
+.. table:: Earliest first row of a search
+
+   ===================================================================  ==================
+   Condition                                                            Earliest first row
+   ===================================================================  ==================
+   Previous search started in cycle S                                   S + 1,024
+   Last pixel beat of the CTU accepted in cycle T                       T + 2
+   Record that last used the CTU's decision entry taken in cycle I      I + 3
+   ===================================================================  ==================
+
+A CTU whose last beat is accepted by the previous search's row before the last (T <= S + 1,022), and whose entry's
+previous record is taken by cycle S + 1,021, therefore starts back to back, 1,024 cycles after the previous one.
+Every cycle by which the beat or the record comes later delays the start by one cycle. A CTU whose last beat is
+accepted in the last row (T = S + 1,023) starts 1,025 cycles after the previous one, and one whose last beat comes in
+the cycle after the last row starts 1,026 cycles after it. Records that leave as soon as they are written keep the
+intervals of their searches' starts. At the full stream rate a mid-row CTU's last beat arrives hundreds of cycles
+before the row before the last, which gives the 1,024 cycles per CTU within a row of section 5.
+
 5. Throughput
 =============
 

@@ -13,23 +13,23 @@ Predictor Interface and Skip Predictor Specification. Neither the RTL nor the mu
 2. Survivors
 ============
 
-The survivors are listed below as the mutation check reported them.
+The survivors are listed below as the mutation check reported them, with the run that now catches each.
 
 .. table:: Surviving mutants
 
-   ======  =======  ===================================  ===================================================
-   Mutant  Draw     Place                                Change
-   ======  =======  ===================================  ===================================================
-   6       all      ``rtl/search_sequencer.sv:194``      ``ctu_last`` stuck at 0 in ``~row_valid |
+   ======  =======  ===================================  ===================================================  ====================
+   Mutant  Draw     Place                                Change                                               Caught by
+   ======  =======  ===================================  ===================================================  ====================
+   6       all      ``rtl/search_sequencer.sv:194``      ``ctu_last`` stuck at 0 in ``~row_valid |            ``test=edges``
                                                          ctu_last``, in the logic of ``start_request``
-   21      all      ``rtl/config_crossing.sv:90``        ``u_config_crossing.settled`` inverted
-   25      all      ``rtl/candidate_minimum.sv:79``      In ``u_tile_5``, quadrant 2, level 1, group 1:
+   21      all      ``rtl/config_crossing.sv:90``        ``u_config_crossing.settled`` inverted               None
+   25      all      ``rtl/candidate_minimum.sv:79``      In ``u_tile_5``, quadrant 2, level 1, group 1:       ``test=edges``
                                                          ``wins[0]`` stuck at 1 in the select of bit 13
-   33      all      ``rtl/candidate_minimum.sv:79``      In ``u_tile_1``, quadrant 1, level 1, group 1:
+   33      all      ``rtl/candidate_minimum.sv:79``      In ``u_tile_1``, quadrant 1, level 1, group 1:       ``test=edges``
                                                          ``wins[2]`` stuck at 0 in the select of bit 2
-   107     control  ``rtl/threshold_controller.sv:131``  ``rc_frame_start`` stuck at 1 as the condition of
+   107     control  ``rtl/threshold_controller.sv:131``  ``rc_frame_start`` stuck at 1 as the condition of     ``test=split_race``
                                                          the ``split_threshold`` load
-   ======  =======  ===================================  ===================================================
+   ======  =======  ===================================  ===================================================  ====================
 
 3. Method
 =========
@@ -151,8 +151,8 @@ The mutant fails in frames 0, 17, 18 and 23 before the run stops. The kill depen
 crossing's handshake and the frame starts, which the bench's seeded generator and the pixel gaps fix for the run.
 Four of the 24 frames catch it.
 
-6. Mutants 6 and 21, not killed
-===============================
+6. Mutant 6, killed by run ``test=edges``, and mutant 21, not killed
+====================================================================
 
 6.1 Mutant 6
 ------------
@@ -164,13 +164,59 @@ changes only the case in which the head becomes ready, or its decision entry bec
 search. There the next search starts one cycle later than in the RTL, and the records that follow leave one cycle
 later. Their content, order and the frame starts and evaluations are unchanged.
 
-With the stream offered at full rate, consecutive CTUs of a row are searched back to back (Skip Predictor Interface,
-section 5). The next CTU's beats then arrive hundreds of cycles before the search ends and its entry is free, so the
-request rises from the row before the last and the grant comes in the last row, as in the RTL. The workload run
-confirms 1,024 cycles per CTU in a row on the mutant. A row-start CTU loads 576 beats after the previous search, so
-it never becomes ready in a last row. Neither document gives a start latency for a CTU whose last beat, or whose
-entry release, falls in the last row of the previous search. No port behaviour that they define tells the mutant
-apart, and the mutant stays a survivor.
+With the stream offered at full rate, a mid-row CTU's beats arrive hundreds of cycles before the search before it
+ends, so the request rises from the row before the last and the workload run gives 1,024 cycles per CTU in a row on
+the mutant as well. The documents gave no start latency for a CTU that becomes ready later, and the mutant survived
+the earlier runs. Skip Predictor Specification, section 4 now gives the start of a search as the latest of three
+cycles: S + 1,024 after a previous search that started in cycle S, T + 2 after the last beat accepted in cycle T, and
+I + 3 after the record that last used the entry was taken in cycle I. The rule was read from the RTL's start
+request, which is the intended behaviour. A CTU whose last beat is accepted in the last row (T = S + 1,023) must
+start at S + 1,025. The mutant starts it at S + 1,026.
+
+Two bench knobs hold an input back until a given number of cycles after the start of the search before the CTU
+named. ``KNOB_LAST_BEAT`` holds the CTU's last beat. ``KNOB_RELEASE`` holds a record on the decision port, and names
+the next CTU on that record's entry. The bench predicts every CTU's start from the rule, leaving out the frame gate,
+checks that each held beat or record is taken exactly on its target, and checks for each timed CTU that its record
+leaves the predicted number of cycles after the previous CTU's record. The generator ends the edges run with seven
+frames:
+
+- One row of five CTUs, whose CTUs 1 to 3 have their last beat accepted 1,022, 1,023 and 1,024 cycles after the
+  start of the search before them, in its row before the last, its last row and the cycle after it.
+- Three pairs of one-row frames of two CTUs. CTU 1 of the second frame reuses the entry of CTU 1 of the first, whose
+  record is taken 1,021, 1,022 and 1,023 cycles after the second frame's first search started. The entry is thus
+  released in the row before the last, the last row and the cycle after it.
+
+The same seven frames are written alone as the run ``test=start_timing`` (17 CTUs, 22,387 cycles), for a short
+check. That run is not in the design file, which holds 12 runs, the most that the sign-off allows: with it as a
+13th run the sign-off's design check failed (``fail bench/runs: 13 runs (at most 12)``). The first 143 records of
+the edges run are the same as before.
+
+The intervals of the timed CTUs in run ``test=edges`` are listed below. S is the start of the search before each.
+
+.. table:: Start intervals in run test=edges, in cycles
+
+   ===  ===========================  ========  =====  ========
+   CTU  Ready                        Expected  RTL    Mutant 6
+   ===  ===========================  ========  =====  ========
+   144  Last beat at S + 1,022       1,024     1,024  1,024
+   145  Last beat at S + 1,023       1,025     1,025  1,026
+   146  Last beat at S + 1,024       1,026     1,026  1,026
+   151  Record taken at S + 1,021    1,024     1,024  1,024
+   155  Record taken at S + 1,022    1,025     1,025  1,026
+   159  Record taken at S + 1,023    1,026     1,026  1,026
+   ===  ===========================  ========  =====  ========
+
+The mutant fails the interval check on both probes in the last row. The first message in Verilator and in the
+simulator is the same:
+
+``BENCH FAIL: cycle 156807 (147868529 ps): record of CTU 145 leaves 1026 cycles after the previous record, not 1025``
+
+Run ``test=start_timing`` fails on the mutant at CTUs 2 and 12 in the same way. In the simulator both runs end with
+exit status 1. Verilator prints the ``$error`` of the ``final`` block and exits with 0. The sign-off counts a run
+with an ``$error`` as failed. The other eleven runs of the design file pass on the mutant in the simulator. With the
+last-beat targets moved to 50, 60 and 70 cycles, run ``test=start_timing`` fails the target check on the RTL at CTU
+1, whose 96 beats cannot arrive that early (``last beat of CTU 1 accepted 97 cycles after the previous search start,
+not 50``). The target check of a held record was not seen to fail.
 
 6.2 Mutant 21
 -------------
@@ -198,9 +244,14 @@ The bench changes are the following:
   word are checked against the window of section 5.2.
 - A ``final`` block raises ``$error`` when a run ends without its pass line, so that the simulator's exit status
   shows a failed run. Verilator prints the error without stopping the run early.
+- Two new knobs, ``KNOB_LAST_BEAT`` and ``KNOB_RELEASE``, hold a CTU's last beat or a record until a given cycle, and
+  the bench checks the start intervals of the CTUs that they time against the rule of section 6.1. A held record
+  holds ``dec_ready`` low from the transfer of the record before it.
 
-The generator adds the frame of section 4.2 to the edges run and the new run ``split_race``. The design file lists
-12 runs, the most that the sign-off allows.
+The generator adds the frames of sections 4.2 and 6.1 to the edges run, and writes the new runs ``split_race`` and
+``start_timing``. A frame that starts while ``KNOB_RELEASE`` is set is not compared with the model's thresholds,
+because the held record delays the evaluation of the frame before it past that start. The design file lists 12
+runs, the most that the sign-off allows, and ``start_timing`` is not among them.
 
 8. Whole bench
 ==============
@@ -209,3 +260,9 @@ All 12 runs pass on the RTL in Verilator and in the simulator. ``signoff run sig
 design,bench`` passes both checks (14 of 14 and 16 of 16 items), with the figures unchanged: 1,038.4 cycles per CTU,
 1,024 cycles per CTU in a row and 576 preload cycles. It reports 30.8 s of RTL simulation for the 12 runs, of which
 ``split_race`` takes about 3.6 s and the new frame of ``edges`` about 0.3 s. The longest run, ``edges``, took 6.4 s.
+
+With the frames of section 6.1, all 12 runs of the design file and ``start_timing`` pass on the RTL in the
+simulator, and ``start_timing`` also in Verilator. The same sign-off command again passes both checks (14 of 14 and
+16 of 16 items) with the figures unchanged, and reports 17.7 s of RTL simulation for the 12 runs on a lightly
+loaded machine. The edges run now has 160 records in 175,155 cycles. The sign-off's mutation check was not run
+again, so the kill of mutant 6 rests on the runs of section 6.1.

@@ -56,7 +56,9 @@ module skip_predictor_tb;
   localparam int KNOB_DEC_BURST   = 9;
   localparam int KNOB_TLAST_NOISE = 10;
   localparam int KNOB_SPLIT_RACE  = 11;
-  localparam int KNOBS            = 12;
+  localparam int KNOB_LAST_BEAT   = 12;
+  localparam int KNOB_RELEASE     = 13;
+  localparam int KNOBS            = 14;
 
   localparam int MISS_NONE   = 0;
   localparam int MISS_ALL    = 1;
@@ -778,6 +780,15 @@ module skip_predictor_tb;
   int     record_index;
   int     record_limit;
   longint record_cycle [MAX_RECORDS];
+  int     last_beat_probe [MAX_DESC];
+  int     release_probe [MAX_DESC];
+  int     entry_next [MAX_DESC];
+  bit     start_timed [MAX_DESC];
+  longint entry_start [MAX_DESC];
+  longint search_start [MAX_DESC];
+  longint ctu_last_beat_cycle [MAX_DESC];
+  longint ctu_record_cycle [MAX_DESC];
+  int     record_desc [MAX_RECORDS];
   int     segment;
   int     event_desc_ptr;
   int     event_beat_ptr;
@@ -1132,6 +1143,7 @@ module skip_predictor_tb;
       fr_end_issued[f] = 1'b1;
     end
     record_cycle[record_index] = cycle;
+    check_start_interval();
     while (event_record_ptr < n_events && event_trigger(event_record_ptr) == TRIGGER_RECORD
            && event_index(event_record_ptr) <= record_index) begin
       if (event_index(event_record_ptr) == record_index) begin
@@ -1141,6 +1153,107 @@ module skip_predictor_tb;
     end
     record_index++;
     progress_cycle = cycle;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Search start
+  // ---------------------------------------------------------------------------
+  // KNOB_LAST_BEAT holds a CTU's last beat, and KNOB_RELEASE holds its
+  // record, until that many cycles after the start of the search before the
+  // CTU named. For the record that CTU is the next one on its decision entry.
+  function automatic bit last_beat_held();
+    if (beat_index != beat_start[beat_ctu + 1] - 1 || last_beat_probe[beat_ctu] == 0
+        || beat_ctu == 0 || search_start[beat_ctu - 1] < 0) begin
+      return 1'b0;
+    end
+    return cycle + 1 < search_start[beat_ctu - 1] + last_beat_probe[beat_ctu];
+  endfunction
+
+  function automatic bit record_held();
+    int d;
+    int k;
+    if (record_index >= record_limit) begin
+      return 1'b0;
+    end
+    d = record_desc[record_index];
+    if (d < 0 || release_probe[d] == 0 || entry_next[d] <= 0) begin
+      return 1'b0;
+    end
+    k = entry_next[d];
+    return search_start[k - 1] < 0 || cycle + 1 < search_start[k - 1] + release_probe[d];
+  endfunction
+
+  // The first row of a search is read in the latest of the cycle after the
+  // previous search's last row, the second cycle after the last beat and
+  // the third after the transfer of the entry's previous record. The frame
+  // gate is left out, so only CTUs that a knob times are checked.
+  task automatic time_search_start(input int k);
+    longint start;
+    ctu_last_beat_cycle[k] = cycle;
+    start = cycle + 2;
+    if (last_beat_probe[k] != 0) begin
+      start_timed[k] = 1'b1;
+      if (k == 0 || search_start[k - 1] < 0) begin
+        fail($sformatf("CTU %0d has its last beat timed but no search before it", k));
+      end else if (cycle != search_start[k - 1] + last_beat_probe[k]) begin
+        fail($sformatf("last beat of CTU %0d accepted %0d cycles after the previous search start, not %0d",
+                       k, cycle - search_start[k - 1], last_beat_probe[k]));
+      end
+    end
+    if (k > 0 && search_start[k - 1] >= 0 && search_start[k - 1] + SEARCH > start) begin
+      start = search_start[k - 1] + SEARCH;
+    end
+    if (entry_start[k] > start) begin
+      start = entry_start[k];
+    end
+    search_start[k] = start;
+  endtask
+
+  // Records that leave as soon as they are written keep the interval of
+  // their searches' starts.
+  task automatic check_start_interval();
+    int     d;
+    int     k;
+    longint interval;
+    longint expected;
+    string  entry_text;
+    d = record_desc[record_index];
+    if (d < 0) begin
+      return;
+    end
+    ctu_record_cycle[d] = cycle;
+
+    // Entry release
+    if (release_probe[d] != 0 && entry_next[d] > 0) begin
+      k = entry_next[d];
+      start_timed[k] = 1'b1;
+      if (cycle != search_start[k - 1] + release_probe[d]) begin
+        fail($sformatf("record of CTU %0d taken %0d cycles after the start of the search before CTU %0d, not %0d",
+                       d, cycle - search_start[k - 1], k, release_probe[d]));
+      end
+      entry_start[k] = cycle + 3;
+      if (search_start[k] >= 0 && search_start[k] < entry_start[k]) begin
+        search_start[k] = entry_start[k];
+      end
+    end
+
+    // Start interval
+    if (!start_timed[d]) begin
+      return;
+    end
+    if (d == 0 || ctu_record_cycle[d - 1] < 0) begin
+      fail($sformatf("record of CTU %0d leaves before the record of the CTU searched before it", d));
+      return;
+    end
+    interval = cycle - ctu_record_cycle[d - 1];
+    expected = search_start[d] - search_start[d - 1];
+    entry_text = entry_start[d] < 0 ? "none" : $sformatf("%0d", entry_start[d] - 3 - search_start[d - 1]);
+    $display("CTU %0d: last beat %0d, previous record of its entry %s, in cycles from the previous search start; record %0d cycles after the previous one, %0d expected",
+             d, ctu_last_beat_cycle[d] - search_start[d - 1], entry_text, interval, expected);
+    if (interval != expected) begin
+      fail($sformatf("record of CTU %0d leaves %0d cycles after the previous record, not %0d",
+                     d, interval, expected));
+    end
   endtask
 
   task automatic schedule_check(input int f);
@@ -1221,7 +1334,7 @@ module skip_predictor_tb;
     end else if (knob[KNOB_DEC_BURST] != 0 && random_clk() % 1500 == 0) begin
       dec_stall_left = 200 + random_clk() % 2800;
     end
-    dec_ready <= knob[KNOB_DEC_STALL] == 0 && dec_stall_left == 0
+    dec_ready <= knob[KNOB_DEC_STALL] == 0 && dec_stall_left == 0 && !record_held()
                  && roll(knob[KNOB_DEC_READY]);
 
     // Descriptors
@@ -1240,6 +1353,8 @@ module skip_predictor_tb;
           && (!descriptor_is_frame_start(desc_index) || frame_start_allowed())
           && !roll(knob[KNOB_DESC_GAP])) begin
         desc_offered = 1'b1;
+        last_beat_probe[desc_index] = knob[KNOB_LAST_BEAT];
+        release_probe[desc_index]   = knob[KNOB_RELEASE];
         if (descriptor_is_frame_start(desc_index)) begin
           f = desc_frame[desc_index];
           fr_offered[f]      = 1'b1;
@@ -1261,7 +1376,7 @@ module skip_predictor_tb;
     if (pix_beat_shown != beat_index) begin
       if (beat_index < beat_start[desc_limit] && !core_resetting
           && (knob[KNOB_EARLY_BEATS] != 0 || desc_transfer_cycle[beat_ctu] >= 0)
-          && !roll(knob[KNOB_PIX_GAP])) begin
+          && !last_beat_held() && !roll(knob[KNOB_PIX_GAP])) begin
         pix_tvalid     <= 1'b1;
         pix_tdata      <= beat_mem[beat_index];
         pix_tlast      <= knob[KNOB_TLAST_NOISE] != 0 ? random_clk() % 8 == 0
@@ -1458,6 +1573,9 @@ module skip_predictor_tb;
         fail("bench drove the wrong beat");
       end
       last_beat_cycle = cycle;
+      if (beat_index == beat_start[beat_ctu + 1] - 1) begin
+        time_search_start(beat_ctu);
+      end
       while (event_beat_ptr < n_events && event_trigger(event_beat_ptr) == TRIGGER_BEAT
              && event_index(event_beat_ptr) <= beat_index) begin
         if (event_index(event_beat_ptr) == beat_index) begin
@@ -1616,6 +1734,13 @@ module skip_predictor_tb;
       end
       desc_frame[k] = f;
       desc_transfer_cycle[k] = -1;
+      last_beat_probe[k] = 0;
+      release_probe[k] = 0;
+      start_timed[k] = 1'b0;
+      entry_start[k] = -1;
+      search_start[k] = -1;
+      ctu_last_beat_cycle[k] = -1;
+      ctu_record_cycle[k] = -1;
     end
     if (beat_start[n_desc] != n_beats || f + 1 != n_frames) begin
       $display("BENCH FAIL: vectors of %s are inconsistent", test_name);
@@ -1658,6 +1783,27 @@ module skip_predictor_tb;
     end
     for (int r = 0; r < MAX_RECORDS; r++) begin
       record_cycle[r] = -1;
+    end
+
+    // Next CTU on each decision entry, and the CTU of each record
+    for (int k = 0; k < n_desc; k++) begin
+      entry_next[k] = -1;
+      for (int j = k + 1; j < n_desc; j++) begin
+        if (desc_mem[j][8] == desc_mem[k][8] && desc_mem[j][6:0] == desc_mem[k][6:0]) begin
+          entry_next[k] = j;
+          break;
+        end
+      end
+    end
+    for (int r = 0; r < n_records; r++) begin
+      record_desc[r] = -1;
+      f = int'(record_mem[r][183:176]);
+      for (int d = frame_first_desc[f]; d < n_desc && desc_frame[d] == f; d++) begin
+        if (desc_mem[d][14:8] == record_mem[r][14:8] && desc_mem[d][6:0] == record_mem[r][6:0]) begin
+          record_desc[r] = d;
+          break;
+        end
+      end
     end
   endtask
 

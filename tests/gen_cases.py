@@ -52,6 +52,8 @@ KNOB_EARLY_BEATS = 8
 KNOB_DEC_BURST   = 9
 KNOB_TLAST_NOISE = 10
 KNOB_SPLIT_RACE  = 11
+KNOB_LAST_BEAT   = 12
+KNOB_RELEASE     = 13
 
 KNOB_DEFAULTS = {
     KNOB_DEC_READY:   100,
@@ -66,6 +68,8 @@ KNOB_DEFAULTS = {
     KNOB_DEC_BURST:   0,
     KNOB_TLAST_NOISE: 0,
     KNOB_SPLIT_RACE:  0,
+    KNOB_LAST_BEAT:   0,
+    KNOB_RELEASE:     0,
 }
 
 MISS_NONE   = 0
@@ -74,6 +78,7 @@ MISS_RANDOM = 2
 MISS_FIRST  = 3
 
 HEADER_WORDS = 16
+SEARCH_CYCLES = BLOCK_SIZE * ROUNDS
 NO_INDEX = 0xFFFFFFFF
 
 
@@ -240,7 +245,7 @@ class Run:
     def ordered_now(self, miss_mode, random_scale):
         k = self.knobs
         return (k[KNOB_SPLIT_RACE] == 0 and k[KNOB_DEC_READY] == 100
-                and k[KNOB_DEC_STALL] == 0 and k[KNOB_DEC_BURST] == 0
+                and k[KNOB_DEC_STALL] == 0 and k[KNOB_DEC_BURST] == 0 and k[KNOB_RELEASE] == 0
                 and k[KNOB_CHK_MAX] <= 200 and miss_mode != MISS_RANDOM and not random_scale)
 
     # One frame
@@ -928,6 +933,9 @@ def run_edges():
                                      lambda d, r, quads=quads: tuple(r.quad_best) == quads))
 
     run.frame(5, 1, noise_picture(rng, 16, 80), zero_pred, probe, edits=striped)
+
+    # Search start against the last rows of the search before
+    start_probe_frames(run)
     run.build()
     return run
 
@@ -1043,19 +1051,56 @@ def run_split_race():
 
 
 # ----------------------------------------------------------------------------
+# Search start against the previous search's last rows
+# ----------------------------------------------------------------------------
+START_PROBES = (SEARCH_CYCLES - 2, SEARCH_CYCLES - 1, SEARCH_CYCLES)
+
+
+def start_probe_frames(run):
+    """Frames whose CTUs become ready in the row before the last, in the last
+    row and in the cycle after the last row of the search before them."""
+    rng = run.rng
+    row_pred = lambda y: (int(rng.integers(-30, 30)), int(rng.integers(-30, 30)))
+
+    # Last beat, counted from the start of the previous search
+    probes = {x: [("knob", KNOB_LAST_BEAT, cycles)] for x, cycles in enumerate(START_PROBES, 1)}
+    probes[len(START_PROBES) + 1] = [("knob", KNOB_LAST_BEAT, 0)]
+    width = len(START_PROBES) + 2
+    run.frame(width, 1, noise_picture(rng, BLOCK_SIZE, BLOCK_SIZE * width), row_pred, exact_ctu(run),
+              mid_ops=probes)
+
+    # Entry release: CTU 1 of the second frame of each pair reuses the entry
+    # of CTU 1 of the first, whose record is held. The release comes one
+    # cycle after the record, so each probe is one cycle earlier.
+    for cycles in START_PROBES:
+        run.frame(2, 1, noise_picture(rng, BLOCK_SIZE, 2 * BLOCK_SIZE), row_pred, exact_ctu(run),
+                  mid_ops={1: [("knob", KNOB_RELEASE, cycles - 1)]})
+        run.frame(2, 1, noise_picture(rng, BLOCK_SIZE, 2 * BLOCK_SIZE), row_pred, exact_ctu(run),
+                  mid_ops={0: [("knob", KNOB_RELEASE, 0)]})
+
+
+def run_start_timing():
+    run = Run("start_timing", 41)
+    start_probe_frames(run)
+    run.build()
+    return run
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 RUNS = {
-    "workload":   run_workload,
-    "random":     run_random,
-    "stress":     run_stress,
-    "core_reset": run_core_reset,
-    "reset_copy": run_reset_copy,
-    "apb_reset":  run_apb_reset,
-    "predictors": run_predictors,
-    "edges":      run_edges,
-    "thresholds": run_thresholds,
-    "split_race": run_split_race,
+    "workload":     run_workload,
+    "random":       run_random,
+    "stress":       run_stress,
+    "core_reset":   run_core_reset,
+    "reset_copy":   run_reset_copy,
+    "apb_reset":    run_apb_reset,
+    "predictors":   run_predictors,
+    "edges":        run_edges,
+    "thresholds":   run_thresholds,
+    "split_race":   run_split_race,
+    "start_timing": run_start_timing,
 }
 
 

@@ -101,24 +101,30 @@ line [format "flat %s: setup %.1f ps, hold %.1f ps, tns %.1f ps" $corner $flat_s
 # Loops of each tile
 # ---------------------------------------------------------------------------
 
-# The accumulator's add-and-clear loop and the best-select compare-and-select
-# loop, each from its registers back to them.
+# The accumulator's add-and-clear loop runs from its registers back to their
+# data pins. The best-select loop runs from the best registers through the
+# compare to the enable of their own clock gate, which is where it closes.
+# Paths end at named pins, because a scan flop's SI pin is timed as well and
+# a chain hop between two of a loop's registers is no loop.
 set loops {
-    accumulator {*u_quads.upper_acc* *u_quads.lower_acc*}
-    best_select {*u_quad_best.best_* *u_whole_best.best_*}
+    accumulator {*u_quads.upper_acc* *u_quads.lower_acc*}   D   {}
+    best_select {*u_quad_best.best_* *u_whole_best.best_*}  ENA {*u_quad_best.u_best_gate.u_icg *u_whole_best.u_best_gate.u_icg}
 }
 
-proc loop_slack {registers delay} {
-    set paths [find_timing_paths -from $registers -to $registers -path_delay $delay -group_path_count 1]
+# Worst path of a loop as {slack startpoint endpoint}
+proc loop_path {registers end_pins delay} {
+    set paths [find_timing_paths -from $registers -to $end_pins -path_delay $delay -group_path_count 1]
     if {![llength $paths]} {
         return ""
     }
-    get_property [lindex $paths 0] slack
+    set path [lindex $paths 0]
+    list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]
 }
 
-line [format "%-10s %-12s %12s %12s %6s" tile loop "setup (ps)" "hold (ps)" flops]
+line [format "%-10s %-12s %12s %12s %6s  %s" tile loop "setup (ps)" "hold (ps)" flops "setup path"]
 foreach tile [lsort -dictionary [lmap cell $tiles { get_full_name $cell }]] {
-    foreach {loop patterns} $loops {
+    foreach {loop patterns end_pin end_patterns} $loops {
         set registers {}
         foreach pattern $patterns {
             lappend registers {*}[get_cells $tile/$pattern -filter "is_sequential"]
@@ -126,12 +132,23 @@ foreach tile [lsort -dictionary [lmap cell $tiles { get_full_name $cell }]] {
         if {![llength $registers]} {
             error "$tile has no register of the $loop loop"
         }
-        set setup [loop_slack $registers max]
-        set hold  [loop_slack $registers min]
-        if {$setup eq "" || $hold eq ""} {
+        set end_cells $registers
+        if {[llength $end_patterns]} {
+            set end_cells [get_cells [lmap pattern $end_patterns { string cat $tile/ $pattern }]]
+        }
+        set end_pins [get_pins -quiet [lmap cell $end_cells { string cat [get_full_name $cell] / $end_pin }]]
+        if {[llength $end_pins] != [llength $end_cells]} {
+            error "[expr {[llength $end_cells] - [llength $end_pins]}] cells of the $loop loop in $tile have no $end_pin pin"
+        }
+        set setup_path [loop_path $registers $end_pins max]
+        set hold_path  [loop_path $registers $end_pins min]
+        if {$setup_path eq "" || $hold_path eq ""} {
             error "no path closes the $loop loop in $tile"
         }
-        line [format "%-10s %-12s %12.1f %12.1f %6d" $tile $loop $setup $hold [llength $registers]]
+        lassign $setup_path setup start end
+        set hold [lindex $hold_path 0]
+        line [format "%-10s %-12s %12.1f %12.1f %6d  %s -> %s" $tile $loop $setup $hold [llength $registers] \
+                  $start $end]
         if {$setup < 0 || $hold < 0} {
             lappend misses "$tile $loop"
         }

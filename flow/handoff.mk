@@ -30,7 +30,7 @@ handoff: sad_tile.backend skip_predictor.backend $(TOP_SPEF) $(TILE_SPEF) $(HAND
 define handoff_sdc
 $(2)/handoff_sdc/$(1).$(4).sdc: $(2)/9_final.odb flow/handoff_sdc.tcl flow/common.tcl $(LAYOUT_PROCS) \
                                 constraints/$(1).$(4).sdc $(5)
-	rm -f $$@ $$@.new
+	rm -f $$@ $$@.new && mkdir -p $$(@D)
 	$$(call layout,$(3) SDC_FILE=constraints/$(1).$(4).sdc CORNER=SS HANDOFF_SDC=$$@.new FIGURES_FILE=$$@.SS,flow/handoff_sdc.tcl,$(2)/logs/12_sdc_$(4)_SS.log)
 	$$(call layout,$(3) SDC_FILE=constraints/$(1).$(4).sdc CORNER=FF HANDOFF_SDC=$$@.new FIGURES_FILE=$$@.FF,flow/handoff_sdc.tcl,$(2)/logs/12_sdc_$(4)_FF.log)
 	$$(call layout,$(3) SDC_FILE=$$@.new CORNER=SS HANDOFF_SDC=$$@.new FIGURES_FILE=$$@.SS,flow/handoff_sdc.tcl,$(2)/logs/12_sdc_$(4)_SS_read.log)

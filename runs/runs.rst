@@ -6,7 +6,7 @@ Each run that reached a stage is listed below with its figures at SS. WNS and TN
 worst hold slack at SS or FF, overflow counts the global router's gcell edges over their adjusted capacity, and DRC
 counts the router's violations or, at sign-off, the deck's judged markers. Area is the placed standard-cell area, by
 the stage's own report (taps and buffers included) or by sign-off (taps left out). A dash means that the stage did
-not produce the figure.
+not produce the figure. A sign-off row marked part is a run of some of the checks only.
 
 .. table:: Runs
 
@@ -34,7 +34,7 @@ not produce the figure.
    6507099     top       hold repair     +14.3     0         +10.2    -         -     -           top_backend
    6507099     top       global route    +42.7     0         +12.1    2         -     -           top_backend
    6507099     top       detailed route  +50.0     0         +13.6    -         0     -           top_backend
-   6507099     top       sign-off groups -21.7     -21.7     +12.7    -         0     5,320       top_backend
+   6507099     top       sign-off part   -21.7     -21.7     +12.7    -         0     5,320       top_backend
    86607a4     top       placement       +72.9     0         -        -         -     -           top_backend
    86607a4     top       hold repair     +22.7     0         +10.2    -         -     -           top_backend
    86607a4     top       global route    +39.2     0         +12.0    1         -     -           top_backend
@@ -43,4 +43,18 @@ not produce the figure.
    fdb39ce     top       hold repair     +15.5     0         +10.0    -         -     -           top_backend
    fdb39ce     top       global route    +36.1     0         +11.5    2         -     -           top_backend
    fdb39ce     top       detailed route  +28.5     0         +11.7    -         0     -           top_backend
+   4f6a832     tile      hold repair     -5.8      -41.1     +10.0    -         -     -           closure
+   4f6a832     tile      global route    -3.5      -3.5      +9.9     1         -     -           closure
+   4f6a832     tile      detailed route  +5.8      0         +12.5    -         0     -           closure
+   4f6a832     top       placement       +64.5     0         -        -         -     -           closure
+   4f6a832     top       hold repair     +17.8     0         +10.0    -         -     -           closure
+   4f6a832     top       global route    +60.9     0         +13.6    4         -     -           closure
+   4f6a832     top       detailed route  +53.2     0         +11.7    -         0     -           closure
+   4f6a832     top       ECO             +53.2     0         +11.7    -         0     -           closure
+   d83a4da     tile      sign-off, PASS  +6.1      0         +13.0    -         0     3,046       closure
+   d83a4da     top       sign-off, FAIL  +73.5     0         +12.0    -         0     5,306       closure
+   52d066a     tile      detailed route  +5.8      0         +12.5    -         0     -           closure
+   52d066a     tile      sign-off, PASS  +6.1      0         +13.0    -         0     3,046       closure
+   52d066a     top       detailed route  +53.2     0         +11.7    -         0     -           closure
+   52d066a     top       sign-off, PASS  +73.5     0         +12.0    -         0     5,306       closure
    ==========  ========  ==============  ========  ========  =======  ========  ====  ==========  ===================

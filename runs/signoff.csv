@@ -1,29 +1,29 @@
 name,figure,value
-sad_tile,cell_area_um2,3045.6
+sad_tile,cell_area_um2,3045.79
 sad_tile,core_area_um2,4781.77
 sad_tile,die_area_um2,5088.3
 sad_tile,excepted_endpoints,0
 sad_tile,exceptions,2
-sad_tile,hold_slack_ns,0.012858
+sad_tile,hold_slack_ns,0.01299
 sad_tile,period_ns,0.943
-sad_tile,power_mw,11.1707
-sad_tile,setup_slack_ns,0.005735
+sad_tile,power_mw,11.1712
+sad_tile,setup_slack_ns,0.006071
 sad_tile,synth_cells,16669
 sad_tile,timed_endpoints,14174
-sad_tile,wire_length_um,105975
+sad_tile,wire_length_um,105996
 skip_predictor,bench_cycles_per_ctu,1038.4
 skip_predictor,bench_cycles_per_ctu_in_row,1024
 skip_predictor,bench_preload_cycles,576
-skip_predictor,cell_area_um2,5133.27
+skip_predictor,cell_area_um2,5305.68
 skip_predictor,core_area_um2,171724
 skip_predictor,die_area_um2,173529
 skip_predictor,excepted_endpoints,516
 skip_predictor,exceptions,16
-skip_predictor,hold_slack_ns,0.010612
+skip_predictor,hold_slack_ns,0.012025
 skip_predictor,max_delays_ns,0.943
 skip_predictor,period_ns,0.943
-skip_predictor,power_mw,248.169
-skip_predictor,setup_slack_ns,0.037533
-skip_predictor,synth_cells,23573
+skip_predictor,power_mw,248.647
+skip_predictor,setup_slack_ns,0.073494
+skip_predictor,synth_cells,23452
 skip_predictor,timed_endpoints,34088
-skip_predictor,wire_length_um,1.12244e+06
+skip_predictor,wire_length_um,1.12085e+06

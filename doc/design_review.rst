@@ -17,8 +17,8 @@ specification lists them as settled cases (Skip Predictor Specification, section
 ===========
 
 The findings are listed below with their failing case, severity, fix and the run that covers them. The testbench
-runs named here all passed at commit 969c11f, in the sign-off command's bench check. Covers that have not been run yet
-say so.
+runs named here all passed in the sign-off command's bench and gatesim checks of the release run (commit 52d066a),
+and the layout checks named are those of the same run (Run record: closure of both levels).
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -66,8 +66,8 @@ say so.
      - High
      - ``clk`` and ``scan_en`` are not registered at the tile boundary, and ``scan_en`` reaches the flops and gates
        through a buffer tree.
-     - The scan shift simulations through the tile's four chains and through all 17 chains of the routed top
-       (Run record: tile checks beyond sign-off, Run record: top checks beyond sign-off).
+     - The scan shift simulations through the tile's four chains and through all 17 chains of the routed top, in
+       the release run (``make signoff``).
    * - DR-6
      - The last checks of a frame return after its last decision and after the next frame has started. A frame
        evaluated at its end once all its checks have returned is never evaluated, and with all-skip content the
@@ -89,17 +89,18 @@ say so.
        and the hop between the two trees is an untimed hold risk in shift.
      - Medium
      - Chain 16 holds the ``pclk`` flops alone, and no chain crosses clocks.
-     - The tile's sign-off in the ``shift`` mode, which passed, and the scan shift simulation of the routed top, in
-       which chain 16 holds the 237 ``pclk`` flops alone. The top's shift-mode sign-off timing is not yet recorded.
+     - The sign-off slack check of both levels in the ``shift`` mode at every corner (top: +521.8 ps setup and
+       +12.0 ps hold at the worst corner), and the scan shift simulation of the routed top, in which chain 16 holds
+       the 237 ``pclk`` flops alone, all in the release run.
    * - DR-9
      - The top's registers (about 4,600 cells), bank rotation (about 3,600), reduction (about 4,600) and SRAM hold
        buffers give 18,000 to 19,000 cells before control, above the planned 16,000.
      - Medium
      - The planned size is corrected from the first synthesis and is neither padded nor cut. The outline is derived
        at RTL freeze from the measured cell area at 52%.
-     - Run record: first synthesis and CANDIDATES, with the cell count per unit. Run. The top's own logic measured
-       23,630 cells at C = 10, above the expected 18,000 to 19,000, mostly in the wider operand broadcast and result
-       reduction.
+     - Run record: first synthesis and CANDIDATES, with the cell count per unit. The top's own logic measured
+       23,630 cells at C = 10 there and 23,452 in the release run, above the expected 18,000 to 19,000, mostly in the
+       wider operand broadcast and result reduction.
    * - SR-1
      - With ``CHECK_INTERVAL`` at 16, a frame with fewer than 16 predicted skips issues no check. A frame evaluated
        only when its last check returns is then never evaluated, so a threshold that has fallen that far never rises.
@@ -125,8 +126,9 @@ say so.
      - The top's analysis applies each tile's own power, from its routed netlist and the workload's activity, at its
        supply pins, and the mesh and the tile connections are sized for that load.
      - The sign-off IR check at the top, which applies each tile's own power at its supply pins, fed at the bump
-       sites. It fails: 4.08% on VDD with the first grid, 2.91% on VDD and 3.22% on VSS with denser M6 over the
-       tiles, against 2% (Run record: back end of the top, to GDS, sections 8.6 and 10). Open.
+       sites. It failed with the first grids (4.08% on VDD, then 2.91% on VDD and 3.22% on VSS, Run record: back end
+       of the top, to GDS, sections 8.6 and 10), and passes with the M8-M9 mesh whose rails alternate every 2.5 um:
+       1.57% on VDD and 1.68% on VSS against 2% in the release run, with 0.28% and 0.29% inside the tile against 1%.
    * - SR-4
      - A predictor component of -6 full-resolution pixels rounds to -2 with halves away from zero and to -1 with
        floor((v + 2) / 4). Where pre-analysis and the block round differently, the window and the predictor's

@@ -200,6 +200,9 @@ the next make of any top stage rebuilds the top from its floorplan, and the next
 7. Flat timing and loops
 ========================
 
+The best-select figures of this record (+725.4 ps and the like) are the scan hop into an SI pin, not the loop,
+which closes at its clock gate's enable (Run record: closure of both levels, section 2.6).
+
 ``make skip_predictor.flat_timing`` reads the top's and the tile's routed netlists, extracts each level's database
 once (the kit has one set of rules) and reads the tile's parasitics for each of the twelve instances. It stops on a
 missing file, on an annotation report that it cannot read (seen on the first run, whose report has another form)

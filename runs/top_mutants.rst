@@ -264,5 +264,6 @@ design,bench`` passes both checks (14 of 14 and 16 of 16 items), with the figure
 With the frames of section 6.1, all 12 runs of the design file and ``start_timing`` pass on the RTL in the
 simulator, and ``start_timing`` also in Verilator. The same sign-off command again passes both checks (14 of 14 and
 16 of 16 items) with the figures unchanged, and reports 17.7 s of RTL simulation for the 12 runs on a lightly
-loaded machine. The edges run now has 160 records in 175,155 cycles. The sign-off's mutation check was not run
-again, so the kill of mutant 6 rests on the runs of section 6.1.
+loaded machine. The edges run now has 160 records in 175,155 cycles. The whole sign-off of the release run at
+52d066a then ran the mutation check with these frames: it caught mutant 6 with run ``test=edges`` (29 of 30 and 20 of
+20 caught), and mutant 21 survives (Run record: closure of both levels).

@@ -25,22 +25,24 @@ run named in section 10.
 
 .. table:: Hand-off views
 
-   =======  =======================================  ====================================  =============
-   View     File                                     Written by                            Corner
-   =======  =======================================  ====================================  =============
-   GDS      ``LEVEL.gds``                            GDS merge of the final database       -
-   LEF      ``LEVEL.lef``                            Abstract of the final database        -
-   Liberty  ``LEVEL_SS.lib``, ``_TT``, ``_FF``       Timing model, one session a corner    SS, TT, FF
-   Netlist  ``LEVEL.v``                              Final database (fill stage)           -
-   DEF      ``skip_predictor.def``                   Final database (fill stage)           -
-   SPEF     ``LEVEL.spef``                           Extraction of the final database      SS, TT and FF
-   SDC      ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``  Timing session on the final database  Written at SS
-   Loops    ``loop_report.rst``                      Flat timing of the routed top         SS
-   =======  =======================================  ====================================  =============
+   =======  =======================================  ====================================  =============  =======
+   View     File                                     Written by                            Corner         Run
+   =======  =======================================  ====================================  =============  =======
+   GDS      ``LEVEL.gds``                            GDS merge of the final database       -              52d066a
+   LEF      ``LEVEL.lef``                            Abstract of the final database        -              52d066a
+   Liberty  ``LEVEL_SS.lib``, ``_TT``, ``_FF``       Timing model, one session a corner    SS, TT, FF     52d066a
+   Netlist  ``LEVEL.v``                              Final database (fill stage)           -              52d066a
+   DEF      ``skip_predictor.def``                   Final database (fill stage)           -              52d066a
+   SPEF     ``LEVEL.spef``                           Extraction of the final database      SS, TT and FF  52d066a
+   SDC      ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``  Timing session on the final database  Written at SS  52d066a
+   Loops    ``loop_report.rst``                      Flat timing of the routed top         SS             52d066a
+   =======  =======================================  ====================================  =============  =======
 
 The kit has one set of extraction rules, so one SPEF serves all three corners, as in sign-off. The timing models are
 written one corner per session from constraints without the ports' driving cell, so that no corner's model carries
-another's delays and no arc carries the driver's delay.
+another's delays and no arc carries the driver's delay. The SPEF is the flow's own extraction, and sign-off
+extracts the same layout again with the same rules: on the top the flow reads +53.2 ps of setup slack at SS and
++11.7 ps of hold slack at FF, where sign-off reads +73.5 ps and +12.0 ps.
 
 The SDC of each mode is written from a timing session that has read the project's constraints on the routed level, so
 it stands alone: every port budget is a number, counted from a named reference register whose clock arrives nearest

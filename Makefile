@@ -154,19 +154,42 @@ include flow/sad_tile.backend.mk
 # The tile stands in the top as a macro, by its slow-corner timing model, and
 # the SRAMs by their views.
 TOP            := skip_predictor
+
+# The outline of the top: the released one by default, or a derivative named
+# by OUTLINE, with its own settings, floorplan and pin scripts, sign-off
+# configuration and build folder. The tile is the same in both.
+OUTLINE ?= released
+ifeq ($(OUTLINE),released)
 TOP_BUILD      := build/top
+TOP_SETTINGS   := flow/skip_predictor.tcl
+TOP_FLOORPLAN  := flow/skip_predictor.floorplan.tcl
+TOP_PINS       := flow/skip_predictor.pins.tcl
+TOP_CONFIG     := signoff/skip_predictor.toml
+TOP_EXTRA_ENV  :=
+else ifeq ($(OUTLINE),compact)
+TOP_BUILD      := build/top_compact
+TOP_SETTINGS   := flow/skip_predictor_compact.tcl
+TOP_FLOORPLAN  := flow/skip_predictor_compact.floorplan.tcl
+TOP_PINS       := flow/skip_predictor.pins.tcl
+TOP_CONFIG     := signoff/skip_predictor_compact.toml
+TOP_EXTRA_ENV  := SETTINGS=$(TOP_SETTINGS)
+else
+$(error OUTLINE is released or compact, not $(OUTLINE))
+endif
 TOP_RTL        := rtl/skip_pkg.sv $(filter-out rtl/skip_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_SDC        := constraints/skip_predictor.func.sdc
 TOP_SDC_PARTS  := $(SDC_PARTS) constraints/skip_predictor.crossings.sdc
-TOP_SETTINGS   := flow/skip_predictor.tcl
-TOP_NETLIST    := $(TOP_BUILD)/synth/$(TOP).v
+# Synthesis is the same for every outline and stays in the released build
+# folder.
+TOP_SYNTH      := build/top
+TOP_NETLIST    := $(TOP_SYNTH)/synth/$(TOP).v
 TOP_DEF        := $(TOP_BUILD)/$(TOP).placed.def
 TOP_SRAMS      := fakeram_256x128 fakeram7_64x256 fakeram_256x64
 TOP_MACRO_LIBS := $(TILE_BUILD)/views/$(TILE)_SS.lib $(foreach sram,$(TOP_SRAMS),$(KIT_LIB_DIR)/$(sram).lib)
 TOP_MACRO_LEFS := $(TILE_BUILD)/views/$(TILE).lef $(foreach sram,$(TOP_SRAMS),$(KIT_LEF_DIR)/$(sram).lef)
 TOP_VIEWS      := $(TILE_VIEWS) $(foreach sram,$(TOP_SRAMS),$(KIT_LIB_DIR)/$(sram).lib $(KIT_LEF_DIR)/$(sram).lef)
 TOP_COMMON     := flow/common.tcl $(LAYOUT_PROCS) $(TOP_SETTINGS)
-TOP_ENV        := LEVEL=$(TOP) BUILD_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) NETLIST=$(TOP_NETLIST) \
+TOP_ENV        := LEVEL=$(TOP) $(TOP_EXTRA_ENV) BUILD_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) NETLIST=$(TOP_NETLIST) \
                   MACRO_LEFS='$(TOP_MACRO_LEFS)' \
                   MACRO_LIBS='$(TILE_BUILD)/views/$(TILE)_{CORNER}.lib $(foreach sram,$(TOP_SRAMS),$(KIT_LIB_DIR)/$(sram).lib)'
 
@@ -180,25 +203,25 @@ skip_predictor.grid: $(TOP_BUILD)/3_grid.odb
 skip_predictor.place: $(TOP_DEF)
 
 # Synthesis
-$(TOP_BUILD)/rtl.f: FORCE
+$(TOP_SYNTH)/rtl.f: FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' $(TOP_RTL) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
-$(TOP_BUILD)/hash/synth.sha: FORCE $(TOP_BUILD)/rtl.f $(TOP_RTL) $(TOP_SDC) $(TOP_SDC_PARTS) $(TOP_MACRO_LIBS) $(SYNTH_INPUTS)
+$(TOP_SYNTH)/hash/synth.sha: FORCE $(TOP_SYNTH)/rtl.f $(TOP_RTL) $(TOP_SDC) $(TOP_SDC_PARTS) $(TOP_MACRO_LIBS) $(SYNTH_INPUTS)
 	$(call content_hash)
 
-$(TOP_NETLIST): $(TOP_BUILD)/hash/synth.sha
-	$(call synthesize,$(TOP),$(TOP_BUILD)/rtl.f,$(TOP_SDC),$(TOP_BUILD)/synth,$(TILE),$(TOP_MACRO_LIBS))
-	@grep -h "FLOW-040" $(TOP_BUILD)/synth/synth.log
+$(TOP_NETLIST): $(TOP_SYNTH)/hash/synth.sha
+	$(call synthesize,$(TOP),$(TOP_SYNTH)/rtl.f,$(TOP_SDC),$(TOP_SYNTH)/synth,$(TILE),$(TOP_MACRO_LIBS))
+	@grep -h "FLOW-040" $(TOP_SYNTH)/synth/synth.log
 
 # Floorplan: outline, legs, SRAM block, rows, taps and pins
-$(TOP_BUILD)/hash/floorplan.sha: FORCE $(TOP_NETLIST) $(TOP_VIEWS) $(TOP_COMMON) flow/skip_predictor.floorplan.tcl \
-                                 flow/skip_predictor.pins.tcl $(TOP_SDC) $(TOP_SDC_PARTS)
+$(TOP_BUILD)/hash/floorplan.sha: FORCE $(TOP_NETLIST) $(TOP_VIEWS) $(TOP_COMMON) $(TOP_FLOORPLAN) \
+                                 $(TOP_PINS) $(TOP_SDC) $(TOP_SDC_PARTS)
 	$(call content_hash,$(TOP_SETTINGS),Floorplan|Pins|Routing layers|Taps)
 
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/hash/floorplan.sha
-	$(call layout,$(TOP_ENV),flow/skip_predictor.floorplan.tcl,$(TOP_BUILD)/logs/1_floorplan.log)
+	$(call layout,$(TOP_ENV),$(TOP_FLOORPLAN),$(TOP_BUILD)/logs/1_floorplan.log)
 	@grep -h "^floorplan:" $(TOP_BUILD)/logs/1_floorplan.log
 
 # Scan flop swap
@@ -242,7 +265,7 @@ ci:
 
 # Constraints and taps of the placed top, by the sign-off command
 skip_predictor.early: $(TOP_DEF)
-	signoff run signoff/$(TOP).toml --early $(TOP_DEF) -j $(THREADS)
+	signoff run $(TOP_CONFIG) --early $(TOP_DEF) -j $(THREADS)
 
 # Project checks
 TOP_LEF_OPTIONS := $(addprefix --lef ,$(TOP_MACRO_LEFS))
@@ -272,9 +295,11 @@ PICTURE_TOOL := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
 .PHONY: pictures
 
-pictures: doc/images/$(TOP).png doc/images/$(TILE).png
+TOP_PICTURE := doc/images/$(notdir $(basename $(TOP_CONFIG))).png
 
-doc/images/$(TOP).png: $(TOP_FINAL_DEF) scripts/layout_picture.tcl
+pictures: $(TOP_PICTURE) doc/images/$(TILE).png
+
+$(TOP_PICTURE): $(TOP_FINAL_DEF) scripts/layout_picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=640 MACRO_LEFS='$(TOP_MACRO_LEFS)' \
 	    $(PICTURE_TOOL) scripts/layout_picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1 || { tail -5 $(TOP_BUILD)/logs/picture.log; exit 1; }
 

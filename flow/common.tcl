@@ -9,7 +9,13 @@ set sdc_file   $::env(SDC_FILE)
 set corner     [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set kit_dir    $::env(FLOW_HOME)/platforms/asap7
 
-source [file join [file dirname [info script]] $level.tcl]
+# A level's settings, or those of a derivative outline where SETTINGS names
+# its file
+if {[info exists ::env(SETTINGS)]} {
+    source $::env(SETTINGS)
+} else {
+    source [file join [file dirname [info script]] $level.tcl]
+}
 
 # The router's own commands stand in procedures from the file that
 # LAYOUT_PROCS_TCL names, kept with the tools.

@@ -103,7 +103,7 @@ TOP_SIGNOFF_JOBS := 6
 .PHONY: skip_predictor.signoff
 
 skip_predictor.signoff: skip_predictor.backend
-	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP)_full -j $(TOP_SIGNOFF_JOBS) --record
+	signoff run $(TOP_CONFIG) --out build/signoff/$(notdir $(basename $(TOP_CONFIG)))_full -j $(TOP_SIGNOFF_JOBS) --record
 
 # Threshold flavours, utilization and floorplan targets of the final top
 .PHONY: skip_predictor.final_checks

@@ -3,7 +3,7 @@
 # Latency, scan shift and reset checks of the top
 # ----------------------------------------------------------------------------
 
-TOP_CHECKS        := build/top_checks
+TOP_CHECKS        := $(TOP_BUILD)_checks
 TOP_CHECK_THREADS := 4
 TOP_SRAM_MODELS   := $(foreach sram,$(TOP_SRAMS),tb/models/$(sram).sv)
 
@@ -16,7 +16,8 @@ TOP_CHECK_CHAINS  ?= $(TOP_BUILD)/scan_chains.tsv
 $(TOP_BUILD)/scan_chains.tsv: $(TOP_DEF)
 $(TILE_BUILD)/scan_chains.tsv: $(TILE_DEF)
 
-.PHONY: skip_predictor.latency_check skip_predictor.scan_sim skip_predictor.reset_sim
+.PHONY: skip_predictor.latency_check skip_predictor.scan_sim skip_predictor.reset_sim \
+        skip_predictor.bump_sites skip_predictor.bump_sites_cases
 
 # ---------------------------------------------------------------------------
 # Latency on the RTL
@@ -63,3 +64,46 @@ skip_predictor.reset_sim: $(TOP_CHECK_NETLIST) $(TILE_FINAL_V)
 	    $(TOP_CHECKS)/reset_sim/run.log,$(RESET_PLUSARGS))
 	@grep -q "^RESET PASS" $(TOP_CHECKS)/reset_sim/run.log \
 	    || { echo "reset_sim: no pass line in $(TOP_CHECKS)/reset_sim/run.log"; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Bump sites
+# ---------------------------------------------------------------------------
+
+# Sign-off's supply sources, derived from the mesh in BUMP_SITES_DEF and
+# compared with the committed table: the [power] section of the released
+# configuration, or the derivative's generated fragment. The fragment is
+# written to BUMP_SITES_OUT, so that naming the committed fragment there
+# regenerates it.
+BUMP_SITES_DEF   ?= $(TOP_DEF)
+BUMP_SITES_OUT   ?= $(TOP_CHECKS)/bump_sites/$(notdir $(basename $(TOP_CONFIG))).power.toml
+ifeq ($(OUTLINE),compact)
+BUMP_SITES_TABLE ?= signoff/skip_predictor_compact.power.toml
+else
+BUMP_SITES_TABLE ?= $(TOP_CONFIG)
+endif
+
+skip_predictor.bump_sites: $(BUMP_SITES_DEF) scripts/bump_sites.py
+	@mkdir -p $(dir $(BUMP_SITES_OUT))
+	python3 scripts/bump_sites.py --def $(BUMP_SITES_DEF) --out $(BUMP_SITES_OUT) --compare $(BUMP_SITES_TABLE)
+
+# The good case must give its committed table, and each bad case must fail
+# with every line of its .expect file.
+BUMP_SITES_CASES := tests/cases/bump_sites
+BUMP_SITES_BAD   := $(basename $(notdir $(wildcard $(BUMP_SITES_CASES)/*.expect)))
+
+skip_predictor.bump_sites_cases: scripts/bump_sites.py
+	python3 scripts/bump_sites.py --def $(BUMP_SITES_CASES)/l_outline.def --compare $(BUMP_SITES_CASES)/l_outline.power.toml
+	@[ -n "$(BUMP_SITES_BAD)" ] || { echo "bump_sites cases: no bad case in $(BUMP_SITES_CASES)"; exit 1; }
+	@status=0; \
+	for case in $(BUMP_SITES_BAD); do \
+	    log=$$(python3 scripts/bump_sites.py --def $(BUMP_SITES_CASES)/$$case.def) \
+	        && { echo "bump_sites case $$case: passed, but must fail"; status=1; continue; }; \
+	    missing=0; \
+	    while read -r line; do echo "$$log" | grep -qxF "$$line" || missing=1; done < $(BUMP_SITES_CASES)/$$case.expect; \
+	    if [ $$missing -eq 0 ]; then \
+	        echo "bump_sites case $$case: failed as expected"; \
+	    else \
+	        echo "bump_sites case $$case: failed without its listed failures"; echo "$$log"; status=1; \
+	    fi; \
+	done; \
+	exit $$status

@@ -3,9 +3,9 @@
 # Hand-off views and the whole sign-off of both levels
 # ----------------------------------------------------------------------------
 
-HANDOFF_DIR  := build/handoff
-HANDOFF_SDCS := $(foreach mode,func shift,$(TILE_BUILD)/handoff_sdc/$(TILE).$(mode).sdc \
-                                          $(TOP_BUILD)/handoff_sdc/$(TOP).$(mode).sdc)
+HANDOFF_DIR  := $(if $(filter released,$(OUTLINE)),build/handoff,build/handoff_$(OUTLINE))
+HANDOFF_SDCS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(TILE_BUILD)/handoff_sdc/$(TILE).$(mode).$(corner).sdc \
+                                                              $(TOP_BUILD)/handoff_sdc/$(TOP).$(mode).$(corner).sdc))
 LOOP_REPORT  := $(TOP_FLAT_DIR)/loop_report.rst
 
 .PHONY: handoff signoff
@@ -24,19 +24,23 @@ handoff: sad_tile.backend skip_predictor.backend $(TOP_SPEF) $(TILE_SPEF) $(HAND
 # Stand-alone constraints
 # ---------------------------------------------------------------------------
 
-# Each mode's constraints as the timer holds them on the routed level, written
-# at SS and read back at SS and FF, where they must give the slack of the
-# project's own files. $(call handoff_sdc,LEVEL,BUILD,ENV,MODE,SDC_PARTS)
+# Each mode's constraints as the timer holds them on the routed level, one
+# file a corner, each written and read back at its own corner, where it must
+# give the slack of the project's own files.
+# $(call handoff_sdc,LEVEL,BUILD,ENV,MODE,SDC_PARTS)
+HANDOFF_CORNERS := SS TT FF
+
 define handoff_sdc
-$(2)/handoff_sdc/$(1).$(4).sdc: $(2)/9_final.odb flow/handoff_sdc.tcl flow/common.tcl $(LAYOUT_PROCS) \
-                                constraints/$(1).$(4).sdc $(5)
-	rm -f $$@ $$@.new && mkdir -p $$(@D)
-	$$(call layout,$(3) SDC_FILE=constraints/$(1).$(4).sdc CORNER=SS HANDOFF_SDC=$$@.new FIGURES_FILE=$$@.SS,flow/handoff_sdc.tcl,$(2)/logs/12_sdc_$(4)_SS.log)
-	$$(call layout,$(3) SDC_FILE=constraints/$(1).$(4).sdc CORNER=FF HANDOFF_SDC=$$@.new FIGURES_FILE=$$@.FF,flow/handoff_sdc.tcl,$(2)/logs/12_sdc_$(4)_FF.log)
-	$$(call layout,$(3) SDC_FILE=$$@.new CORNER=SS HANDOFF_SDC=$$@.new FIGURES_FILE=$$@.SS,flow/handoff_sdc.tcl,$(2)/logs/12_sdc_$(4)_SS_read.log)
-	$$(call layout,$(3) SDC_FILE=$$@.new CORNER=FF HANDOFF_SDC=$$@.new FIGURES_FILE=$$@.FF,flow/handoff_sdc.tcl,$(2)/logs/12_sdc_$(4)_FF_read.log)
+$(foreach corner,$(HANDOFF_CORNERS),$(2)/handoff_sdc/$(1).$(4).$(corner).sdc) &: $(2)/9_final.odb \
+        flow/handoff_sdc.tcl flow/common.tcl $(LAYOUT_PROCS) constraints/$(1).$(4).sdc $(5)
+	rm -f $(2)/handoff_sdc/$(1).$(4).* && mkdir -p $(2)/handoff_sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	    file=$(2)/handoff_sdc/$(1).$(4).$$$$corner; \
+	    $$(call layout,$(3) SDC_FILE=constraints/$(1).$(4).sdc CORNER=$$$$corner HANDOFF_SDC=$$$$file.sdc.new FIGURES_FILE=$$$$file.figures,flow/handoff_sdc.tcl,$(2)/logs/12_sdc_$(4)_$$$${corner}.log) || exit 1; \
+	    $$(call layout,$(3) SDC_FILE=$$$$file.sdc.new CORNER=$$$$corner HANDOFF_SDC=$$$$file.sdc.new FIGURES_FILE=$$$$file.figures,flow/handoff_sdc.tcl,$(2)/logs/12_sdc_$(4)_$$$${corner}_read.log) || exit 1; \
+	    mv $$$$file.sdc.new $$$$file.sdc; \
+	done
 	@grep -h "^$(1)\|read back" $(2)/logs/12_sdc_$(4)_*.log
-	mv $$@.new $$@
 endef
 
 $(foreach mode,func shift,$(eval $(call handoff_sdc,$(TILE),$(TILE_BUILD),$(TILE_ENV),$(mode),$(SDC_PARTS))))
@@ -49,12 +53,32 @@ handoff_sdc: $(HANDOFF_SDCS)
 # Loop report
 # ---------------------------------------------------------------------------
 
-# The tiles' loops at SS, one row a tile, from the flat timing
+# The tiles' loops and interfaces at SS, from the flat timing of the outline
 .PHONY: skip_predictor.loop_report
 skip_predictor.loop_report: $(LOOP_REPORT)
 
 $(LOOP_REPORT): skip_predictor.flat_timing scripts/loop_report.py
-	python3 scripts/loop_report.py $(TOP_FLAT_DIR)/flat_SS.txt --run "$$(git rev-parse --short HEAD)" --output $@
+	python3 scripts/loop_report.py $(TOP_FLAT_DIR)/flat_SS.txt --run "$$(git rev-parse --short HEAD)" \
+	    --outline $(OUTLINE) --output $@
+
+# Every case under tests/cases/loop_report is a bad report, which the
+# generator must reject by its own message and without writing a table.
+LOOP_REPORT_CASES := $(sort $(wildcard tests/cases/loop_report/*.txt))
+
+.PHONY: skip_predictor.loop_report_cases
+skip_predictor.loop_report_cases: scripts/loop_report.py $(LOOP_REPORT_CASES)
+	@test -n "$(LOOP_REPORT_CASES)" || { echo "loop report cases: none in tests/cases/loop_report"; exit 1; }
+	@scratch=$$(mktemp -d) && trap 'rm -rf $$scratch' EXIT && \
+	for case in $(LOOP_REPORT_CASES); do \
+	    if python3 scripts/loop_report.py $$case --run case --outline released --output $$scratch/report.rst \
+	           2> $$scratch/error.txt; then \
+	        echo "loop report cases: $$case was accepted"; exit 1; \
+	    fi; \
+	    if ! grep -q "^loop report: FAIL, " $$scratch/error.txt || [ -e $$scratch/report.rst ]; then \
+	        echo "loop report cases: $$case did not fail by the generator's own check"; cat $$scratch/error.txt; exit 1; \
+	    fi; \
+	    echo "rejected $$case: $$(grep "^loop report: FAIL, " $$scratch/error.txt)"; \
+	done
 
 # Every level from its RTL to GDS, the sign-off command on each with its
 # figures recorded, and the project's own checks. The top's sign-off comes

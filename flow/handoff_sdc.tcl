@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # handoff_sdc.tcl
-# Stand-alone constraints of a routed level, one mode
+# Stand-alone constraints of a routed level, one mode and corner
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
@@ -17,19 +17,16 @@ set figures [list [worst_slack -max] [worst_slack -min] [total_negative_slack -m
 set line [format "%s %s: setup %.2f ps, hold %.2f ps, tns %.2f and %.2f ps" [file tail $sdc_file] $corner {*}$figures]
 puts $line
 
-# Written from the project's constraints, where the port budgets are computed
-# from this layout's clock arrivals, so every value in it stands as a number or
-# an object name. The slow corner's session writes the file.
+# ---------------------------------------------------------------------------
+# Figures
+# ---------------------------------------------------------------------------
+
 proc write_figures {file figures} {
     set channel [open $file w]
     puts $channel $figures
     close $channel
 }
 
-# Read back on the same database at SS, the written file must give the same
-# slack. Its port budgets count from the register whose clock arrives nearest
-# the mean at SS, where the project's files pick that register at each corner,
-# so at FF the difference is only reported.
 proc read_figures {file} {
     set channel [open $file r]
     set figures [string trim [read $channel]]
@@ -50,24 +47,21 @@ proc compare_figures {reference figures} {
     return $differences
 }
 
-proc write_figures {file figures} {
-    set channel [open $file w]
-    puts $channel $figures
-    close $channel
-}
+# ---------------------------------------------------------------------------
+# Write or read back
+# ---------------------------------------------------------------------------
 
+# The project's port budgets count from the register whose clock arrives
+# nearest the mean at the session's corner, and that register differs between
+# SS and FF. Every corner therefore writes its own file, and each file must
+# give the project's slack at its own corner.
 if {!$read_back} {
-    if {$corner eq "SS"} {
-        write_sdc -no_timestamp -digits 4 $handoff_sdc
-    }
+    write_sdc -no_timestamp -digits 4 $handoff_sdc
     write_figures $figures_file $figures
 } else {
     set differences [compare_figures [read_figures $figures_file] $figures]
-    if {![llength $differences]} {
-        puts "[file tail $handoff_sdc] $corner: read back with the same slack"
-    } elseif {$corner eq "SS"} {
+    if {[llength $differences]} {
         error "[file tail $handoff_sdc] at $corner read back with other slack: [join $differences {, }]"
-    } else {
-        puts "[file tail $handoff_sdc] $corner: read back with other slack, [join $differences {, }]"
     }
+    puts "[file tail $handoff_sdc] $corner: read back with the same slack"
 }

@@ -53,6 +53,9 @@ step sad_tile.views       make sad_tile.views
 step skip_predictor.synth make skip_predictor.synth
 step skip_predictor.early early_level skip_predictor build/top/synth/skip_predictor.v
 
+# Loop report generator on its bad reports
+step skip_predictor.loop_report_cases make skip_predictor.loop_report_cases
+
 # Collect the function runs
 for level in sad_tile skip_predictor; do
     job=$tile_job

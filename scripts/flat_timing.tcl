@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # flat_timing.tcl
-# Flat timing of the top with its tiles, and the tiles' loops
+# Flat timing of the top, and its tiles' loops and interfaces
 # ----------------------------------------------------------------------------
 
 set corner       $::env(CORNER)
@@ -98,6 +98,95 @@ line [format "flat %s: setup %.1f ps, hold %.1f ps, tns %.1f ps" $corner $flat_s
           [total_negative_slack -max]]
 
 # ---------------------------------------------------------------------------
+# Interfaces of each tile
+# ---------------------------------------------------------------------------
+
+# The valid, the operand bus and the result return are timed through each
+# tile's own pins, because the top's wires to them differ by instance. This
+# table stands before the loop table, because an older reader of the report
+# takes every line from the loop header to the verdict as a loop row.
+proc worst_through {pins {end_pins {}}} {
+    set options [list -through $pins -path_delay max -group_path_count 1 -sort_by_slack]
+    if {[llength $end_pins]} {
+        lappend options -to $end_pins
+    }
+    set paths [find_timing_paths {*}$options]
+    if {![llength $paths]} {
+        return ""
+    }
+    set path [lindex $paths 0]
+    list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]
+}
+
+# A tile's pins of one direction by port pattern, less the ports named
+proc tile_pins {tile direction patterns {except {}}} {
+    set found {}
+    foreach pin [get_pins -quiet [lmap pattern $patterns { string cat $tile/ $pattern }] \
+                     -filter "direction == $direction"] {
+        if {[file tail [get_full_name $pin]] ni $except} {
+            lappend found $pin
+        }
+    }
+    return $found
+}
+
+# There is no stall into the tiles (Skip Predictor Specification, section
+# 10.2). The valid is registered at the leg entry and again in the tile's
+# input stage, and the accumulators' gates take the valid of their own stage
+# further down. A path from any tile input to the accumulators' data pins or
+# to their gates' enables would be a one-cycle stall, so one fails the run.
+set accumulators      {*u_quads.upper_acc* *u_quads.lower_acc*}
+set accumulator_gates {u_upper_gate.u_icg u_lower_gate.u_icg}
+
+set stalls {}
+line [format "%-10s %-12s %12s %6s  %s" tile interface "setup (ps)" pins "setup path"]
+foreach tile [lsort -dictionary [lmap cell $tiles { get_full_name $cell }]] {
+    set inputs   [tile_pins $tile input * clk]
+    set valid    [tile_pins $tile input op_valid]
+    set operands [tile_pins $tile input {op_* pred_*} op_valid]
+    set results  [tile_pins $tile output res_*]
+    foreach {name pins} [list input $inputs valid $valid operand $operands result $results] {
+        if {![llength $pins]} {
+            error "$tile has no $name pins"
+        }
+    }
+
+    foreach {interface pins} [list valid $valid operand $operands result $results] {
+        set path [worst_through $pins]
+        if {$path eq ""} {
+            error "no setup path through the $interface pins of $tile"
+        }
+        lassign $path setup start end
+        line [format "%-10s %-12s %12.1f %6d  %s -> %s" $tile $interface $setup [llength $pins] $start $end]
+        if {$setup < 0} {
+            lappend misses "$tile $interface"
+        }
+    }
+
+    set registers {}
+    foreach pattern $accumulators {
+        lappend registers {*}[get_cells -quiet $tile/$pattern -filter "is_sequential"]
+    }
+    set data_pins [get_pins -quiet [lmap cell $registers { string cat [get_full_name $cell] /D }]]
+    set enables   [get_pins -quiet [lmap gate $accumulator_gates { string cat $tile/ $gate /ENA }]]
+    if {![llength $registers] || [llength $data_pins] != [llength $registers] ||
+        [llength $enables] != [llength $accumulator_gates]} {
+        error "$tile: [llength $data_pins] data pins of [llength $registers] accumulator registers and\
+               [llength $enables] of [llength $accumulator_gates] gate enables found"
+    }
+    set stall [worst_through $inputs [concat $data_pins $enables]]
+    if {$stall eq ""} {
+        line [format "%-10s %-12s %12s %6d  no path to %d accumulator data pins or %d gate enables" \
+                  $tile stall none [llength $inputs] [llength $data_pins] [llength $enables]]
+    } else {
+        lassign $stall setup start end
+        line [format "%-10s %-12s %12.1f %6d  %s -> %s" $tile stall $setup [llength $inputs] $start $end]
+        lappend stalls $tile
+    }
+}
+
+# ---------------------------------------------------------------------------
 # Loops of each tile
 # ---------------------------------------------------------------------------
 
@@ -162,12 +251,19 @@ foreach tile [lsort -dictionary [lmap cell $tiles { get_full_name $cell }]] {
 if {$flat_setup < 0 || $flat_hold < 0} {
     lappend misses "the whole design"
 }
+set failures {}
 if {[llength $misses]} {
-    line "flat $corner: FAIL, negative slack in [join $misses {, }]"
+    lappend failures "negative slack in [join $misses {, }]"
+}
+if {[llength $stalls]} {
+    lappend failures "a stall path into [join $stalls {, }]"
+}
+if {[llength $failures]} {
+    line "flat $corner: FAIL, [join $failures {; }]"
 } else {
     line "flat $corner: PASS"
 }
 close $channel
-if {[llength $misses]} {
-    error "flat timing at $corner: negative slack in [join $misses {, }]"
+if {[llength $failures]} {
+    error "flat timing at $corner: [join $failures {; }]"
 }

@@ -9,8 +9,18 @@ set handoff_sdc  $::env(HANDOFF_SDC)
 set figures_file $::env(FIGURES_FILE)
 set read_back    [expr {$sdc_file eq $handoff_sdc}]
 
-open_stage 9_final 1
+# The constraints choose the port budgets' reference register from the clock
+# arrivals as they are read. They are read after extraction, as sign-off
+# reads them: read before it, the top's TT session chose an SRAM's clock pin
+# and read -1.47 ps of hold on chk_valid, where sign-off read +22.3 ps.
+read_db $build_dir/9_final.odb
+read_kit_liberty $corner
+set_kit_rc
+set_kit_dont_use
 extract_for_timing $kit_dir/rcx_patterns.rules
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
 
 # Worst slack and total negative slack of both checks
 set figures [list [worst_slack -max] [worst_slack -min] [total_negative_slack -max] [total_negative_slack -min]]

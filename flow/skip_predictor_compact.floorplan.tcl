@@ -109,7 +109,7 @@ set edge     $floorplan_core_space
 set grid_x   $floorplan_grid_x
 set grid_y   $floorplan_grid_y
 lassign $floorplan_macro_halo halo_left halo_bottom halo_right halo_top
-set inset    [expr {$edge + max($halo_left, $halo_bottom)}]
+set inset    $floorplan_edge_inset
 
 # Tile pitch in each leg, on the grid
 set north_pitch [snap [expr {$tile_width + $floorplan_north_channel}] $grid_x]
@@ -260,8 +260,8 @@ foreach {leg pattern} $floorplan_leg_entries {
 # its pins on its west edge, the east one MY with its pins on its east edge.
 # The south row fills first from the west, so that the first SRAM named, the
 # decision buffer, stands at the southwest corner beside the decision pins.
-set row_a_y [snap_up $inset $grid_y]
-set row_b_y [snap [expr {$half_height - $inset - $bank_height}] $grid_y]
+set row_a_y [snap_up $inset $floorplan_sram_grid_y]
+set row_b_y [snap [expr {$half_height - $inset - $bank_height}] $floorplan_sram_grid_y]
 set slots {}
 foreach row_y [list $row_a_y $row_b_y] {
     for {set pair 0} {$pair < $pair_columns} {incr pair} {
@@ -281,7 +281,7 @@ set y $row_a_y
 foreach inst $column_macros {
     lassign [size_of $inst] width height
     place_at $inst $column_x $y R0
-    set y [snap_up [expr {$y + $height + $halo_top + $halo_bottom}] $grid_y]
+    set y [snap_up [expr {$y + $height + $halo_top + $halo_bottom}] $floorplan_sram_grid_y]
 }
 puts [format "floorplan: %d SRAMs in %d pair columns, rows at y %.2f and %.2f um, %d in the column at x %.2f um" \
           [llength $banks] $pair_columns $row_a_y $row_b_y [llength $column_macros] $column_x]

@@ -31,7 +31,11 @@ set floorplan_leg_columns   3
 set floorplan_tile_channel  12.0
 set floorplan_north_channel 12.0
 set floorplan_east_channel  2.16
-set floorplan_middle_min    20.0
+# The middle channels carry each leg's operand bus in, its entry registers
+# and the column merges. At 17.28 um the detailed route kept about 130 shorts
+# on M6 over the tiles; at 20.52 um the global route overflowed where the bus
+# enters the east leg.
+set floorplan_middle_min    21.6
 
 # Leg entry registers by leg, placed where the operand bus enters the leg
 set floorplan_leg_entries   {north u_operand_broadcast.u_north.* east u_operand_broadcast.u_east.*}
@@ -55,10 +59,18 @@ set floorplan_macro_orient  {{u_tile_* {R0 MX}} {*u_bank* {R0 MY}} {*u_decision_
 set floorplan_pin_clearance {{u_tile_* 20.0} {* 9.0}}
 
 # The die's edges and the grid that macros, rows and the outline snap to.
-# Macros keep a halo from the core's edge.
+# Macros stand the core space inside the die's edges and the notch's, their
+# halos lying in that space, where no cell is placed anyway. The vertical
+# grid is four rows, so the outline's height can follow the tiles by 1.08 um.
 set floorplan_core_space    1.08
+set floorplan_edge_inset    1.08
 set floorplan_grid_x        0.432
-set floorplan_grid_y        2.16
+set floorplan_grid_y        1.08
+
+# The SRAMs' pins lie on M4, whose track pitch of 48 nm divides 2.16 um but
+# not 1.08 um. Placed on the 1.08 um grid, their 3,071 pins had no access
+# point (DRT-0073).
+set floorplan_sram_grid_y   2.16
 
 # ---------------------------------------------------------------------------
 # Pins
@@ -235,13 +247,16 @@ set hold_margin             10
 # edge is short of tracks and the overflow stays within the bound below.
 #
 # In this outline the edges over their adjusted capacity gather where the
-# operand bus turns: at the west end of the east leg's entry box, along the
-# block buffer column's west edge level with the bank rows' channel, and at
-# the foot of the north leg's turn channel. On the first placement, reserves
-# of 0.10, 0.15 and 0.20 on M2 and M4 left 26, 10 and 19 edges, each one
-# track over, all with free tracks. The bound is raised to hold the
-# 0.15 route, and detailed routing judges it.
-set groute_overflow_bound   12
+# operand bus enters the east leg's middle channel, along the block buffer
+# column's west edge and in the east leg's channel, and their count moves
+# with small changes: 10 on the first outline, 0 and 27 on two placements
+# of the present one that differ only in the SRAMs' rows, 53 with middle
+# channels of 20.52 um. The routes of 10 and 27, each edge one track over
+# with free tracks, routed clean; the route of 8 edges on 17.28 um channels
+# kept about 130 shorts on M6 over the tiles (Run record: the compact
+# derivative of the top). The count does not foretell detailed routing here,
+# so the bound only stops a route that is plainly short of tracks.
+set groute_overflow_bound   30
 set groute_adjustments      {M2 0.15 M3 0.10 M4 0.15 M5 0.10 M6 0.0 M7 0.0}
 
 # ---------------------------------------------------------------------------

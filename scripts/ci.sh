@@ -53,8 +53,13 @@ step sad_tile.views       make sad_tile.views
 step skip_predictor.synth make skip_predictor.synth
 step skip_predictor.early early_level skip_predictor build/top/synth/skip_predictor.v
 
-# Loop report generator on its bad reports
+# Generators of the loop report and the bump sites on their cases
 step skip_predictor.loop_report_cases make skip_predictor.loop_report_cases
+step bump_sites.cases      make skip_predictor.bump_sites_cases
+
+# The compact outline's floorplan, macros and pins on the same netlist
+step skip_predictor_compact.floorplan make OUTLINE=compact skip_predictor.floorplan
+step skip_predictor_compact.config    signoff validate signoff/skip_predictor_compact.toml
 
 # Collect the function runs
 for level in sad_tile skip_predictor; do

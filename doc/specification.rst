@@ -373,46 +373,48 @@ rotation needs every bank's read data in one place. The legs keep their tiles (n
 south strip, and the east leg reaches west under the arm past the notch's edge. Run record: a bound on the top's
 outline from macros found a smaller box on paper (arrangement b, 370.656 x 373.680 um), with the banks split
 between the strip and the arm and one leg split between them. That arrangement would carry the bank reads across
-190 um between the two groups before the rotation and was not taken.
+190 um between the two groups before the rotation and was not taken. The outline below is 0.7% smaller than that
+box.
 
 The sizes below are derived from the tile's abstract (61.992 x 82.080 um), the SRAM sizes of section 6, the halo
-of 1.08 um, the core space of 1.08 um and the floorplan grid of 0.432 um by 2.16 um. A macro stands 2.16 um (core
-space and halo) inside the core's edge.
+of 1.08 um, the core space of 1.08 um and the floorplan grid of 0.432 um by 1.08 um. Every macro stands 1.08 um
+inside the die's and the notch's edges, its halo lying in the core space, and two macros side by side stand two
+halos apart. The SRAMs stand on a 2.16 um grid in y, which keeps their M4 pins on the layer's 48 nm tracks.
 
 .. table:: Compact outline
 
    ====================  =======================================================================================
    Item                  Derivation and size
    ====================  =======================================================================================
-   Strip height          Two tile rows, a 20 um middle channel and 2.16 um at each edge, snapped up to the
-                         grid: 190.08 um, so the die is 380.16 um high and the notch starts at y = 190.08 um
+   Strip height          Two tile rows, a 21.6 um middle channel and 1.08 um at each edge: 187.92 um, so the
+                         die is 375.84 um high and the notch starts at y = 187.92 um
    SRAM block            Three columns of bank pairs (2 x 16.72 um) at a pitch of 42.768 um from x = 10.368 um,
                          so every pin edge faces a channel of at least 9.29 um, and the block buffer's column
                          (33.25 um) after them: the block ends at x = 171.922 um
    East leg              Three tile columns from x = 174.096 um at a pitch of 64.368 um (plain channels of
                          2.376 um), ending at 364.824 um
-   Die width             East leg plus 2.16 um, snapped up: 367.200 um; the notch starts at x = 220.320 um
-   North leg             Three tile columns from x = 2.160 um at a pitch of 73.872 um (plain channels of
-                         11.880 um), ending at 211.896 um, 8.4 um short of the notch's edge
-   Middle channels       21.60 um in both legs (east leg y = 84.24 to 105.84 um, north leg y = 274.32 to
-                         295.92 um)
-   Box and L             367.200 x 380.160 um, 139,594.8 um\ :sup:`2` (19.6% below the released box); the L
-                         holds 111,675.8 um\ :sup:`2` (also 19.6% below the released L)
+   Die width             East leg plus 1.08 um: 365.904 um; the notch starts at x = 219.456 um
+   North leg             Three tile columns from x = 1.296 um at a pitch of 73.872 um (plain channels of
+                         11.880 um), ending at 211.032 um, 8.4 um short of the notch's edge
+   Middle channels       21.60 um in both legs (east leg y = 83.16 to 104.76 um, north leg y = 271.08 to
+                         292.68 um)
+   Box and L             365.904 x 375.840 um, 137,521.4 um\ :sup:`2` (20.7% below the released box); the L
+                         holds 110,000.9 um\ :sup:`2` (also 20.7% below the released L)
    ====================  =======================================================================================
 
-The SRAM block's banks stand in two rows (y = 2.16 and 103.68 um), back to back in pairs as in section 8.2, and the
+The SRAM block's banks stand in two rows (y = 2.16 and 101.52 um), back to back in pairs as in section 8.2, and the
 decision buffer takes the first slot at the southwest corner beside the decision pins. The row channel between the
-two bank rows (y = 86.16 to 103.68 um) lies level with the east leg's middle channel. The block buffer stands at the
+two bank rows (y = 86.16 to 101.52 um) lies level with the east leg's middle channel. The block buffer stands at the
 south end of the fourth column with its pins west, and the 33 x 139 um above it is left to the rotation and the
 start of the operand bus.
 
 The operand bus leaves the block east along the row channel into the east leg's middle channel, where the east
 leg's entry registers stand at its west end and reach 6.5 um back into the SRAM block's last column. For the north
-leg the bus runs north through that column and the plain channel between the north leg's columns 1 and 2 (x = 138.0
-to 149.9 um). The north leg's entry registers stand in the upper half of its middle channel, from the centre of
-column 1 to the centre of column 2 (x = 107.0 to 180.9 um, 798 um\ :sup:`2`), about 270 um\ :sup:`2` of cells. The
+leg the bus runs north through that column and the plain channel between the north leg's columns 1 and 2 (x = 137.2
+to 149.0 um). The north leg's entry registers stand in the upper half of its middle channel, from the centre of
+column 1 to the centre of column 2 (x = 106.2 to 180.0 um, 797 um\ :sup:`2`), about 270 um\ :sup:`2` of cells. The
 bus runs over the tiles and SRAMs on M6 and M7 as in section 8.2, and the results return the same way, each column's
-merge beside its column. The route from the farthest bank to the north entry is about 320 um long, within the one
+merge beside its column. The route from the farthest bank to the north entry is about 330 um long, within the one
 cycle of bank read and rotation of section 4, which has no register between the banks and the leg entry.
 
 .. table:: Compact regions
@@ -420,27 +422,27 @@ cycle of bank read and rotation of section 4, which has no register between the 
    ===============  ==========================  ==========================================================
    Region           Box (um)                    Contents
    ===============  ==========================  ==========================================================
-   SRAM block       0 to 172.0, 0 to 190.1      The 13 SRAMs, the rotation and most of the top's logic
-   East leg         172.0 to 367.2, 0 to 190.1  Tiles 6-11, the east entry and column merges
-   North leg        0 to 220.3, 190.1 to 380.2  Tiles 0-5, the north entry and column merges
-   Notch            220.3 to 367.2, 190.1 to    The rate-control partition
-                    380.2
+   SRAM block       0 to 172.0, 0 to 187.9      The 13 SRAMs, the rotation and most of the top's logic
+   East leg         172.0 to 365.9, 0 to 187.9  Tiles 6-11, the east entry and column merges
+   North leg        0 to 219.5, 187.9 to 375.8  Tiles 0-5, the north entry and column merges
+   Notch            219.5 to 365.9, 187.9 to    The rate-control partition
+                    375.8
    ===============  ==========================  ==========================================================
 
 Sections 8.1 and 11.6 describe the released outline and its slot grid, which the compact outline does not follow.
 
-Pins keep their sides. The west pins spread over the strip's west edge (y = 2 to 188 um), the south pins over the
+Pins keep their sides. The west pins spread over the strip's west edge (y = 2 to 186 um), the south pins over the
 SRAM block's south edge (x = 2 to 170 um), and the rate-control pins over the first 60 um of each notch edge from
 its inner corner. The power grid is that of section 9.3 with the same straps, and the bump sites follow the same
 rule on the new outline: a site of each rail every 50 um in both directions over a crossing of its rail's M8 and M9
 straps, wherever all its feed points lie inside the L. They are derived from the layout by the project's script,
-not listed by hand. The same power in 19.6% less L area raises the mean current density of the mesh by about a
+not listed by hand. The same power in 20.7% less L area raises the mean current density of the mesh by about a
 quarter. Over the east leg, whose six tiles now stand 2.4 um apart, the tiles' power falls on 29% less area,
 so the drop is judged at the east leg's tiles in particular, by the IR-drop check of the derivative.
 
-The top's rows come to 25,593 um\ :sup:`2` at the floorplan, against 52,596 um\ :sup:`2` in the released outline.
-The synthesized cells fill 15.0% of them at the floorplan, and the placed cells are expected at about 25%. The 52%
-target stays unmet. The tiles' pin channels bind it here: the two middle channels alone hold 7,785
+The top's rows come to 24,867 um\ :sup:`2` at the floorplan, against 52,596 um\ :sup:`2` in the released outline.
+The synthesized cells fill 15.4% of them at the floorplan, and the placed cells are expected at about 25%. The 52%
+target stays unmet. The tiles' pin channels bind it here: the two middle channels alone hold about 7,800
 um\ :sup:`2` of rows, more than the 7,384 um\ :sup:`2` at which the synthesized cells would stand at 52%.
 
 9. Clock, scan and power structure

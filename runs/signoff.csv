@@ -27,3 +27,19 @@ skip_predictor,setup_slack_ns,0.073494
 skip_predictor,synth_cells,23452
 skip_predictor,timed_endpoints,34088
 skip_predictor,wire_length_um,1.12085e+06
+skip_predictor_compact,bench_cycles_per_ctu,1038.4
+skip_predictor_compact,bench_cycles_per_ctu_in_row,1024
+skip_predictor_compact,bench_preload_cycles,576
+skip_predictor_compact,cell_area_um2,5106.46
+skip_predictor_compact,core_area_um2,135924
+skip_predictor_compact,die_area_um2,137521
+skip_predictor_compact,excepted_endpoints,516
+skip_predictor_compact,exceptions,16
+skip_predictor_compact,hold_slack_ns,0.010395
+skip_predictor_compact,max_delays_ns,0.943
+skip_predictor_compact,period_ns,0.943
+skip_predictor_compact,power_mw,246.538
+skip_predictor_compact,setup_slack_ns,0.072115
+skip_predictor_compact,synth_cells,23452
+skip_predictor_compact,timed_endpoints,34088
+skip_predictor_compact,wire_length_um,1.01235e+06

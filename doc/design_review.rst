@@ -152,9 +152,75 @@ and the layout checks named are those of the same run (Run record: closure of bo
      - ``rc_scale`` is sampled at the search start of the frame's first CTU, in the ``rc_frame_start`` cycle, and
        held for all of that frame's CTUs.
      - ``+test=random``, with ``rc_scale`` changed in every cycle.
+   * - CR-1
+     - The compact derivative (Skip Predictor Specification, section 8.5) lays out the frozen RTL in an outline
+       other than the one fixed at RTL freeze (375.408 x 462.240 um). Handed over without a statement of which
+       outline is meant, the chip would not know which die area and limits hold.
+     - High
+     - The derivative is released on its own as release 1.1, with its own sign-off configuration that includes
+       the same locked limits and adds its planned box (139,595 um\ :sup:`2`) as a die-area goal. Release 1.0
+       keeps its outline and rows in the sign-off record. The README and the integration notes name the outline
+       of each release.
+     - The release 1.1 run (d0e05c8): goals pass with ``die_area_um2`` 137,521 um\ :sup:`2` against 139,595 and the
+       locked 173,529. Release 1.0's outline rebuilt at 0135635 with the figures of its release run (flat timing
+       +18.8 ps setup and +33.3 ps hold at SS, as in 52d066a).
+   * - CR-2
+     - The same power in less area raises the mesh's mean current density by a quarter, and over the east leg,
+       whose tiles now stand 2.4 um apart, by 41%. The east leg keeps fewer bump sites than before, so its drop
+       could exceed the top's 2% share even if the mean stays within it.
+     - Medium
+     - The mesh keeps the released straps, and the bump sites follow the released rule on the new outline, by a
+       script. The drop is judged at the east leg's tiles.
+     - The release 1.1 run (d0e05c8), ir: VDD 1.502% and VSS 1.499% of drop, worst at ``u_tile_11`` and
+       ``u_tile_10`` of the east leg, with 48 VDD and 40 VSS sites, within the top's 2%.
+   * - CR-3
+     - The specification gave the 52% miss as due to no smaller outline holding the SRAMs, which section 8.5
+       contradicts, and quoted the derivative's utilization after placement only.
+     - Low
+     - Section 8.4 now limits that reason to the slot grid, and section 8.5 gives 15.0% at the floorplan and the
+       binding cause, the two middle channels' 7,785 um\ :sup:`2` of rows. The miss stays listed for each
+       outline.
+     - ``check_utilization.py`` on the final derivative at 0135635: 21.7% of 24,866.7 um\ :sup:`2`, OPEN and
+       listed under ``utilization`` in the pending list.
+   * - CR-4
+     - The north entry registers (about 750, 270 um\ :sup:`2`) do not fit the part of the middle channel above
+       the turn channel alone (115 um\ :sup:`2` of rows), as section 8.5 first read.
+     - Low
+     - The text now gives the entry region as the floorplan builds it: the upper half of the middle channel from
+       the centre of column 1 to the centre of column 2, 798 um\ :sup:`2`.
+     - The derivative's placement at 0135635: the north entry region at 37.6% of its area (east 37.0%), and a
+       clean detailed route (Run record: the compact derivative of the top, section 4).
+   * - CR-5
+     - The route from the farthest bank to the north entry is about 320 um, not the 250 um that section 8.5 first
+       gave, and it has no register between the banks and the leg entry.
+     - Low
+     - The text is corrected. The path stays one cycle, as section 4 counts it; the two spare cycles remain if a
+       register stage were needed.
+     - The release 1.1 run (d0e05c8): setup at SS +72.1 ps by sign-off, +18.8 ps flat; operand bus +84.3 ps at
+       worst by tile (Tile Loop and Interface Timing, compact outline); latency 14 cycles.
+   * - CR-6
+     - Section 8.1's slot grid and regions do not describe the derivative.
+     - Low
+     - Section 8.5 has its own region table and says that sections 8.1 and 11.6 describe the released outline.
+     - ``check_floorplan.py`` on the final derivative at 0135635: notch 40.0% x 50.0%, plain channels at most
+       11.88 um, middle channels 21.60 um, pin edges at least 9.33 um clear, keep-outs and pin sides held.
+   * - CR-7
+     - The tile's 535 pins do not fit its 61.992 um north edge at a pitch of 0.144 um. Outside the change.
+     - Low
+     - None for the derivative: the tile is reused as released, with its pins two M5 tracks apart.
+     - The released tile's LEF and its sign-off in the release 1.1 run (d0e05c8).
 
 3. Later changes
 ================
 
 Work that changes the architecture gets the same review, and each fault that it finds gets a row in the table of
 section 2.
+
+The compact derivative of the top (Skip Predictor Specification, section 8.5) was reviewed before its layout, with
+the requirements and the specification as the only inputs. The plan then stood at 367.200 x 380.160 um; the layout
+runs trimmed the same arrangement to 365.904 x 375.840 um, and the runs named for CR-1 to CR-7 are those of the
+trimmed outline. The review recomputed the fit of the macros, the pins
+against their edges, the bus and return paths across the turn of the L, the drop of the same power in less area
+and the rate-control and decision ports' registers, and found CR-1 to CR-7 above. It could not judge the SRAMs'
+timing at SS, the absolute drop or the port registers' clock arrival from its inputs; the derivative's layout and
+sign-off runs cover those.

@@ -21,7 +21,8 @@ Skip Predictor Specification.
 The views below are built by ``make handoff`` from the routed and filled databases of both levels, into
 ``build/handoff/sad_tile/`` and ``build/handoff/skip_predictor/``. The top's views are the ones that the chip uses.
 The tile's views are handed over with them for flat timing and layout checks. Every view of the table comes from the
-run named in section 10.
+run named in section 11. Release 1.1 hands over the top in its compact outline (section 10): ``make handoff
+OUTLINE=compact`` builds the same views into ``build/handoff_compact/``, from the run named there.
 
 .. table:: Hand-off views
 
@@ -34,7 +35,7 @@ run named in section 10.
    Netlist  ``LEVEL.v``                              Final database (fill stage)           -              52d066a
    DEF      ``skip_predictor.def``                   Final database (fill stage)           -              52d066a
    SPEF     ``LEVEL.spef``                           Extraction of the final database      SS, TT and FF  52d066a
-   SDC      ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``  Timing session on the final database  Written at SS  52d066a
+   SDC      ``LEVEL.MODE.CORNER.sdc``                Timing session on the final database  SS, TT, FF     0135635
    Loops    ``loop_report.rst``                      Flat timing of the routed top         SS             52d066a
    =======  =======================================  ====================================  =============  =======
 
@@ -44,20 +45,59 @@ another's delays and no arc carries the driver's delay. The SPEF is the flow's o
 extracts the same layout again with the same rules: on the top the flow reads +53.2 ps of setup slack at SS and
 +11.7 ps of hold slack at FF, where sign-off reads +73.5 ps and +12.0 ps.
 
-The SDC of each mode is written from a timing session that has read the project's constraints on the routed level, so
-it stands alone: every port budget is a number, counted from a named reference register whose clock arrives nearest
-the mean arrival at SS. ``make handoff`` reads each file back on the same database. At SS it must give the same worst
-setup and hold slack and the same total negative slack as the project's constraints. At FF the project's constraints
-choose their reference register at FF, so the figures differ a little and are reported. In the release run the top's
-``func`` file gave +53.16 ps setup and +31.17 ps hold at SS, as the project's constraints did, and +234.19 ps setup
-at FF against +252.45 ps, with the same hold (+11.70 ps).
+The SDC of each mode (``func``, ``shift``) and corner is written from a timing session that has read the project's
+constraints on the routed level after extraction, so it stands alone: every port budget is a number, counted from a
+named reference register. The project's constraints choose that register as the one whose clock arrives nearest the
+mean, and the choice differs between corners, so each corner has its own file. ``make handoff`` reads each file back
+on the same database at its own corner, where it must give the same worst setup and hold slack and the same total
+negative slack as the project's constraints, or the step stops. The table below gives the ``func`` figures of the
+released layout (``make handoff_sdc`` at commit 0135635); the ``shift`` files read back equally.
+
+.. table:: Hand-off SDC of the released layout, func, setup / hold slack (ps)
+
+   ========  ======  =====================  ==========================  ==================
+   Level     Corner  Read after extraction  Release 1.0's file at SS    Sign-off, 52d066a
+   ========  ======  =====================  ==========================  ==================
+   tile      SS      +3.86 / +27.80         +8.41 / +24.67              +6.1 / +26.5
+   tile      TT      +65.20 / +19.81        -                           +66.3 / +19.0
+   tile      FF      +98.26 / +13.13        +101.95 / +10.66            +99.0 / +13.0
+   top       SS      +53.16 / +31.63        +53.16 / +31.17             +73.5 / +34.1
+   top       TT      +192.72 / +21.98       -                           +192.4 / +22.3
+   top       FF      +253.03 / +11.70       +234.19 / +11.70            +257.9 / +12.0
+   ========  ======  =====================  ==========================  ==================
+
+Release 1.0 handed over one file a mode, written at SS from constraints read before extraction, and its read-back at
+FF differed from the project's figures. Each difference came from the reference register alone. Derates,
+uncertainty, driving cells, loads and budgets were the same in both files.
+
+- Tile ``func`` setup at FF (+101.95 against +96.51 ps). The worst path is the clock-gating check from ``op_valid``
+  to ``u_operand_gate.u_icg``. Its input budget counts from the reference register's late clock arrival, 113.63 ps
+  for ``s1_ref[10]`` (chosen at FF) against 108.19 ps for ``g_cand[0].u_lane.half_left[0]`` (chosen at SS).
+- Tile ``func`` hold at FF (+10.66 against +13.13 ps). With the SS file the worst path is the input from
+  ``op_cur[38]`` to ``s1_cur[38]``, whose budget counts from the reference register's early arrival (90.49 ps against
+  94.33 ps). With the project's constraints the worst is a scan hop inside the tile.
+- Top ``func`` setup at FF (+234.19 against +252.45 ps). The SS file counts ``clk`` budgets from
+  ``u_result_reduction.u_cross.out_valid``, whose early arrival at capture is 9.9 ps earlier than that of the FF
+  choice and which shares less of the tree with the launching register (10.71 ps of pessimism removed against
+  28.74 ps). The output ``dec_data[20]`` then loses 27.93 ps.
+
+Read before extraction, the top's TT constraints also chose an SRAM's clock pin as the reference and read -1.47 ps
+of hold on ``chk_valid``, where sign-off read +22.3 ps. The files are therefore written from constraints read after
+extraction, as sign-off reads them, and the figures that remain differ from sign-off's only by the two extractions
+(section 2 above). The read-back compares worst slack and total negative slack only, so a constraint dropped on a
+path far from the worst would not show. ``write_sdc`` drops comments, and the SRAM derates name each SRAM by its
+library name (``fakeram_256x128/fakeram_256x128``), which holds only while the chip's SRAM views keep those names.
 
 The kit provides the SRAMs as abstract views with typical-only timing, so the GDS holds no layout for them, and every
 timing and power figure that rests on them is an estimate. The SDC gives their arcs a derate of 0.90 early and 1.10
 late on top of the 5% of on-chip variation.
 
 The loop report gives, for each of the twelve tile instances, the worst setup slack at SS of the accumulator
-add-and-clear loop and of the best-select compare-and-select loop, with each path's start and end points.
+add-and-clear loop and of the best-select compare-and-select loop, and of the paths that differ by instance: the
+valid into the tile's operand gate, the operand bus into its pins and the result return out of them, each with its
+start and end points. The block has no global stall (Skip Predictor Specification, section 10.2), so the report
+also searches every tile input for a path to the accumulators and their gates and finds none. The reports of both
+outlines are Tile Loop and Interface Timing (``doc/loop_report.rst`` and ``doc/loop_report_compact.rst``).
 
 3. Clocks and resets
 ====================
@@ -83,7 +123,7 @@ clock's jitter at the pins.
 -------------------
 
 The clock trees of the routed top give the insertion delays below, from the clock pin to the registers' clock pins,
-late arrival of the rising edge, one corner per session (``make skip_predictor.clock_report``, section 10). The
+late arrival of the rising edge, one corner per session (``make skip_predictor.clock_report``, section 11). The
 ``clk`` figures count each tile's ``clk`` pin as the top's sink. The port registers' arrivals, against which the port
 budgets count, are held within 47.2 ps of their mean by the sign-off clocks check.
 
@@ -309,14 +349,106 @@ The latency is the largest over all 132 CTUs of the workload (``make skip_predic
 only with the stream offered at full rate, ``dec_ready`` high, and check results returned within about one frame
 time (section 4).
 
-10. Source of the figures
+10. Compact outline
+===================
+
+Release 1.1 is the same block, from the same RTL, netlist and tile, laid out in a smaller L (Skip Predictor
+Specification, section 8.5). Its ports, clocks, modes, budgets, scan chains and rates are those of the sections
+above, and the figures that differ are given here. The die is 365.904 x 375.840 um, a box of 137,521.4
+um\ :sup:`2` against 173,528.6 um\ :sup:`2` in release 1.0, and the rate-control partition's notch is 146.448 x
+187.920 um from (219.456, 187.920) um. Its layout is drawn below.
+
+.. image:: images/skip_predictor_compact.png
+   :width: 480
+
+The pins keep their sides and layers, and stand at the places below, in die coordinates, with the same 72 nm
+setback inside the notch edges as in section 6.
+
+.. table:: Pins of the compact outline
+
+   ==============================  =====  =====  ===========================================================
+   Pins                            Count  Layer  Place (um)
+   ==============================  =====  =====  ===========================================================
+   West edge, all groups           296    M4     x = 0, y = 8.988 to 178.908 (``pclk`` at 8.988, ``clk`` at
+                                                 54.492, ``scan_in[0]`` at 169.692)
+   South edge, all groups          101    M5     y = 0, x = 4.380 to 167.580 (``scan_out[0]`` at 4.380,
+                                                 ``dec_valid`` at 167.580)
+   ``rc_scale``                    12     M5     notch's south edge, y = 187.806, x = 224.076 to 276.876
+   Rate-control statistics         68     M4     notch's west edge, x = 219.342, y = 191.580 to 246.252
+   ==============================  =====  =====  ===========================================================
+
+The mesh is that of section 7, with the same straps, and the analysis takes the bump sites by the same rule:
+VDD at (17.58 + 50 i, 17.58 + 50 j) um and VSS at (30.08 + 50 i, 30.08 + 50 j) um, each kept where its three feed
+points lie inside the L. That gives 48 VDD sites and 40 VSS sites, against 60 and 48 in release 1.0.
+``scripts/bump_sites.py`` derives them from the routed layout's M8 and M9 straps, checks that each feed point lies
+on a strap of its own rail, and writes them for the sign-off configuration; the derivation reproduces release 1.0's
+list exactly. A chip whose bumps stand elsewhere needs the drop analysed again with its own sites.
+
+The figures below are those of the release 1.1 run: ``make signoff OUTLINE=compact`` and then ``make handoff
+OUTLINE=compact`` in a fresh clone of commit d0e05c8 (Run record: the compact derivative of the top). The views of
+section 2 are built by the same names into ``build/handoff_compact/``, the tile's being those of release 1.0.
+
+.. table:: Sign-off of the compact top, release 1.1 run
+
+   ==========================  ================================  ================================
+   Figure                      Release 1.1, compact (d0e05c8)    Release 1.0 (52d066a)
+   ==========================  ================================  ================================
+   Setup, SS / TT / FF         +72.1 / +218.6 / +267.6 ps        +73.5 / +192.4 / +257.9 ps
+   Hold, SS / TT / FF          +32.6 / +20.7 / +10.4 ps          +34.1 / +22.3 / +12.0 ps
+   Flat timing, SS             +18.8 / +33.3 ps                  +18.8 / +33.3 ps
+   Flat timing, FF             +261.3 / +11.3 ps                 +239.2 / +11.7 ps
+   Static IR drop, VDD / VSS   1.50% / 1.50%                     1.57% / 1.68%
+   Power, workload, TT         246.5 mW                          248.6 mW
+   Port registers' clocks, SS  clk 22.3 ps, pclk 3.7 ps          clk 29.9 ps, pclk 3.4 ps
+   ==========================  ================================  ================================
+
+The clock trees of the compact top, from ``make skip_predictor.clock_report OUTLINE=compact`` in the same run, give
+the insertion delays below, as in section 3.1. The earliest ``clk`` sink is ``u_tile_0``'s ``clk`` pin.
+
+.. table:: Insertion delay of the compact top
+
+   ========  ======  =========  ==============  =========  ===========
+   Clock     Corner  Registers  Range (ps)      Mean (ps)  Spread (ps)
+   ========  ======  =========  ==============  =========  ===========
+   ``clk``   SS      5,197      260.7 to 495.8  476.6      235.0
+   ``clk``   TT      5,197      192.5 to 364.8  347.7      172.3
+   ``clk``   FF      5,197      153.5 to 290.3  274.0      136.8
+   ``pclk``  SS      237        183.3 to 191.5  189.6      8.3
+   ``pclk``  TT      237        132.6 to 138.6  136.9      6.1
+   ``pclk``  FF      237        103.4 to 108.5  106.9      5.1
+   ========  ======  =========  ==============  =========  ===========
+
+The compact top's stand-alone SDC files are written and read back as in section 2. Each read back with the same
+slack as the project's constraints on the same database, and the figures differ from sign-off's by the two
+extractions only, as for the released layout. The tile's files are those of the released tile, with the figures of
+section 2.
+
+.. table:: Hand-off SDC of the compact top, func, setup / hold slack (ps)
+
+   ======  ================================  ==============================
+   Corner  Read back after extraction        Sign-off, d0e05c8
+   ======  ================================  ==============================
+   SS      +63.97 / +33.78                   +72.1 / +32.6
+   TT      +210.43 / +21.85                  +218.6 / +20.7
+   FF      +268.60 / +11.26                  +267.6 / +10.4
+   ======  ================================  ==============================
+
+The ``shift`` files read back with the same slack too (setup +528.32, +553.31 and +565.82 ps; hold as ``func``).
+The difference that remains at FF is that the flow's extraction reads 0.9 ps more hold than sign-off's; a chip that
+times the top with its own extraction should expect sign-off's figure rather than the file's.
+
+11. Source of the figures
 =========================
 
-Every figure of this document comes from the release run: ``make signoff`` and then ``make handoff`` in a fresh
-clone of commit 52d066a (Run record: closure of both levels). The rates of section 9 are the sign-off bench
-figures of that run, and the hand-off SDC figures of section 2 come from its ``make handoff``.
+Every figure of sections 1 to 9 comes from release 1.0's release run: ``make signoff`` and then ``make handoff`` in
+a fresh clone of commit 52d066a (Run record: closure of both levels), except the hand-off SDC figures of section 2,
+which come from ``make handoff_sdc`` on the released layout rebuilt at commit 0135635, whose stages gave the figures
+of release 1.0 again. The rates of section 9 are the sign-off bench figures of the release run; the release 1.1 run
+gave the same rates. The figures of section 10 come from the release 1.1 run: ``make signoff OUTLINE=compact`` and
+then ``make handoff OUTLINE=compact`` in a fresh clone of commit d0e05c8 (Run record: the compact derivative of
+the top).
 
-11. Open items
+12. Open items
 ==============
 
 The sign-off status of both levels, and the one target that is missed (the top's starting utilization), are given in

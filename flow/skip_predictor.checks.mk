@@ -107,3 +107,42 @@ skip_predictor.bump_sites_cases: scripts/bump_sites.py
 	    fi; \
 	done; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# Congestion map of the global route that detailed routing starts from
+# ---------------------------------------------------------------------------
+
+# A text map of the congested gcells that the global route stage reports,
+# over the placed outline and its macros, for the run records
+CONGESTION_MAP := $(TOP_CHECKS)/congestion_map.txt
+
+.PHONY: skip_predictor.congestion_map skip_predictor.congestion_map_cases
+
+skip_predictor.congestion_map: $(TOP_BUILD)/7_groute.odb $(TOP_DEF) $(TOP_MACRO_LEFS) scripts/congestion_map.py
+	@mkdir -p $(dir $(CONGESTION_MAP))
+	python3 scripts/congestion_map.py --def $(TOP_DEF) --report $(TOP_BUILD)/reports/7_groute_congestion.rpt \
+	    --lef $(TOP_MACRO_LEFS) --bin 9 > $(CONGESTION_MAP) || { cat $(CONGESTION_MAP); exit 1; }
+	@cat $(CONGESTION_MAP)
+
+# The good case must give its map: a 100 um L with its notch at x 60 to 100
+# and y 50 to 100, two gcells in the south-west square of 20 um and one at
+# (40, 40). Each bad case must fail with the line of its .expect file.
+CONGESTION_CASES := tests/cases/congestion_map
+CONGESTION_BAD   := $(basename $(notdir $(wildcard $(CONGESTION_CASES)/*.expect)))
+
+skip_predictor.congestion_map_cases: scripts/congestion_map.py
+	python3 scripts/congestion_map.py --def tests/cases/bump_sites/l_outline.def \
+	    --report $(CONGESTION_CASES)/three_gcells.rpt --bin 20 | diff - $(CONGESTION_CASES)/three_gcells.map
+	@[ -n "$(CONGESTION_BAD)" ] || { echo "congestion map cases: no bad case in $(CONGESTION_CASES)"; exit 1; }
+	@status=0; \
+	for case in $(CONGESTION_BAD); do \
+	    log=$$(python3 scripts/congestion_map.py --def tests/cases/bump_sites/l_outline.def \
+	               --report $(CONGESTION_CASES)/$$case.rpt) \
+	        && { echo "congestion map case $$case: passed, but must fail"; status=1; continue; }; \
+	    if echo "$$log" | grep -qxF -f $(CONGESTION_CASES)/$$case.expect; then \
+	        echo "congestion map case $$case: failed as expected"; \
+	    else \
+	        echo "congestion map case $$case: failed without its listed failure"; echo "$$log"; status=1; \
+	    fi; \
+	done; \
+	exit $$status

@@ -53,9 +53,10 @@ step sad_tile.views       make sad_tile.views
 step skip_predictor.synth make skip_predictor.synth
 step skip_predictor.early early_level skip_predictor build/top/synth/skip_predictor.v
 
-# Generators of the loop report and the bump sites on their cases
+# Generators of the loop report, the bump sites and the congestion map on their cases
 step skip_predictor.loop_report_cases make skip_predictor.loop_report_cases
 step bump_sites.cases      make skip_predictor.bump_sites_cases
+step congestion_map.cases  make skip_predictor.congestion_map_cases
 
 # The compact outline's floorplan, macros and pins on the same netlist
 step skip_predictor_compact.floorplan make OUTLINE=compact skip_predictor.floorplan

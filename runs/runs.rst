@@ -6,7 +6,9 @@ Each run that reached a stage is listed below with its figures at SS. WNS and TN
 worst hold slack at SS or FF, overflow counts the global router's gcell edges over their adjusted capacity, and DRC
 counts the router's violations or, at sign-off, the deck's judged markers. Area is the placed standard-cell area, by
 the stage's own report (taps and buffers included) or by sign-off (taps left out). A dash means that the stage did
-not produce the figure. A sign-off row marked part is a run of some of the checks only.
+not produce the figure. A sign-off row marked part is a run of some of the checks only. Level compact is the top in
+the compact outline of release 1.1; the rows named plan 2 and plan 3 ran floorplans of its record that were tried
+between e913ef7 and 0135635 and not committed.
 
 .. table:: Runs
 
@@ -57,4 +59,21 @@ not produce the figure. A sign-off row marked part is a run of some of the check
    52d066a     tile      sign-off, PASS  +6.1      0         +13.0    -         0     3,046       closure
    52d066a     top       detailed route  +53.2     0         +11.7    -         0     -           closure
    52d066a     top       sign-off, PASS  +73.5     0         +12.0    -         0     5,306       closure
+   e913ef7     compact   placement       +98.4     0         -        -         -     -           compact_outline
+   e913ef7     compact   global route    -         -         -        10        -     -           compact_outline
+   e913ef7     compact   detailed route  +57.3     0         +11.0    -         0     -           compact_outline
+   plan 2      compact   placement       +83.3     0         -        -         -     -           compact_outline
+   plan 2      compact   global route    -         -         -        8         -     -           compact_outline
+   plan 2      compact   detailed route  -         -         -        -         276   -           compact_outline
+   plan 3      compact   placement       +47.4     0         -        -         -     -           compact_outline
+   plan 3      compact   global route    -         -         -        53        -     -           compact_outline
+   0135635     compact   placement       +72.9     0         -        -         -     -           compact_outline
+   0135635     compact   hold repair     +23.0     0         +10.2    -         -     -           compact_outline
+   0135635     compact   global route    +52.7     0         +10.8    27        -     -           compact_outline
+   0135635     compact   detailed route  +64.0     0         +11.3    -         0     -           compact_outline
+   0135635     compact   ECO             +64.0     0         +11.3    -         0     -           compact_outline
+   d0e05c8     tile      detailed route  +5.8      0         +12.5    -         0     -           compact_outline
+   d0e05c8     tile      sign-off, PASS  +6.1      0         +13.0    -         0     3,046       compact_outline
+   d0e05c8     compact   detailed route  +64.0     0         +11.3    -         0     -           compact_outline
+   d0e05c8     compact   sign-off, PASS  +72.1     0         +10.4    -         0     5,106       compact_outline
    ==========  ========  ==============  ========  ========  =======  ========  ====  ==========  ===================

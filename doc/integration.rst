@@ -443,7 +443,8 @@ times the top with its own extraction should expect sign-off's figure rather tha
 Every figure of sections 1 to 9 comes from release 1.0's release run: ``make signoff`` and then ``make handoff`` in
 a fresh clone of commit 52d066a (Run record: closure of both levels), except the hand-off SDC figures of section 2,
 which come from ``make handoff_sdc`` on the released layout rebuilt at commit 0135635, whose stages gave the figures
-of release 1.0 again. The rates of section 9 are the sign-off bench figures of the release run; the release 1.1 run
+of release 1.0 again. ``make signoff`` and ``make handoff`` in a fresh clone of commit 7528864 gave the same
+sign-off figures and the same hand-off SDC figures. The rates of section 9 are the sign-off bench figures of the release run; the release 1.1 run
 gave the same rates. The figures of section 10 come from the release 1.1 run: ``make signoff OUTLINE=compact`` and
 then ``make handoff OUTLINE=compact`` in a fresh clone of commit d0e05c8 (Run record: the compact derivative of
 the top).

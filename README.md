@@ -23,7 +23,9 @@ the compact derivative of the top.
 **Release 1.0 is commit 52d066a, signed off at both levels** in the released outline (375.408 x 462.240 um), by
 one `make signoff` from a fresh clone of that commit, with the same one target missed; its record is Run record:
 closure of both levels (the release run, 52d066a). `make signoff` and `make handoff` with no variable still build
-the released outline, and its rows of `runs/signoff.csv` are unchanged.
+the released outline: in a fresh clone of 7528864 they gave SIGNOFF PASS at both levels in 80 min 27 s, with the
+figures of release 1.0 and its rows of `runs/signoff.csv` written unchanged, and the hand-off SDC figures of
+Integration Notes, section 2.
 
 The top's sign-off needs more memory than the machine's 47 GB when its rtl check's reader (21 GB) and its mutation
 check's proof model (19 GB) run side by side, as they do at any job count above one; with one job it would take

@@ -210,6 +210,11 @@ section 4 again, and its sign-off gave:
    DRC, LVS, routing, electrical  0 judged markers, 0 opens or shorts, 0 router violations, 0 pins over
    =============================  ==========================================================================
 
+The released outline was built and signed off again at commit 7528864, by ``make signoff`` and ``make handoff``
+with no variable in a fresh clone, alone on the machine: SIGNOFF PASS at both levels in 80 min 27 s, with release
+1.0's figures (top +73.5 ps setup, +12.0 ps hold; flat +18.8 and +33.3 ps at SS) and its rows of
+``runs/signoff.csv`` written unchanged.
+
 The drc check runs the deck on a sample of the die's 10 um windows, 282 of 1,406 in this run, and the others were
 not checked by it. A second draw (``signoff run --only drc --seed 2`` on the same
 build, 4 jobs) ran the deck on another 282 windows, drawn independently of the first and so possibly overlapping

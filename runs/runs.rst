@@ -76,4 +76,6 @@ between e913ef7 and 0135635 and not committed.
    d0e05c8     tile      sign-off, PASS  +6.1      0         +13.0    -         0     3,046       compact_outline
    d0e05c8     compact   detailed route  +64.0     0         +11.3    -         0     -           compact_outline
    d0e05c8     compact   sign-off, PASS  +72.1     0         +10.4    -         0     5,106       compact_outline
+   7528864     tile      sign-off, PASS  +6.1      0         +13.0    -         0     3,046       compact_outline
+   7528864     top       sign-off, PASS  +73.5     0         +12.0    -         0     5,306       compact_outline
    ==========  ========  ==============  ========  ========  =======  ========  ====  ==========  ===================

@@ -109,7 +109,8 @@ Closed:
   extraction against sign-off's (Integration Notes, sections 2 and 10). The differences of release 1.0's files at FF
   came from the reference register chosen at SS, and are gone.
 - Top mutant 6 is caught by the edges run (Run record: surviving mutants of the top, section 6.1).
-- CI (`.ci/run`) took 2 min 42 s (14 steps passed) in a fresh clone of 425c6b2 with an empty HOME, beside one sign-off drc run of 4 jobs.
+- CI (`.ci/run`) took 2 min 31 s (14 steps passed) in a fresh clone of adb0ea5 with an empty HOME, on the idle
+  machine (2 min 42 s at 425c6b2 beside one sign-off drc run of 4 jobs).
 
 Open:
 - The top's starting utilization is 11.1% in release 1.0's final layout and 21.7% in release 1.1's, against the

@@ -26,7 +26,7 @@ handoff: sad_tile.backend skip_predictor.backend $(TOP_SPEF) $(TILE_SPEF) $(HAND
 
 # Each mode's constraints as the timer holds them on the routed level, one
 # file a corner, each written and read back at its own corner, where it must
-# give the slack of the project's own files.
+# give the slack and the endpoint counts of the project's own files.
 # $(call handoff_sdc,LEVEL,BUILD,ENV,MODE,SDC_PARTS)
 HANDOFF_CORNERS := SS TT FF
 
@@ -48,6 +48,33 @@ $(foreach mode,func shift,$(eval $(call handoff_sdc,$(TOP),$(TOP_BUILD),$(TOP_EN
 
 .PHONY: handoff_sdc
 handoff_sdc: $(HANDOFF_SDCS)
+
+# The tile's func file at SS less its first output delay for setup, read back
+# against the figures of the project's constraints. The read-back must fail
+# on the endpoint counts, which a dropped port budget changes even where the
+# slack stays the same.
+HANDOFF_SDC_CASE_DIR := $(TILE_BUILD)/handoff_sdc_cases
+HANDOFF_SDC_SOURCE   := $(TILE_BUILD)/handoff_sdc/$(TILE).func.SS
+HANDOFF_SDC_CASE     := $(HANDOFF_SDC_CASE_DIR)/$(TILE).func.SS.sdc
+
+.PHONY: handoff_sdc_cases
+handoff_sdc_cases: $(HANDOFF_SDC_SOURCE).sdc
+	@rm -rf $(HANDOFF_SDC_CASE_DIR) && mkdir -p $(HANDOFF_SDC_CASE_DIR)
+	@line=$$(grep -n -m 1 '^set_output_delay .* -max ' $< | cut -d: -f1); \
+	test -n "$$line" || { echo "handoff sdc cases: $< has no set_output_delay for setup"; exit 1; }; \
+	sed "$${line}d" $< > $(HANDOFF_SDC_CASE); \
+	test $$(grep -c '^set_output_delay ' $(HANDOFF_SDC_CASE)) -eq $$(($$(grep -c '^set_output_delay ' $<) - 1)) || \
+	    { echo "handoff sdc cases: $(HANDOFF_SDC_CASE) is not $< less one output delay"; exit 1; }; \
+	if ( $(call layout,$(TILE_ENV) SDC_FILE=$(HANDOFF_SDC_CASE) CORNER=SS HANDOFF_SDC=$(HANDOFF_SDC_CASE) \
+	         FIGURES_FILE=$(HANDOFF_SDC_SOURCE).figures,flow/handoff_sdc.tcl,$(HANDOFF_SDC_CASE_DIR)/read.log) ) > /dev/null; then \
+	    echo "handoff sdc cases: $(HANDOFF_SDC_CASE) was accepted"; exit 1; \
+	fi; \
+	if ! grep -q "read back with other endpoint counts: " $(HANDOFF_SDC_CASE_DIR)/read.log; then \
+	    echo "handoff sdc cases: $(HANDOFF_SDC_CASE) did not fail on the endpoint counts"; \
+	    tail -20 $(HANDOFF_SDC_CASE_DIR)/read.log; exit 1; \
+	fi; \
+	echo "removed line $$line of $<: $$(sed -n "$${line}p" $<)"; \
+	echo "rejected $(HANDOFF_SDC_CASE): $$(grep -h "read back with other" $(HANDOFF_SDC_CASE_DIR)/read.log)"
 
 # ---------------------------------------------------------------------------
 # Loop report

@@ -158,6 +158,15 @@ TOP            := skip_predictor
 # The outline of the top: the released one by default, or a derivative named
 # by OUTLINE, with its own settings, floorplan and pin scripts, sign-off
 # configuration and build folder. The tile is the same in both.
+#
+# ECO names a change made on the routed compact top after its release: its
+# patch in eco/, its stage script, sign-off configuration and build folder.
+# The compact top is built as released and the ECO's layout is the one that
+# the checks and the sign-off judge.
+ECO ?=
+ifneq ($(ECO),)
+OUTLINE ?= compact
+endif
 OUTLINE ?= released
 ifeq ($(OUTLINE),released)
 TOP_BUILD      := build/top
@@ -192,6 +201,19 @@ TOP_COMMON     := flow/common.tcl $(LAYOUT_PROCS) $(TOP_SETTINGS)
 TOP_ENV        := LEVEL=$(TOP) $(TOP_EXTRA_ENV) BUILD_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) NETLIST=$(TOP_NETLIST) \
                   MACRO_LEFS='$(TOP_MACRO_LEFS)' \
                   MACRO_LIBS='$(TILE_BUILD)/views/$(TILE)_{CORNER}.lib $(foreach sram,$(TOP_SRAMS),$(KIT_LIB_DIR)/$(sram).lib)'
+
+# The layout that the checks, views and sign-off judge: the top's own, or the
+# ECO's
+ifeq ($(ECO),)
+TOP_SIGNED        := $(TOP_BUILD)
+TOP_SIGNED_CONFIG := $(TOP_CONFIG)
+else ifeq ($(OUTLINE),compact)
+TOP_SIGNED        := $(TOP_BUILD)_$(ECO)
+TOP_SIGNED_CONFIG := signoff/$(TOP)_$(ECO).toml
+else
+$(error an ECO is made on the compact top, not on the $(OUTLINE) outline)
+endif
+TOP_SIGNED_ENV := $(subst BUILD_DIR=$(TOP_BUILD) ,BUILD_DIR=$(TOP_SIGNED) ,$(TOP_ENV))
 
 .PHONY: skip_predictor.synth skip_predictor.floorplan skip_predictor.scan skip_predictor.grid skip_predictor.place \
         skip_predictor.checks skip_predictor.early
@@ -252,6 +274,11 @@ $(TOP_DEF): $(TOP_BUILD)/hash/place.sha
 # Clock tree to GDS
 include flow/skip_predictor.backend.mk
 
+# The ECO on the routed compact top
+ifneq ($(ECO),)
+include flow/eco.mk
+endif
+
 # Latency, scan shift and reset checks beyond sign-off
 include flow/skip_predictor.checks.mk
 
@@ -295,13 +322,13 @@ PICTURE_TOOL := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
 .PHONY: pictures
 
-TOP_PICTURE := doc/images/$(notdir $(basename $(TOP_CONFIG))).png
+TOP_PICTURE := doc/images/$(notdir $(basename $(TOP_SIGNED_CONFIG))).png
 
 pictures: $(TOP_PICTURE) doc/images/$(TILE).png
 
-$(TOP_PICTURE): $(TOP_FINAL_DEF) scripts/layout_picture.tcl
+$(TOP_PICTURE): $(TOP_SIGNED_DEF) scripts/layout_picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=640 MACRO_LEFS='$(TOP_MACRO_LEFS)' \
-	    $(PICTURE_TOOL) scripts/layout_picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1 || { tail -5 $(TOP_BUILD)/logs/picture.log; exit 1; }
+	    $(PICTURE_TOOL) scripts/layout_picture.tcl > $(TOP_SIGNED)/logs/picture.log 2>&1 || { tail -5 $(TOP_SIGNED)/logs/picture.log; exit 1; }
 
 doc/images/$(TILE).png: $(TILE_DEF) scripts/layout_picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=300 \

@@ -3,21 +3,21 @@
 # Hand-off views and the whole sign-off of both levels
 # ----------------------------------------------------------------------------
 
-HANDOFF_DIR  := $(if $(filter released,$(OUTLINE)),build/handoff,build/handoff_$(OUTLINE))
+HANDOFF_DIR  := $(if $(filter released,$(OUTLINE)),build/handoff,build/handoff_$(OUTLINE))$(if $(ECO),_$(ECO))
 HANDOFF_SDCS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(TILE_BUILD)/handoff_sdc/$(TILE).$(mode).$(corner).sdc \
-                                                              $(TOP_BUILD)/handoff_sdc/$(TOP).$(mode).$(corner).sdc))
+                                                              $(TOP_SIGNED)/handoff_sdc/$(TOP).$(mode).$(corner).sdc))
 LOOP_REPORT  := $(TOP_FLAT_DIR)/loop_report.rst
 
 .PHONY: handoff signoff
 
 # Views for chip integration
-handoff: sad_tile.backend skip_predictor.backend $(TOP_SPEF) $(TILE_SPEF) $(HANDOFF_SDCS) $(LOOP_REPORT)
+handoff: sad_tile.backend skip_predictor.backend $(TOP_SIGNED_GDS) $(TOP_SPEF) $(TILE_SPEF) $(HANDOFF_SDCS) $(LOOP_REPORT)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/$(TILE) $(HANDOFF_DIR)/$(TOP)
 	cp $(TILE_GDS) $(TILE_FINAL_V) $(TILE_BUILD)/views/$(TILE).lef $(TILE_LIBS) $(TILE_SPEF) \
 	   $(filter $(TILE_BUILD)/%,$(HANDOFF_SDCS)) $(HANDOFF_DIR)/$(TILE)/
-	cp $(TOP_GDS) $(TOP_FINAL_V) $(TOP_FINAL_DEF) $(TOP_SPEF) $(TOP_BUILD)/views/$(TOP).lef $(TOP_LIBS) \
-	   $(filter $(TOP_BUILD)/%,$(HANDOFF_SDCS)) $(LOOP_REPORT) $(HANDOFF_DIR)/$(TOP)/
+	cp $(TOP_SIGNED_GDS) $(TOP_SIGNED_V) $(TOP_SIGNED_DEF) $(TOP_SPEF) $(TOP_SIGNED)/views/$(TOP).lef $(TOP_LIBS) \
+	   $(filter $(TOP_SIGNED)/%,$(HANDOFF_SDCS)) $(LOOP_REPORT) $(HANDOFF_DIR)/$(TOP)/
 	@ls -l $(HANDOFF_DIR)/*
 
 # ---------------------------------------------------------------------------
@@ -44,7 +44,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(2)/handoff_sdc/$(1).$(4).$(corner).sdc) &:
 endef
 
 $(foreach mode,func shift,$(eval $(call handoff_sdc,$(TILE),$(TILE_BUILD),$(TILE_ENV),$(mode),$(SDC_PARTS))))
-$(foreach mode,func shift,$(eval $(call handoff_sdc,$(TOP),$(TOP_BUILD),$(TOP_ENV),$(mode),$(TOP_SDC_PARTS))))
+$(foreach mode,func shift,$(eval $(call handoff_sdc,$(TOP),$(TOP_SIGNED),$(TOP_SIGNED_ENV),$(mode),$(TOP_SDC_PARTS))))
 
 .PHONY: handoff_sdc
 handoff_sdc: $(HANDOFF_SDCS)
@@ -118,12 +118,12 @@ signoff: sad_tile.signoff skip_predictor.backend skip_predictor.flat_timing skip
 # Views of the top for the chip
 # ---------------------------------------------------------------------------
 
-TOP_LIBS := $(foreach corner,SS TT FF,$(TOP_BUILD)/views/$(TOP)_$(corner).lib)
+TOP_LIBS := $(foreach corner,SS TT FF,$(TOP_SIGNED)/views/$(TOP)_$(corner).lib)
 
 # One session a corner, so that no corner's model takes another's delays
-$(TOP_LIBS): $(TOP_BUILD)/views/$(TOP)_%.lib: $(TOP_BUILD)/9_final.odb flow/views.tcl $(TOP_SDC) $(TOP_SDC_PARTS)
-	$(call layout,$(TOP_ENV) CORNER=$* VIEW_STAGE=9_final,flow/views.tcl,$(TOP_BUILD)/logs/11_views_$*.log)
+$(TOP_LIBS): $(TOP_SIGNED)/views/$(TOP)_%.lib: $(TOP_SIGNED)/9_final.odb flow/views.tcl $(TOP_SDC) $(TOP_SDC_PARTS)
+	$(call layout,$(TOP_SIGNED_ENV) CORNER=$* VIEW_STAGE=9_final,flow/views.tcl,$(TOP_SIGNED)/logs/11_views_$*.log)
 
-$(TOP_BUILD)/views/$(TOP).lef: $(TOP_BUILD)/views/$(TOP)_SS.lib
+$(TOP_SIGNED)/views/$(TOP).lef: $(TOP_SIGNED)/views/$(TOP)_SS.lib
 
-handoff: $(TOP_LIBS) $(TOP_BUILD)/views/$(TOP).lef
+handoff: $(TOP_LIBS) $(TOP_SIGNED)/views/$(TOP).lef

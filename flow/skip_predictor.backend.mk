@@ -9,6 +9,11 @@ TOP_FINAL_DEF := $(TOP_FINAL_DIR)/$(TOP).def
 TOP_FINAL_V   := $(TOP_FINAL_DIR)/$(TOP).v
 TOP_GDS       := $(TOP_FINAL_DIR)/$(TOP).gds
 
+# The final files of the layout that is judged, the ECO's where there is one
+TOP_SIGNED_DEF := $(TOP_SIGNED)/final/$(TOP).def
+TOP_SIGNED_V   := $(TOP_SIGNED)/final/$(TOP).v
+TOP_SIGNED_GDS := $(TOP_SIGNED)/final/$(TOP).gds
+
 # The router's own settings for the top, which the clock tree stage stores in
 # the database
 TOP_LAYOUT_HOOK := tools/layout_top.tcl
@@ -102,14 +107,15 @@ $(TOP_GDS): $(TOP_BUILD)/hash/gds.sha
 TOP_SIGNOFF_JOBS := 6
 .PHONY: skip_predictor.signoff
 
-skip_predictor.signoff: skip_predictor.backend
-	signoff run $(TOP_CONFIG) --out build/signoff/$(notdir $(basename $(TOP_CONFIG)))_full -j $(TOP_SIGNOFF_JOBS) --record
+skip_predictor.signoff: skip_predictor.backend $(TOP_SIGNED_GDS)
+	signoff run $(TOP_SIGNED_CONFIG) --out build/signoff/$(notdir $(basename $(TOP_SIGNED_CONFIG)))_full \
+	    -j $(TOP_SIGNOFF_JOBS) --record
 
 # Threshold flavours, utilization and floorplan targets of the final top
 .PHONY: skip_predictor.final_checks
 
-skip_predictor.final_checks: $(TOP_FINAL_V) $(TOP_FINAL_DEF)
-	$(call top_checks,$(TOP_FINAL_V),$(TOP_FINAL_DEF))
+skip_predictor.final_checks: $(TOP_SIGNED_V) $(TOP_SIGNED_DEF)
+	$(call top_checks,$(TOP_SIGNED_V),$(TOP_SIGNED_DEF))
 
 # ---------------------------------------------------------------------------
 # Flat timing across the hierarchy
@@ -118,24 +124,24 @@ skip_predictor.final_checks: $(TOP_FINAL_V) $(TOP_FINAL_DEF)
 # Each level's routed netlist and its own extracted parasitics, the tile's
 # read once for each instance; setup and hold of the whole design and the
 # tiles' loops at SS and FF.
-TOP_FLAT_DIR  := $(TOP_BUILD)/flat
+TOP_FLAT_DIR  := $(TOP_SIGNED)/flat
 TOP_SPEF      := $(TOP_FLAT_DIR)/$(TOP).spef
 TILE_SPEF     := $(TOP_FLAT_DIR)/$(TILE).spef
 SRAM_LIBS     := $(foreach sram,$(TOP_SRAMS),$(KIT_LIB_DIR)/$(sram).lib)
 
 .PHONY: skip_predictor.flat_timing
 
-$(TOP_SPEF): $(TOP_BUILD)/9_final.odb flow/spef.tcl
+$(TOP_SPEF): $(TOP_SIGNED)/9_final.odb flow/spef.tcl
 	@mkdir -p $(@D)
-	$(call layout,$(TOP_ENV) SPEF_FILE=$@,flow/spef.tcl,$(TOP_BUILD)/logs/10_spef.log)
+	$(call layout,$(TOP_SIGNED_ENV) SPEF_FILE=$@,flow/spef.tcl,$(TOP_SIGNED)/logs/10_spef.log)
 
 $(TILE_SPEF): $(TILE_BUILD)/9_final.odb flow/spef.tcl
 	@mkdir -p $(@D)
-	$(call layout,$(TILE_ENV) SPEF_FILE=$@,flow/spef.tcl,$(TOP_BUILD)/logs/10_tile_spef.log)
+	$(call layout,$(TILE_ENV) SPEF_FILE=$@,flow/spef.tcl,$(TOP_SIGNED)/logs/10_tile_spef.log)
 
-skip_predictor.flat_timing: $(TOP_FINAL_V) $(TILE_FINAL_V) $(TOP_SPEF) $(TILE_SPEF) scripts/flat_timing.tcl
+skip_predictor.flat_timing: $(TOP_SIGNED_V) $(TILE_FINAL_V) $(TOP_SPEF) $(TILE_SPEF) scripts/flat_timing.tcl
 	@for corner in SS FF; do \
-	    $(call layout,CORNER=$$corner TOP_NETLIST=$(TOP_FINAL_V) TILE_NETLIST=$(TILE_FINAL_V) TOP_SPEF=$(TOP_SPEF) \
+	    $(call layout,CORNER=$$corner TOP_NETLIST=$(TOP_SIGNED_V) TILE_NETLIST=$(TILE_FINAL_V) TOP_SPEF=$(TOP_SPEF) \
 	        TILE_SPEF=$(TILE_SPEF) SDC_FILE=$(TOP_SDC) SRAM_LIBS='$(SRAM_LIBS)' \
 	        REPORT_FILE=$(TOP_FLAT_DIR)/flat_$$corner.txt,scripts/flat_timing.tcl,$(TOP_FLAT_DIR)/flat_$$corner.log) \
 	    && cat $(TOP_FLAT_DIR)/flat_$$corner.txt || exit 1; \
@@ -143,8 +149,8 @@ skip_predictor.flat_timing: $(TOP_FINAL_V) $(TILE_FINAL_V) $(TOP_SPEF) $(TILE_SP
 
 # Insertion delay and skew of the routed top, one corner a session
 .PHONY: skip_predictor.clock_report
-skip_predictor.clock_report: $(TOP_BUILD)/9_final.odb
+skip_predictor.clock_report: $(TOP_SIGNED)/9_final.odb
 	@for corner in SS TT FF; do \
-	    $(call layout,$(TOP_ENV) CORNER=$$corner,flow/clock_report.tcl,$(TOP_BUILD)/reports/clock_$$corner.log) \
-	    && grep -h "^clock \|^  earliest\|skew$$" $(TOP_BUILD)/reports/clock_$$corner.log || exit 1; \
+	    $(call layout,$(TOP_SIGNED_ENV) CORNER=$$corner,flow/clock_report.tcl,$(TOP_SIGNED)/reports/clock_$$corner.log) \
+	    && grep -h "^clock \|^  earliest\|skew$$" $(TOP_SIGNED)/reports/clock_$$corner.log || exit 1; \
 	done

@@ -3,13 +3,13 @@
 # Latency, scan shift and reset checks of the top
 # ----------------------------------------------------------------------------
 
-TOP_CHECKS        := $(TOP_BUILD)_checks
+TOP_CHECKS        := $(TOP_SIGNED)_checks
 TOP_CHECK_THREADS := 4
 TOP_SRAM_MODELS   := $(foreach sram,$(TOP_SRAMS),tb/models/$(sram).sv)
 
 # The routed netlist where the back end gives a rule for it, the placed one
 # otherwise, and the chains stitched in it
-TOP_CHECK_NETLIST ?= $(if $(TOP_FINAL_V),$(TOP_FINAL_V),$(TOP_BUILD)/$(TOP).placed.v)
+TOP_CHECK_NETLIST ?= $(if $(TOP_SIGNED_V),$(TOP_SIGNED_V),$(TOP_BUILD)/$(TOP).placed.v)
 TOP_CHECK_CHAINS  ?= $(TOP_BUILD)/scan_chains.tsv
 
 # Placement writes the stitching reports beside its DEF
@@ -27,10 +27,12 @@ $(TILE_BUILD)/scan_chains.tsv: $(TILE_DEF)
 LATENCY_CASE  := tests/cases/top/workload
 LATENCY_BOUND := 16
 
-skip_predictor.latency_check: $(TOP_RTL) $(TOP_SRAM_MODELS) tb/models/icg_cell.sv tb/skip_predictor_latency_tb.sv
+TOP_CHECK_RTL ?= $(TOP_RTL)
+
+skip_predictor.latency_check: $(TOP_CHECK_RTL) $(TOP_SRAM_MODELS) tb/models/icg_cell.sv tb/skip_predictor_latency_tb.sv
 	python3 scripts/latency_check.py --bench tb/skip_predictor_latency_tb.sv --case $(LATENCY_CASE) \
 	    --work $(TOP_CHECKS)/latency --bound $(LATENCY_BOUND) --threads $(TOP_CHECK_THREADS) \
-	    $(TOP_RTL) $(TOP_SRAM_MODELS) tb/models/icg_cell.sv
+	    $(TOP_CHECK_RTL) $(TOP_SRAM_MODELS) tb/models/icg_cell.sv
 
 # ---------------------------------------------------------------------------
 # Netlist runs

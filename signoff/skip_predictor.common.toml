@@ -3,7 +3,8 @@
 # Sign-off settings shared by every outline of the top
 # ----------------------------------------------------------------------------
 
-design   = "designs/skip_predictor.json"
+# The design file stands in each outline's own configuration, since an ECO
+# names patched copies of the sources.
 patience = 4
 
 # ---------------------------------------------------------------------------

@@ -5,6 +5,8 @@
 
 include  = ["signoff/skip_predictor.limits.toml", "signoff/skip_predictor.common.toml"]
 
+design   = "designs/skip_predictor.json"
+
 [files]
 synth = "build/top/synth/skip_predictor.v"
 def   = "build/top/final/skip_predictor.def"

@@ -8,6 +8,8 @@
 include  = ["signoff/skip_predictor.limits.toml", "signoff/skip_predictor.common.toml",
             "signoff/skip_predictor_compact.power.toml"]
 
+design   = "designs/skip_predictor.json"
+
 [files]
 synth = "build/top/synth/skip_predictor.v"
 def   = "build/top_compact/final/skip_predictor.def"

@@ -1,0 +1,42 @@
+# ----------------------------------------------------------------------------
+# skip_predictor_boundary_flags.toml
+# Sign-off configuration of the boundary flags ECO
+# ----------------------------------------------------------------------------
+
+# The specification's limits and the compact top's settings and bump sites,
+# with the ECO's patched sources, its synthesis and its layout
+include  = ["signoff/skip_predictor.limits.toml", "signoff/skip_predictor.common.toml",
+            "signoff/skip_predictor_compact.power.toml"]
+
+design   = "designs/skip_predictor_boundary_flags.json"
+
+[files]
+synth = "build/top_compact_boundary_flags/synth/skip_predictor.v"
+def   = "build/top_compact_boundary_flags/final/skip_predictor.def"
+gds   = "build/top_compact_boundary_flags/final/skip_predictor.gds"
+
+# ---------------------------------------------------------------------------
+# Frozen layout
+# ---------------------------------------------------------------------------
+
+# The ECO starts from the compact top's routed and filled database, as
+# released. Only its own cells, the fillers that they replace and the nets
+# that they touch may differ.
+[frozen]
+start  = "build/top_compact/final/skip_predictor.def"
+keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "functional ECO on the routed compact top: the boundary flags of the decision record"
+
+# ---------------------------------------------------------------------------
+# Goals
+# ---------------------------------------------------------------------------
+
+# The die of the compact top, 365.904 x 375.840 um
+[[goal]]
+figure = "die_area_um2"
+min = 137521
+max = 137522
+
+[[goal]]
+figure = "cells_moved"
+max = 0

@@ -229,25 +229,45 @@ A CTU is a predicted skip when all four quadrants are class 0.
 7.1 Decision record
 -------------------
 
-One record is issued for every CTU. Its fields are given below. Reserved bits are 0.
+One record is issued for every CTU. Its fields are given below, each with the release that introduced it. Reserved
+bits (7, 23, 39, 46 and 47) are 0.
 
 .. table:: Decision record ``dec_data``
 
-   ========  ================  ======================================================================
-   Bits      Field             Meaning
-   ========  ================  ======================================================================
-   6:0       ``ctu_x``         CTU column, from the descriptor
-   14:8      ``ctu_y``         CTU row, from the descriptor
-   16        ``check``         The predicted skip is issued as a check (``skip`` is then also set)
-   17        ``skip``          Predicted skip: all four quadrants are class 0
-   18        ``pred_valid``    The predictor lay inside the search range
-   19        ``frame_end``     Last record of the frame (last CTU of the last row)
-   21:20     ``frame_tag``     Frame count modulo 4, 0 for the first frame after a core reset
-   31:24     ``class``         Class of quadrant q in bits 25+2q : 24+2q
-   38:32     ``best_dx``       Horizontal offset of the best whole SAD, two's complement
-   45:40     ``best_dy``       Vertical offset of the best whole SAD, two's complement
-   63:48     ``best_sad``      Best whole SAD
-   ========  ================  ======================================================================
+   =====  ===============  =====================================================================  =======
+   Bits   Field            Meaning                                                                Release
+   =====  ===============  =====================================================================  =======
+   6:0    ``ctu_x``        CTU column, from the descriptor                                        1.0
+   14:8   ``ctu_y``        CTU row, from the descriptor                                           1.0
+   15     ``frame_start``  First record of the frame (the CTU whose descriptor starts the frame)  1.2
+   16     ``check``        The predicted skip is issued as a check (``skip`` is then also set)    1.0
+   17     ``skip``         Predicted skip: all four quadrants are class 0                         1.0
+   18     ``pred_valid``   The predictor lay inside the search range                              1.0
+   19     ``frame_end``    Last record of the frame (last CTU of the last row)                    1.0
+   21:20  ``frame_tag``    Frame count modulo 4, 0 for the first frame after a core reset         1.0
+   22     ``row_end``      Last record of its CTU row (the descriptor's ``row_end``)              1.2
+   31:24  ``class``        Class of quadrant q in bits 25+2q : 24+2q                              1.0
+   38:32  ``best_dx``      Horizontal offset of the best whole SAD, two's complement              1.0
+   45:40  ``best_dy``      Vertical offset of the best whole SAD, two's complement                1.0
+   63:48  ``best_sad``     Best whole SAD                                                         1.0
+   =====  ===============  =====================================================================  =======
+
+In wavefront order the rows of a pair interleave, so ``frame_start`` and ``row_end`` let the receiver find where a
+frame begins and where each of its rows ends without counting records against the frame's width. A row begins with
+its record of ``ctu_x`` = 0, and after the lead row's ``row_end`` up to three records of the trailing row still follow
+(section 7.2). Both flags are the descriptor's own ``frame_start`` and ``row_end``, which the block carries and does
+not check, so for descriptors that keep to section 4 ``frame_start`` is set on exactly one record of each frame, the
+first one issued, and ``row_end`` on exactly one record of each row, the last one issued. In a frame of one row the
+record of the row's last CTU has both ``row_end`` and ``frame_end`` set, and in a frame of one CTU the single record
+has all three flags set.
+
+The first record after a core reset belongs to the first CTU of a frame (section 2.2), so its ``frame_start`` is set
+and its ``frame_tag`` is 0. A frame that a core reset cut short never issues its ``frame_end``. A register file reset
+alone does not change the records.
+
+In releases 1.0 and 1.1 bits 15 and 22 were reserved and 0. A receiver of those releases that ignores reserved bits
+sees no change. A receiver that checks them for 0, or reads bits 15:8 as the row, must take the new fields out first.
+``ID`` is unchanged, so software cannot tell release 1.2 from the earlier ones by the register map.
 
 7.2 Issue order
 ---------------
@@ -258,6 +278,10 @@ Rows are issued in pairs (y, y+1) with y even. For a pair, step k = 0, 1, ..., W
 by (x-2, y+1). A row that is the frame's last and has an even y (a frame with an odd number of rows) is issued
 alone, in order. Each record is issued once it has been written and every record before it has been issued. The
 CTUs of a frame never overtake those of an earlier frame.
+
+For a frame five CTUs wide the first pair is issued as (0,0) (1,0) (2,0) (0,1) (3,0) (1,1) (4,0) (2,1) (3,1) (4,1),
+with ``row_end`` on (4,0) and (4,1). In general the records (W-3, y+1) to (W-1, y+1) come after the ``row_end`` of
+row y, fewer where W is below 3.
 
 A CTU is searched only when its entry is free, that is when the record that last used the entry has been issued.
 Back-pressure on ``dec_ready`` can therefore stall the search, but never loses a record.

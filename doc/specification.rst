@@ -649,3 +649,107 @@ in Design Review, section 2.
                                    cycle in which ``rc_frame_start`` is high, and used for all of that
                                    frame's CTUs (Skip Predictor Interface, section 10)
    ==============================  ===================================================================  ==========
+
+13. ECO: boundary flags (release 1.2)
+=====================================
+
+13.1 Change
+-----------
+
+Release 1.2 issues two flags that the decision buffer's entries already hold: ``frame_start`` in record bit 15 and
+``row_end`` in bit 22 (Skip Predictor Interface, section 7.1). The record register writes both into each entry for
+the wavefront scheduler, and the issue mask of the decision port register cleared them. The RTL change is that mask
+alone, which now passes bits 15 and 22. Every other field, the issue order, the check marking and the timing of
+``dec_valid`` are unchanged, and bits 7, 23, 39, 46 and 47 stay 0. The reason for the change after the freeze of
+section 11.7 is the interface change asked for release 1.2.
+
+Release 1.0 is the released outline (section 11.7), release 1.1 the compact outline of section 8.5, and release 1.2
+is release 1.1 with this ECO. The change is made on release 1.1's routed database. The RTL, model, testbench and
+scripts of release 1.1 stay as they are, and make rebuilds its database from them. The changes to the RTL, model and
+testbench are one patch in ``eco/``, which make applies to copies in the ECO's build folder, and the patched RTL is
+synthesized for the equivalence check of the ECO's layout. The ECO itself is a stage script on the routed database.
+It finds its registers, gates and nets by query and stops when the structure below is not found, because the names
+of synthesized cells can change when the database is rebuilt. ``make signoff ECO=boundary_flags`` rebuilds release
+1.1, applies the ECO and signs it off, and ``make handoff`` with the same variable writes its views.
+
+13.2 Cells and nets
+-------------------
+
+Release 1.1's netlist keeps the port registers of bits 15 and 22 (``dec_data[15]`` and ``dec_data[22]`` of the
+wavefront scheduler) as scan flops (SDFHx1). Each holds its value while no entry is read, through a 2-input AND of
+its own output and the inverted read enable, and its read term was removed with the mask. The registers have no
+reset, so synthesis could not take them as constants. The ECO adds the read term beside the hold term, one AO21 cell
+per bit, placed in free sites next to the register, which stands beside the south decision pins.
+
+.. table:: Cells and nets of the ECO
+
+   ====================================  =====================  ==================================================
+   Object                                Kind                   Connection
+   ====================================  =====================  ==================================================
+   ``eco_boundary_flags_frame_start``    AO21x1_ASAP7_75t_R     A1 buffer SRAM ``rd_out[15]``, A2 read enable,
+                                                                B hold term of bit 15, Y new net
+   ``eco_boundary_flags_row_end``        AO21x1_ASAP7_75t_R     A1 buffer SRAM ``rd_out[22]``, A2 read enable,
+                                                                B hold term of bit 22, Y new net
+   ``eco_boundary_flags_frame_start_d``  New net                AO21 output to the D pin of ``dec_data[15]``
+   ``eco_boundary_flags_row_end_d``      New net                AO21 output to the D pin of ``dec_data[22]``
+   SRAM outputs 15 and 22                Gain a load            Also read by the scheduler's flags, unchanged
+   Read enables of bits 14 and 21        Gain a load            The nets that the neighbouring bits' read terms take
+   Hold terms of bits 15 and 22          Load moved             From the register's D pin to the AO21's B pin
+   ====================================  =====================  ==================================================
+
+The read term of every other bit is an AO32 whose A2 and A3 pins are both on the read enable, the positive form of
+the net whose inverse gates the hold terms. The new cell takes the read enable net of the next lower bit (bits 14 and
+21), and the stage stops unless that bit's A2 and A3 are one net. The equivalence checks of sign-off prove the result
+against the patched RTL and its synthesis.
+
+Fillers under the new cells are removed and the rows are filled again. The frozen check does not count fillers as
+cells. The plan is 2 cells added and none removed, resized or moved, with 8 nets routed (the 6 existing nets above
+and the 2 new ones). The router also moves the wires of neighbouring nets aside where it reaches the new pins. A
+trial of the stage on release 1.1's database moved 6 such nets, five within 12 um of the new cells and one SRAM
+output that runs beside the new wire from the SRAM, so the ECO's bound is 14 rerouted nets.
+
+13.3 Clock, scan and timing
+---------------------------
+
+The ECO adds no register. The two port registers keep their clock, leaves of the core clock tree like the port
+register's other bits (whose enable is built in the data path, not by a clock gate), and their places on their scan
+chains. The chains keep release 1.1's order and lengths: chains 0 to 15 hold 323 or 324 of the top's flops and three
+tile chains each, chain 16 the 237 ``pclk`` flops, 5,409 top flops in all. The scan shift run on the ECO's netlist
+checks them.
+
+Three paths into each register's D pin change. The SRAM's output reaches it through the AO21's A1, as the other bits'
+outputs do through their AO32. The read enable reaches it through A2, a shorter path than the one through the
+inverter and the AND gate that it had before. The hold term's loop gains one gate delay. Hold at FF is therefore
+judged on all three, and setup at SS on the SRAM path and on every path through the four nets that gain a load, by
+sign-off with the extracted parasitics. Paths that start at the SRAM rest on its typical-only timing view and are
+estimates. The output path from the registers to ``dec_data[15]`` and ``dec_data[22]`` keeps its cells, and the two
+bits are held to the decision output's 472 ps budget like the others.
+
+13.4 Reset and the receiver's view
+----------------------------------
+
+Like every bit of the record, bits 15 and 22 have no reset. After power-up they may be unknown until the first
+``dec_valid``, and after a core reset they keep the last record's values, hidden because ``dec_valid`` is low. The
+receiver reads them only with ``dec_valid``. After a core reset the first descriptor must start a frame (Skip
+Predictor Interface, section 2.2), so the first record issued after the reset is the first CTU of that frame and
+carries ``frame_start``. A frame cut short by the reset never issues its ``frame_end``. A register file reset alone
+does not touch the records. A receiver built for release 1.1 that ignores reserved bits sees no change.
+
+13.5 Verification
+-----------------
+
+The patched testbench checks both flags on every record of every run against values that it derives from the
+descriptors it drives, beside its unchanged checks of the other fields. Its runs include a frame with an odd number
+of rows, a frame of one row, records held while ``dec_ready`` is low, and the core and register file reset runs. The
+patched model gives both flags in its records. Two faults in the sign-off configuration mask each flag again in a
+copy of the patched RTL, and the testbench must fail on each.
+
+13.6 Frozen layout and targets
+------------------------------
+
+Every target of this specification holds for the ECO's layout as for release 1.1, and its known miss, the top's
+utilization against 52% (section 8.5), stays listed. The ECO's sign-off configuration includes the same limits and
+compares the final layout with release 1.1's routed DEF. The ports, clock tree, placement, pin shapes, pin order and
+outline are kept, with no exception. The goals are the planned counts of section 13.2 as maxima (2 cells added,
+0 removed, 0 resized, 14 nets rerouted), ``cells_moved`` at most 0 and the die area of release 1.1, 365.904 x 375.840
+um (137,521.4 um\ :sup:`2`). The locked limits' die area of 173,529 um\ :sup:`2` holds as well.

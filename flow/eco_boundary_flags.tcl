@@ -256,6 +256,8 @@ foreach change $changes {
             >> $report_dir/10_eco_flags.txt
         report_checks -path_delay min -through [get_pins $cell/A1] -format full_clock_expanded -digits 1 \
             >> $report_dir/10_eco_flags.txt
+        report_checks -path_delay min -through [get_pins $cell/A2] -format full_clock_expanded -digits 1 \
+            >> $report_dir/10_eco_flags.txt
         report_checks -path_delay max -to [get_ports "dec_data\[$bit\]"] -format full_clock_expanded -digits 1 \
             >> $report_dir/10_eco_flags.txt
     }

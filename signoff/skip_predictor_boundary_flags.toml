@@ -40,3 +40,22 @@ max = 137522
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The planned counts of the change (Skip Predictor Specification, section
+# 13.2): two AO21 cells, the 8 nets that they touch and up to 6 neighbours
+# whose wires the router moves aside at the new pins
+[[goal]]
+figure = "cells_added"
+max = 2
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 14

@@ -59,3 +59,19 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 14
+
+# ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
+
+# Each flag masked again in the built copy of the patched RTL: the bench's
+# check of the flags on every record must catch it.
+[[fault]]
+name  = "frame_start_masked"
+build = "sed -i \"s/64'hFFFF_3F7F_FF7E_FF7F/64'hFFFF_3F7F_FF7E_7F7F/\" build/top_compact_boundary_flags/source/rtl/wavefront_scheduler.sv"
+fails = "bench"
+
+[[fault]]
+name  = "row_end_masked"
+build = "sed -i \"s/64'hFFFF_3F7F_FF7E_FF7F/64'hFFFF_3F7F_FF3E_FF7F/\" build/top_compact_boundary_flags/source/rtl/wavefront_scheduler.sv"
+fails = "bench"

@@ -209,6 +209,114 @@ and the layout checks named are those of the same run (Run record: closure of bo
      - Low
      - None for the derivative: the tile is reused as released, with its pins two M5 tracks apart.
      - The released tile's LEF and its sign-off in the release 1.1 run (d0e05c8).
+   * - EC-1
+     - The other bits' read terms are AO32 cells with five inputs, and the new AO21 takes one enable. If the read
+       term of a neighbouring bit needed two different enables, the new term would load bit 15 or 22 in a cycle
+       in which the others hold, and a record held under ``dec_ready`` low could take another entry's flags.
+     - High
+     - The stage reads the neighbouring bit's AO32 and stops unless its A2 and A3 are one net, the read enable
+       whose inverse gates the hold terms (release 1.1 netlist: ``net295048`` on both pins of bit 14's AO32,
+       ``net311102`` for bit 21). Specification section 13.2 states it.
+     - The stage log of the release 1.2 run, and sign-off's equiv (against the patched RTL's synthesis) and rtl
+       checks on the ECO's netlist; the bench's stress runs hold records under ``dec_ready`` low.
+   * - EC-2
+     - The fillers removed under the new cells, or a refill, could count as removed or added cells and fail the
+       goals of 0 removed and 2 added, and no free span might lie next to a register.
+     - Medium
+     - Section 13.2 states that the frozen check does not count fillers, and the stage stops when it finds no
+       span of fillers alone within 30 um by 8 um of the register's D pin.
+     - The frozen check of the release 1.2 run: 2 cells added, 0 removed, 0 moved, with 6 fillers replaced and
+       none added (each AO21 took three fillers' six sites).
+   * - EC-3
+     - Hold was argued for the hold term's loop only. The read enable reaches the D pin through A2 on a path
+       shorter than before, and the SRAM's typical-only view may overstate its delay at FF.
+     - Medium
+     - Section 13.3 judges all three paths at FF by sign-off and marks the SRAM paths as estimates.
+     - The release 1.2 run, slack at FF, and the stage's reports of the three paths into each register.
+   * - EC-4
+     - The plan said nothing of setup on the SRAM outputs and read enables that gain a load, or of the 472 ps
+       output budget on the two bits.
+     - Medium
+     - Section 13.3 covers setup on every path through the four nets and holds the two bits to the budget.
+     - The release 1.2 run, slack at SS in both modes, and the stage's report of ``dec_data[15]`` and
+       ``dec_data[22]`` against their budget.
+   * - EC-5
+     - No test was named, so a bench that never checked bits 15 and 22 would let a mutant of their source live.
+     - Medium
+     - Section 13.5 lists the bench's new check on every record, its cases (a frame with an odd number of rows, a
+       frame of one row, held records, resets) and two faults that mask each flag again.
+     - The bench, gatesim and faults checks of the release 1.2 run.
+   * - EC-6
+     - The plan did not state the requirements' conditions for an ECO: the patch in ``eco/``, objects found by
+       query, the rebuild by ``make signoff``, equivalence against the patched RTL, the views and the reason for
+       an RTL change after the freeze.
+     - Medium
+     - Section 13.1 states each.
+     - The release 1.2 run in a fresh clone.
+   * - EC-7
+     - Section 13.5 first said that every target holds, but the top's utilization target of 52% stays missed in
+       the compact outline.
+     - Medium
+     - The miss stays listed under ``utilization`` in the pending list, whose row names the compact outline and
+       now the ECO; section 13.6 says so.
+     - ``check_utilization.py`` on the ECO's final layout: 21.7%, OPEN.
+   * - EC-8
+     - The plan rested on the release 1.1 netlist keeping the two registers with a hold term. A register that
+       only ever loads 0 could have been taken as a constant, and the ECO would then need two new flops.
+     - Low
+     - The registers have no reset, so synthesis keeps them. The release 1.1 netlist holds both as SDFHx1 scan
+       flops with an AND2 hold term, and the stage stops if it does not find that.
+     - The stage log of the release 1.2 run.
+   * - EC-9
+     - A release 1.1 receiver that checks reserved bits for 0, or reads bits 15:8 as the row, breaks, and ``ID``
+       does not tell the releases apart.
+     - Low
+     - Skip Predictor Interface, section 7.1, and the integration notes state both cases and that ``ID`` is
+       unchanged.
+     - Document change only.
+   * - EC-10
+     - Up to three records of the trailing row follow the lead row's ``row_end``, and the first text said that
+       the flags show where rows begin.
+     - Low
+     - Interface sections 7.1 and 7.2 now say that a row begins at ``ctu_x`` = 0 and give the order of a frame
+       five CTUs wide.
+     - The bench's check derives ``row_end`` from the descriptors of every record in every run.
+   * - EC-11
+     - The flags copy the descriptors' flags, which the block does not check, so "exactly one a row" holds only
+       for descriptors that keep to the interface.
+     - Low
+     - Interface section 7.1 states the condition.
+     - Document change only.
+   * - EC-12
+     - The reset text left out a register file reset alone, the stale bits after a core reset and the frame that
+       a core reset cuts short.
+     - Low
+     - Specification section 13.4 and interface section 7.1 state them.
+     - ``+test=core_reset``, ``+test=apb_reset`` and ``+test=reset_copy`` with the new check, and the four-state
+       reset run on the ECO's netlist.
+   * - EC-13
+     - The chains' lengths after the ECO could not be checked from the estimates of section 9.2.
+     - Low
+     - Section 13.3 gives release 1.1's chains: 0 to 15 with 323 or 324 top flops and three tile chains, 16 with
+       237.
+     - The scan shift run on the ECO's netlist, 17 chains, and ``check_floorplan.py``'s chain count.
+   * - EC-14
+     - The bound of 6 neighbouring nets moved by the router was not derived.
+     - Low
+     - Section 13.2 takes it from a trial of the stage on release 1.1's database, which moved 6.
+     - The frozen check of the release 1.2 run, ``nets_rerouted``.
+   * - EC-15
+     - The documents did not say which outline each release holds or which die area limit the ECO carries.
+     - Note
+     - Section 13.1 names the releases and section 13.6 gives both the locked limit and the ECO's die area goal.
+     - The goals check of the release 1.2 run.
+   * - EC-16
+     - The tag of the first frame after a core reset could be read as 1, since the tag is incremented at every
+       frame start. Outside the ECO.
+     - Note
+     - Interface section 7.1 gives 0 for the first frame after a core reset, which the bench checks on every
+       record.
+     - ``+test=core_reset``.
 
 3. Later changes
 ================
@@ -224,3 +332,11 @@ against their edges, the bus and return paths across the turn of the L, the drop
 and the rate-control and decision ports' registers, and found CR-1 to CR-7 above. It could not judge the SRAMs'
 timing at SS, the absolute drop or the port registers' clock arrival from its inputs; the derivative's layout and
 sign-off runs cover those.
+
+The plan of release 1.2, the boundary flags ECO (Skip Predictor Specification, section 13), was reviewed with the
+requirements, the specification and the interface as the only inputs. The review worked the flags through the issue
+order of frames of one column, one row, one CTU and an odd number of rows, the resets, the scan chains, hold on the
+changed paths and the frozen table, and found EC-1 to EC-16 above. The stage script had been tried on a copy of
+release 1.1's database before the review, and that trial gave the bound of EC-14. A frozen check and a partial
+sign-off of that trial (logic, layout and timing checks) also ran before the review's findings were in. The
+findings were fixed before the release run of the ECO.

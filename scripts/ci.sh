@@ -62,6 +62,11 @@ step congestion_map.cases  make skip_predictor.congestion_map_cases
 step skip_predictor_compact.floorplan make OUTLINE=compact skip_predictor.floorplan
 step skip_predictor_compact.config    signoff validate signoff/skip_predictor_compact.toml
 
+# The boundary flags ECO: its patch on copies of the sources, the patched
+# generator's vectors and the patched bench
+step boundary_flags.cases    make ECO=boundary_flags eco.cases
+step boundary_flags.function function_level skip_predictor_boundary_flags 4 lock,design,bench
+
 # Collect the function runs
 for level in sad_tile skip_predictor; do
     job=$tile_job

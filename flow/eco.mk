@@ -38,8 +38,8 @@ $(ECO_RTL) $(ECO_SOURCE)/tb/skip_predictor_tb.sv: $(ECO_SOURCE)/patched
 # Vectors of the patched model, for the patched testbench
 $(ECO_CASES)/generated: $(ECO_SOURCE)/patched
 	rm -rf $(ECO_CASES) && mkdir -p $(ECO_CASES)
-	cd $(ECO_SOURCE) && python3 tests/gen_cases.py --output tests/cases/top > $(TOP_SIGNED)/cases.log 2>&1 \
-	    || { tail -20 $(TOP_SIGNED)/cases.log; exit 1; }
+	cd $(ECO_SOURCE) && python3 tests/gen_cases.py --output tests/cases/top > $(CURDIR)/$(TOP_SIGNED)/cases.log 2>&1 \
+	    || { tail -20 $(CURDIR)/$(TOP_SIGNED)/cases.log; exit 1; }
 	@touch $@
 
 # Synthesis of the patched RTL, which equivalence compares the ECO's layout with

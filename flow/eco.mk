@@ -85,3 +85,16 @@ TOP_CHECK_RTL := $(ECO_RTL)
 
 # Sign-off reads the patched sources, their vectors and their synthesis
 skip_predictor.signoff: $(ECO_NETLIST) $(ECO_CASES)/generated
+
+# Slack of the decision port's bits around the new fields, on the release's
+# database and on the ECO's, one corner a session
+ECO_PORTS := dec_data[14] dec_data[15] dec_data[22] dec_data[23]
+
+.PHONY: eco.port_slack
+eco.port_slack: $(TOP_BUILD)/9_final.odb $(TOP_SIGNED)/9_final.odb scripts/port_slack.tcl
+	@for database in $(TOP_BUILD)/9_final.odb $(TOP_SIGNED)/9_final.odb; do \
+	    for corner in SS FF; do \
+	        $(call layout,$(TOP_ENV) PORT_DB=$$database CORNER=$$corner PORTS='$(ECO_PORTS)',scripts/port_slack.tcl,$(TOP_SIGNED)/logs/port_slack.log) \
+	        && grep -h "^port " $(TOP_SIGNED)/logs/port_slack.log | sed "s|^|$$database |" || exit 1; \
+	    done; \
+	done

@@ -7,7 +7,8 @@ worst hold slack at SS or FF, overflow counts the global router's gcell edges ov
 counts the router's violations or, at sign-off, the deck's judged markers. Area is the placed standard-cell area, by
 the stage's own report (taps and buffers included) or by sign-off (taps left out). A dash means that the stage did
 not produce the figure. A sign-off row marked part is a run of some of the checks only. Level compact is the top in
-the compact outline of release 1.1; the rows named plan 2 and plan 3 ran floorplans of its record that were tried
+the compact outline of release 1.1, and level flags its boundary flags ECO of release 1.2 (trial 1 is the stage's
+first trial, before the layer rule was lifted from untouched nets); the rows named plan 2 and plan 3 ran floorplans of its record that were tried
 between e913ef7 and 0135635 and not committed.
 
 .. table:: Runs
@@ -78,4 +79,10 @@ between e913ef7 and 0135635 and not committed.
    d0e05c8     compact   sign-off, PASS  +72.1     0         +10.4    -         0     5,106       compact_outline
    7528864     tile      sign-off, PASS  +6.1      0         +13.0    -         0     3,046       compact_outline
    7528864     top       sign-off, PASS  +73.5     0         +12.0    -         0     5,306       compact_outline
+   trial 1     flags     ECO             +64.0     0         +11.3    -         0     -           boundary_flags_eco
+   965df91     flags     ECO             +64.0     0         +11.3    -         0     -           boundary_flags_eco
+   965df91     flags     sign-off, part  +72.1     0         +10.4    -         0     5,107       boundary_flags_eco
+   d29bc21     tile      sign-off, PASS  +6.1      0         +13.0    -         0     3,046       boundary_flags_eco
+   d29bc21     flags     ECO             +64.0     0         +11.3    -         0     -           boundary_flags_eco
+   d29bc21     flags     sign-off, PASS  +72.1     0         +10.4    -         0     5,107       boundary_flags_eco
    ==========  ========  ==============  ========  ========  =======  ========  ====  ==========  ===================

@@ -27,6 +27,22 @@ skip_predictor,setup_slack_ns,0.073494
 skip_predictor,synth_cells,23452
 skip_predictor,timed_endpoints,34088
 skip_predictor,wire_length_um,1.12085e+06
+skip_predictor_boundary_flags,bench_cycles_per_ctu,1038.4
+skip_predictor_boundary_flags,bench_cycles_per_ctu_in_row,1024
+skip_predictor_boundary_flags,bench_preload_cycles,576
+skip_predictor_boundary_flags,cell_area_um2,5106.63
+skip_predictor_boundary_flags,core_area_um2,135924
+skip_predictor_boundary_flags,die_area_um2,137521
+skip_predictor_boundary_flags,excepted_endpoints,516
+skip_predictor_boundary_flags,exceptions,16
+skip_predictor_boundary_flags,hold_slack_ns,0.010395
+skip_predictor_boundary_flags,max_delays_ns,0.943
+skip_predictor_boundary_flags,period_ns,0.943
+skip_predictor_boundary_flags,power_mw,246.538
+skip_predictor_boundary_flags,setup_slack_ns,0.072115
+skip_predictor_boundary_flags,synth_cells,23462
+skip_predictor_boundary_flags,timed_endpoints,34088
+skip_predictor_boundary_flags,wire_length_um,1.01244e+06
 skip_predictor_compact,bench_cycles_per_ctu,1038.4
 skip_predictor_compact,bench_cycles_per_ctu_in_row,1024
 skip_predictor_compact,bench_preload_cycles,576

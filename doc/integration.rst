@@ -21,7 +21,7 @@ Skip Predictor Specification.
 The views below are built by ``make handoff`` from the routed and filled databases of both levels, into
 ``build/handoff/sad_tile/`` and ``build/handoff/skip_predictor/``. The top's views are the ones that the chip uses.
 The tile's views are handed over with them for flat timing and layout checks. Every view of the table comes from the
-run named in section 11. Release 1.1 hands over the top in its compact outline (section 10): ``make handoff
+run named in section 12. Release 1.1 hands over the top in its compact outline (section 10): ``make handoff
 OUTLINE=compact`` builds the same views into ``build/handoff_compact/``, from the run named there.
 
 .. table:: Hand-off views
@@ -84,9 +84,11 @@ uncertainty, driving cells, loads and budgets were the same in both files.
 Read before extraction, the top's TT constraints also chose an SRAM's clock pin as the reference and read -1.47 ps
 of hold on ``chk_valid``, where sign-off read +22.3 ps. The files are therefore written from constraints read after
 extraction, as sign-off reads them, and the figures that remain differ from sign-off's only by the two extractions
-(section 2 above). The read-back compares worst slack and total negative slack only, so a constraint dropped on a
-path far from the worst would not show. ``write_sdc`` drops comments, and the SRAM derates name each SRAM by its
-library name (``fakeram_256x128/fakeram_256x128``), which holds only while the chip's SRAM views keep those names.
+(section 2 above). In releases 1.0 and 1.1 the read-back compared worst slack and total negative slack only, so a
+constraint dropped on a path far from the worst would not have shown. From release 1.2 it also compares the timed
+endpoints of each clock and the unconstrained endpoints (section 11). ``write_sdc`` drops comments, and the SRAM
+derates name each SRAM by its library name (``fakeram_256x128/fakeram_256x128``), which holds only while the chip's
+SRAM views keep those names.
 
 The kit provides the SRAMs as abstract views with typical-only timing, so the GDS holds no layout for them, and every
 timing and power figure that rests on them is an estimate. The SDC gives their arcs a derate of 0.90 early and 1.10
@@ -123,7 +125,7 @@ clock's jitter at the pins.
 -------------------
 
 The clock trees of the routed top give the insertion delays below, from the clock pin to the registers' clock pins,
-late arrival of the rising edge, one corner per session (``make skip_predictor.clock_report``, section 11). The
+late arrival of the rising edge, one corner per session (``make skip_predictor.clock_report``, section 12). The
 ``clk`` figures count each tile's ``clk`` pin as the top's sink. The port registers' arrivals, against which the port
 budgets count, are held within 47.2 ps of their mean by the sign-off clocks check.
 
@@ -437,7 +439,51 @@ The ``shift`` files read back with the same slack too (setup +528.32, +553.31 an
 The difference that remains at FF is that the flow's extraction reads 0.9 ps more hold than sign-off's; a chip that
 times the top with its own extraction should expect sign-off's figure rather than the file's.
 
-11. Source of the figures
+11. Release 1.2: boundary flags
+===============================
+
+Release 1.2 is release 1.1, the compact top, with a functional ECO on its routed database (Skip Predictor
+Specification, section 13). The decision record now carries ``frame_start`` in bit 15 and ``row_end`` in bit 22
+(Skip Predictor Interface, section 7.1), both copied from the CTU's descriptor. For the receiver:
+
+- ``frame_start`` is set on the first record of each frame and ``row_end`` on the last record of each CTU row, for
+  descriptors that keep to the interface. In wavefront order up to three records of the trailing row follow the lead
+  row's ``row_end``, and a row begins at its record of ``ctu_x`` = 0 (interface section 7.2).
+- The first record after a core reset carries ``frame_start`` and ``frame_tag`` 0. A frame cut short by a core reset
+  never issues ``frame_end``.
+- A receiver of release 1.1 that ignores reserved bits sees no change. One that checks bits 15 and 22 for 0, or
+  takes bits 15:8 as the row, must mask the new fields. ``ID`` is unchanged.
+
+Everything else stays as in section 10: ports, pins, the LEF (byte for byte), clocks and their insertion delays,
+scan chains and their lengths, modes, port budgets, power, IR drop and rates. The ECO adds two AO21 cells beside the
+decision port registers of bits 15 and 22, near the south decision pins, moves no cell and reroutes 14 nets. The
+views are built by ``make handoff ECO=boundary_flags`` into ``build/handoff_compact_boundary_flags/``. Against
+release 1.1's, the netlist differs by the two cells and the registers' two D connections, and the Liberty models by
+0.175 um\ :sup:`2` of area and by at most 0.74 ps in any table (Run record: the boundary flags ECO (1.2),
+section 7).
+
+The figures below are those of the release 1.2 run against the release 1.1 run.
+
+.. table:: Release 1.2 against release 1.1
+
+   ==============================  ============================  ============================
+   Figure                          Release 1.1 (d0e05c8)         Release 1.2 (d29bc21)
+   ==============================  ============================  ============================
+   Setup, SS / TT / FF             +72.1 / +218.6 / +267.6 ps    +72.1 / +218.6 / +267.6 ps
+   Hold, SS / TT / FF              +32.6 / +20.7 / +10.4 ps      +32.6 / +20.7 / +10.4 ps
+   ``dec_data[15]``, SS            +174.5 ps setup               +174.5 ps setup
+   ``dec_data[22]``, SS            +135.5 ps setup               +134.8 ps setup
+   Power, workload, TT             246.5 mW                      246.5 mW
+   Static IR drop, VDD / VSS       1.502% / 1.499%               1.502% / 1.499%
+   Cells added / rerouted nets     -                             2 / 14
+   ==============================  ============================  ============================
+
+The port figures are by ``make eco.port_slack ECO=boundary_flags`` on both databases, the others by sign-off. The
+stand-alone SDC files of release 1.2 read back with the same slack, the same timed endpoints per clock (16,535 setup
+and 16,532 hold endpoints of ``clk``, 509 and 506 of ``pclk``) and the same 32 unconstrained endpoints, all of them
+inputs that the interface ignores.
+
+12. Source of the figures
 =========================
 
 Every figure of sections 1 to 9 comes from release 1.0's release run: ``make signoff`` and then ``make handoff`` in
@@ -447,9 +493,11 @@ of release 1.0 again. ``make signoff`` and ``make handoff`` in a fresh clone of 
 sign-off figures and the same hand-off SDC figures. The rates of section 9 are the sign-off bench figures of the release run; the release 1.1 run
 gave the same rates. The figures of section 10 come from the release 1.1 run: ``make signoff OUTLINE=compact`` and
 then ``make handoff OUTLINE=compact`` in a fresh clone of commit d0e05c8 (Run record: the compact derivative of
-the top).
+the top). The figures of section 11 come from the release 1.2 run: ``make signoff ECO=boundary_flags``
+and then ``make handoff ECO=boundary_flags`` in a fresh clone of commit d29bc21 (Run record: the boundary flags ECO
+(1.2)).
 
-12. Open items
+13. Open items
 ==============
 
 The sign-off status of both levels, and the one target that is missed (the top's starting utilization), are given in

@@ -11,6 +11,17 @@ under a top (`skip_predictor`) with thirteen SRAMs.
 
 Release 1.1 (left) and release 1.0 (right), each drawn 320 pixels wide, so not to one scale.
 
+**Release 1.2 is commit d29bc21: release 1.1 with the boundary flags ECO, signed off at both levels.** The decision
+record now carries `frame_start` (bit 15) and `row_end` (bit 22) (Skip Predictor Interface, section 7.1), made as a
+functional ECO on release 1.1's routed database: two AO21 cells beside the decision port registers of the two bits,
+no cell moved, 14 nets rerouted (Skip Predictor Specification, section 13). One `make signoff ECO=boundary_flags`
+from a fresh clone of that commit, with `build/` a link to an empty folder, rebuilt release 1.1's database, applied
+the ECO and gave SIGNOFF PASS at `sad_tile` and at `skip_predictor_boundary_flags` (the ECO's configuration, with
+its frozen check and goals), with `--record`, in 57 min 6 s, and every project check passes except the top's
+starting utilization, which stays listed. `make handoff ECO=boundary_flags` in the same clone built the views into
+`build/handoff_compact_boundary_flags/` in 80 s. That is the release 1.2 run; its record is Run record: the boundary
+flags ECO (1.2). The layout is release 1.1's (left picture) with the two cells added.
+
 **Release 1.1 is commit d0e05c8: the top in a compact L outline, signed off at both levels.** It lays out the same
 RTL, netlist and tile as release 1.0 in a 365.904 x 375.840 um outline, a box 20.7% smaller (Skip Predictor
 Specification, section 8.5). One `make signoff OUTLINE=compact` from a fresh clone of that commit, with `build/` a
@@ -31,6 +42,29 @@ The top's sign-off needs more memory than the machine's 47 GB when its rtl check
 check's proof model (19 GB) run side by side, as they do at any job count above one; with one job it would take
 about 400 minutes. Both release runs had a 32 GB swap file on the machine's disk for that reason (Run record:
 closure of both levels, section 4).
+
+## Release 1.2 against release 1.1
+
+Each figure names its run: the release 1.2 run (d29bc21) and the release 1.1 run (d0e05c8), by the sign-off
+command's whole run of the top unless another command is named. The counts of cells and nets come from the ECO's
+frozen check, which compares its final layout with release 1.1's routed DEF.
+
+| Figure | Release 1.1 (d0e05c8) | Release 1.2 (d29bc21) | Check |
+|---|---|---|---|
+| Cells added / removed / resized / moved | - | 2 / 0 / 0 / 0 (goals 2, 0, 0, 0) | frozen, goals |
+| Nets rerouted | - | 14 (goal at most 14): 8 of the change, 6 neighbours | frozen, goals |
+| Kept: ports, clock tree, placement, pins, pin order, outline | - | 0 changes each | frozen |
+| Die area | 137,521.4 um2 | 137,521.4 um2 (goal: release 1.1's) | goals |
+| Setup, SS / TT / FF | +72.1 / +218.6 / +267.6 ps | +72.1 / +218.6 / +267.6 ps | slack |
+| Hold, SS / TT / FF | +32.6 / +20.7 / +10.4 ps | +32.6 / +20.7 / +10.4 ps | slack |
+| Flat timing, SS / FF | +18.8 / +33.3, +261.3 / +11.3 ps | the same | `make skip_predictor.flat_timing` |
+| `dec_data[15]` setup / hold, SS | +174.5 / +134.5 ps (bit reserved) | +174.5 / +134.6 ps | `make eco.port_slack` |
+| `dec_data[22]` setup / hold, SS | +135.5 / +159.4 ps (bit reserved) | +134.8 / +160.1 ps | `make eco.port_slack` |
+| New fields' D pins, hold at FF | - | +97.3 and +78.2 ps (own loop), +155.6 and +123.2 ps (read enable) | ECO stage report |
+| Power, workload, TT | 246.5 mW | 246.5 mW | power |
+| Static IR drop, VDD / VSS | 1.502% / 1.499% | 1.502% / 1.499% | ir |
+| Scan chains | 17, 0 wrong bits | 17, same lengths, 0 wrong bits | `make skip_predictor.scan_sim` |
+| Hand-off LEF | - | byte for byte release 1.1's | `make handoff` |
 
 ## Release 1.1 against release 1.0
 
@@ -55,9 +89,12 @@ command's whole run of the top unless a project check is named.
 
 ## Targets and results
 
-The table gives each target of the requirements against the figures of both release runs, by the sign-off
-command's whole run at each level unless a project check is named. The tile is the same in both releases, and its
-sign-off in the release 1.1 run gave the same figures as in release 1.0.
+The table gives each target of the requirements against the figures of the release runs of 1.0 and 1.1, by the
+sign-off command's whole run at each level unless a project check is named. The tile is the same in every release,
+and its sign-off in the release 1.1 and 1.2 runs gave the same figures as in release 1.0. The release 1.2 run gave
+every figure of the release 1.1 column again (setup, hold, flat timing, loops, port clocks, SLVT 11.2% of 39,134
+cells, IR drop, power, latency, cycles per CTU, scan, reset, coverage and mutants with survivor 21, DRC on 282 of
+1,406 windows), with the ECO's changes of the table above.
 
 | Target | Specification | Release 1.0 (52d066a) | Release 1.1 (d0e05c8) | Check |
 |---|---|---|---|---|
@@ -87,6 +124,16 @@ sign-off in the release 1.1 run gave the same figures as in release 1.0.
 ## What is closed and what is open
 
 Closed:
+- Release 1.2: the boundary flags ECO is signed off by one `make signoff ECO=boundary_flags` from a fresh clone of
+  d29bc21, its frozen check and goals passing (2 cells added, none removed, resized or moved, 14 nets rerouted, die
+  area of release 1.1), equivalence proved against the patched RTL's synthesis, the patched bench checking both
+  flags on every record, and two faults that mask each flag again caught by it. Its plan was reviewed (findings
+  EC-1 to EC-16, Design Review, section 2). The ECO's RTL, model and bench changes are one patch,
+  `eco/boundary_flags.patch`, applied to copies in the build folder; releases 1.0 and 1.1 build from the files as
+  they were.
+- The hand-off SDC read-back compares the timed endpoints of each clock and the count of unconstrained endpoints
+  besides worst slack and TNS, and `make handoff_sdc_cases` sees it reject the tile's func SS file with one output
+  delay removed (7,086 endpoints against 7,087, slack unchanged).
 - Both levels are signed off in each outline by one `make signoff` from a fresh clone (release 1.0 at 52d066a,
   release 1.1 at d0e05c8 with `OUTLINE=compact`), with every own check passing but the listed utilization: flat
   timing at SS and FF with the loop report, the latency bound, scan shift through every chain at both levels, the
@@ -109,11 +156,11 @@ Closed:
   extraction against sign-off's (Integration Notes, sections 2 and 10). The differences of release 1.0's files at FF
   came from the reference register chosen at SS, and are gone.
 - Top mutant 6 is caught by the edges run (Run record: surviving mutants of the top, section 6.1).
-- CI (`.ci/run`) took 2 min 31 s (14 steps passed) in a fresh clone of adb0ea5 with an empty HOME, on the idle
-  machine (2 min 42 s at 425c6b2 beside one sign-off drc run of 4 jobs).
+- CI (`.ci/run`) took 3 min 41 s (16 steps passed, among them the ECO's patch, vectors and bench) in a fresh clone
+  of d29bc21 with an empty HOME, beside short timing sessions of 2 threads (2 min 31 s and 14 steps at adb0ea5).
 
 Open:
-- The top's starting utilization is 11.1% in release 1.0's final layout and 21.7% in release 1.1's, against the
+- The top's starting utilization is 11.1% in release 1.0's final layout and 21.7% in release 1.1's and 1.2's, against the
   specification's 52%, the one target missed in each. The twelve tiles, thirteen SRAMs and their pin channels set
   both outlines, and in the compact one the two middle channels that the operand bus needs hold more rows than 52%
   would allow; nothing was added to reach a size (Run record: a bound on the top's outline from macros; Run record:
@@ -128,8 +175,13 @@ Open:
   deck (Run record: the compact derivative of the top, section 5).
 - The top's sign-off needs the swap file described above on a 48 GB machine.
 - The tile is 30.5% below its planned size at the largest allowed C; nothing was padded.
-- The hand-off SDC files' read-back compares worst slack and total negative slack only, so a constraint dropped on
-  a path far from the worst would not show (Integration Notes, section 2).
+- The ECO lifts the router's layer rule from 42 untouched nets that miss their M4-M7 range by up to 0.32 um at
+  their pins, because the detailed route otherwise rerouted 65 nets that the ECO does not touch; their wires stay
+  as released, and the rule no longer stands in the ECO's database (Run record: the boundary flags ECO (1.2),
+  section 3).
+- The ECO's bench takes the expected flags and the expected record from the same lookup of the record's
+  descriptor; the model's records are a second source only on frames in the model's order (Run record: the
+  boundary flags ECO (1.2), section 8).
 - Surviving mutants that no test within the defined behaviour can catch: top 21, tile 5 and 109.
 - One `pip download` of a documentation package that the project does not import was run during the work on
   release 1.1, against the rule that a registry is asked only for packages that the project imports; nothing from
@@ -153,7 +205,9 @@ mutants run in its whole sign-off only: the model that their proofs build of the
 `make signoff` builds both levels from RTL to GDS, runs each level's whole sign-off with `--record`, and the
 project's own checks; it took about 82 minutes on 15 cores for release 1.0, and 62 minutes with `OUTLINE=compact`
 for release 1.1, alone on the machine, the top's sign-off with 6 jobs. `make handoff` then builds the hand-off views
-into `build/handoff/` (`build/handoff_compact/` with `OUTLINE=compact`). `OUTLINE=compact` builds the top in
+into `build/handoff/` (`build/handoff_compact/` with `OUTLINE=compact`). `ECO=boundary_flags` builds the compact
+top as released and then the ECO in `build/top_compact_boundary_flags/` (its patched sources under `source/`), and
+signs off and hands over the ECO's layout; it took 57 minutes for release 1.2. `OUTLINE=compact` builds the top in
 `build/top_compact/` with its own settings, floorplan and sign-off configuration, and shares the tile and the top's
 synthesis. Other targets: `make sad_tile.signoff`, `make skip_predictor.signoff`, `make skip_predictor.flat_timing`,
 `make skip_predictor.loop_report`, `make skip_predictor.clock_report`, `make skip_predictor.congestion_map`, `make
@@ -167,5 +221,5 @@ skip_predictor.bump_sites`, `make pictures`, and the stage targets listed in the
 - `doc/loop_report.rst` and `doc/loop_report_compact.rst`: the tiles' loops and interface paths by instance, in
   each outline, written by `make skip_predictor.loop_report` and copied here, each naming its run.
 - `doc/design_review.rst`: the review findings, their fixes and the runs that cover them.
-- `runs/`: the run table, `runs/signoff.csv` (written by both release runs) and a record of each run that decided
+- `runs/`: the run table, `runs/signoff.csv` (written by the release runs) and a record of each run that decided
   something.

@@ -166,8 +166,9 @@ The table compares release 1.1's run (d0e05c8) with the release 1.2 run.
    ``dec_data[22]`` setup / hold, FF    +305.2 / +64.0 ps                +304.9 / +64.3 ps
    ===================================  ===============================  ===============================
 
-The port figures come from ``make eco.port_slack ECO=boundary_flags`` on both databases of the release 1.2 run, one
-corner a session with the flow's extraction, against the decision output's budget. The stage's own reports give the
+The port figures come from ``make eco.port_slack ECO=boundary_flags`` (added at e3dd5f6) in the release 1.2 run's
+build folder, on both databases, one corner a session with the flow's extraction, against the decision output's
+budget. The stage's own reports give the
 new paths into the two registers: from the SRAM through A1, setup +595.1 and +597.4 ps and hold +148.6 and
 +146.2 ps (estimates, the SRAM's view being typical-only); from the read enable through A2, hold +155.6 and +123.2 ps
 at FF; the hold term's loop, hold +97.3 and +78.2 ps at FF.

@@ -339,4 +339,5 @@ order of frames of one column, one row, one CTU and an odd number of rows, the r
 changed paths and the frozen table, and found EC-1 to EC-16 above. The stage script had been tried on a copy of
 release 1.1's database before the review, and that trial gave the bound of EC-14. A frozen check and a partial
 sign-off of that trial (logic, layout and timing checks) also ran before the review's findings were in. The
-findings were fixed before the release run of the ECO.
+findings were fixed before the release run of the ECO, ``make signoff ECO=boundary_flags`` in a fresh clone of
+commit d29bc21 (the release 1.2 run named in the table), in which every check named there passed.

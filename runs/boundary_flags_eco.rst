@@ -215,8 +215,20 @@ Weaknesses of the bench:
 - A record is matched to its CTU by its position in the vector files, which follow the model's issue order.
 - A failing run stops after ten errors, so later records of a mutant run are not reached.
 
-9. Open items
-=============
+9. The frozen releases
+======================
+
+The ECO changed no file that releases 1.0 and 1.1 build from but the sign-off configurations, whose design file
+line moved from the shared settings into each outline's configuration. ``make -n signoff handoff`` printed the
+same commands before and after the ECO's flow for both outlines, but for one line break. The release 1.2 run
+rebuilt release 1.1's final DEF and netlist with the same checksums as the release 1.1 run's. ``make signoff`` in a
+fresh clone of 725a153 gave SIGNOFF PASS at both levels of release 1.0 in 86 min 6 s, with its figures (top setup
++73.5 ps and hold +12.0 ps, flat +18.8 and +33.3 ps at SS, +239.2 and +11.7 ps at FF) and its rows of
+``runs/signoff.csv`` written unchanged. Release 1.1's own sign-off configuration passed its lock and design checks
+after the change and was not run whole again.
+
+10. Open items
+==============
 
 - The top's cells fill 21.7% of the free area, against the starting 52%, as in release 1.1. The miss stays listed
   under ``utilization`` in ``signoff/pending``.

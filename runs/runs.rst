@@ -85,4 +85,6 @@ between e913ef7 and 0135635 and not committed.
    d29bc21     tile      sign-off, PASS  +6.1      0         +13.0    -         0     3,046       boundary_flags_eco
    d29bc21     flags     ECO             +64.0     0         +11.3    -         0     -           boundary_flags_eco
    d29bc21     flags     sign-off, PASS  +72.1     0         +10.4    -         0     5,107       boundary_flags_eco
+   725a153     tile      sign-off, PASS  +6.1      0         +13.0    -         0     3,046       boundary_flags_eco
+   725a153     top       sign-off, PASS  +73.5     0         +12.0    -         0     5,306       boundary_flags_eco
    ==========  ========  ==============  ========  ========  =======  ========  ====  ==========  ===================

@@ -36,7 +36,11 @@ one `make signoff` from a fresh clone of that commit, with the same one target m
 closure of both levels (the release run, 52d066a). `make signoff` and `make handoff` with no variable still build
 the released outline: in a fresh clone of 7528864 they gave SIGNOFF PASS at both levels in 80 min 27 s, with the
 figures of release 1.0 and its rows of `runs/signoff.csv` written unchanged, and the hand-off SDC figures of
-Integration Notes, section 2.
+Integration Notes, section 2. With the ECO's flow in place, `make signoff` in a fresh clone of 725a153 again gave
+SIGNOFF PASS at both levels (86 min 6 s), release 1.0's figures (top setup +73.5 ps, hold +12.0 ps, flat +18.8 and
++33.3 ps at SS) and its rows of `runs/signoff.csv` unchanged. Release 1.1 still builds too: the release 1.2 run
+rebuilt its final DEF and netlist byte for byte as the release 1.1 run had them, and that DEF is the frozen check's
+start.
 
 The top's sign-off needs more memory than the machine's 47 GB when its rtl check's reader (21 GB) and its mutation
 check's proof model (19 GB) run side by side, as they do at any job count above one; with one job it would take

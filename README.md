@@ -160,8 +160,9 @@ Closed:
   extraction against sign-off's (Integration Notes, sections 2 and 10). The differences of release 1.0's files at FF
   came from the reference register chosen at SS, and are gone.
 - Top mutant 6 is caught by the edges run (Run record: surviving mutants of the top, section 6.1).
-- CI (`.ci/run`) took 3 min 41 s (16 steps passed, among them the ECO's patch, vectors and bench) in a fresh clone
-  of d29bc21 with an empty HOME, beside short timing sessions of 2 threads (2 min 31 s and 14 steps at adb0ea5).
+- CI (`.ci/run`) took 3 min 2 s (16 steps passed, among them the ECO's patch, vectors and bench) in a fresh clone
+  of 710c935 with an empty HOME, alone on the machine (3 min 41 s at d29bc21 beside short timing sessions; 2 min 31
+  s and 14 steps at adb0ea5).
 
 Open:
 - The top's starting utilization is 11.1% in release 1.0's final layout and 21.7% in release 1.1's and 1.2's, against the

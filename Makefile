@@ -41,6 +41,7 @@ TILE_RTL      := rtl/skip_pkg.sv rtl/clock_gate.sv rtl/sad_lane.sv rtl/quadrant_
                  rtl/candidate_minimum.sv rtl/best_select.sv rtl/predictor_capture.sv rtl/sad_tile.sv
 TILE_SDC      := constraints/sad_tile.func.sdc
 TILE_SETTINGS := flow/sad_tile.tcl
+TILE_CONFIG   := signoff/sad_tile_fast.toml
 TILE_NETLIST  := $(TILE_BUILD)/synth/$(TILE).v
 TILE_DEF      := $(TILE_BUILD)/$(TILE).placed.def
 TILE_VIEWS    := $(TILE_BUILD)/views/$(TILE).lef $(foreach corner,SS TT FF,$(TILE_BUILD)/views/$(TILE)_$(corner).lib)
@@ -136,7 +137,7 @@ sad_tile.equivalence: $(TILE_BUILD)/equivalence/passed
 
 # Constraints and taps of the placed tile, by the sign-off command
 sad_tile.early: $(TILE_DEF)
-	signoff run signoff/$(TILE).toml --early $(TILE_DEF) -j $(THREADS)
+	signoff run $(TILE_CONFIG) --early $(TILE_DEF) -j $(THREADS)
 
 # Project checks
 sad_tile.checks: $(TILE_NETLIST) $(TILE_DEF)
@@ -155,41 +156,19 @@ include flow/sad_tile.backend.mk
 # the SRAMs by their views.
 TOP            := skip_predictor
 
-# The outline of the top: the released one by default, or a derivative named
-# by OUTLINE, with its own settings, floorplan and pin scripts, sign-off
-# configuration and build folder. The tile is the same in both.
-#
-# ECO names a change made on the routed compact top after its release: its
-# patch in eco/, its stage script, sign-off configuration and build folder.
-# The compact top is built as released and the ECO's layout is the one that
-# the checks and the sign-off judge.
-ECO ?=
-ifneq ($(ECO),)
-OUTLINE ?= compact
-endif
-OUTLINE ?= released
-ifeq ($(OUTLINE),released)
-TOP_BUILD      := build/top
-TOP_SETTINGS   := flow/skip_predictor.tcl
-TOP_FLOORPLAN  := flow/skip_predictor.floorplan.tcl
-TOP_PINS       := flow/skip_predictor.pins.tcl
-TOP_CONFIG     := signoff/skip_predictor.toml
-TOP_EXTRA_ENV  :=
-else ifeq ($(OUTLINE),compact)
+# The top is built in the compact outline (Skip Predictor Specification,
+# section 8.5), the only one that this revision builds. Earlier releases and
+# outlines rebuild from their own commits (Releases).
 TOP_BUILD      := build/top_compact
 TOP_SETTINGS   := flow/skip_predictor_compact.tcl
 TOP_FLOORPLAN  := flow/skip_predictor_compact.floorplan.tcl
 TOP_PINS       := flow/skip_predictor.pins.tcl
-TOP_CONFIG     := signoff/skip_predictor_compact.toml
+TOP_CONFIG     := signoff/skip_predictor_fast.toml
 TOP_EXTRA_ENV  := SETTINGS=$(TOP_SETTINGS)
-else
-$(error OUTLINE is released or compact, not $(OUTLINE))
-endif
 TOP_RTL        := rtl/skip_pkg.sv $(filter-out rtl/skip_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_SDC        := constraints/skip_predictor.func.sdc
 TOP_SDC_PARTS  := $(SDC_PARTS) constraints/skip_predictor.crossings.sdc
-# Synthesis is the same for every outline and stays in the released build
-# folder.
+# Synthesis has a build folder of its own.
 TOP_SYNTH      := build/top
 TOP_NETLIST    := $(TOP_SYNTH)/synth/$(TOP).v
 TOP_DEF        := $(TOP_BUILD)/$(TOP).placed.def
@@ -202,17 +181,9 @@ TOP_ENV        := LEVEL=$(TOP) $(TOP_EXTRA_ENV) BUILD_DIR=$(TOP_BUILD) SDC_FILE=
                   MACRO_LEFS='$(TOP_MACRO_LEFS)' \
                   MACRO_LIBS='$(TILE_BUILD)/views/$(TILE)_{CORNER}.lib $(foreach sram,$(TOP_SRAMS),$(KIT_LIB_DIR)/$(sram).lib)'
 
-# The layout that the checks, views and sign-off judge: the top's own, or the
-# ECO's
-ifeq ($(ECO),)
+# The layout that the checks, views and sign-off judge
 TOP_SIGNED        := $(TOP_BUILD)
 TOP_SIGNED_CONFIG := $(TOP_CONFIG)
-else ifeq ($(OUTLINE),compact)
-TOP_SIGNED        := $(TOP_BUILD)_$(ECO)
-TOP_SIGNED_CONFIG := signoff/$(TOP)_$(ECO).toml
-else
-$(error an ECO is made on the compact top, not on the $(OUTLINE) outline)
-endif
 TOP_SIGNED_ENV := $(subst BUILD_DIR=$(TOP_BUILD) ,BUILD_DIR=$(TOP_SIGNED) ,$(TOP_ENV))
 
 .PHONY: skip_predictor.synth skip_predictor.floorplan skip_predictor.scan skip_predictor.grid skip_predictor.place \
@@ -274,11 +245,6 @@ $(TOP_DEF): $(TOP_BUILD)/hash/place.sha
 # Clock tree to GDS
 include flow/skip_predictor.backend.mk
 
-# The ECO on the routed compact top
-ifneq ($(ECO),)
-include flow/eco.mk
-endif
-
 # Latency, scan shift and reset checks beyond sign-off
 include flow/skip_predictor.checks.mk
 
@@ -298,14 +264,14 @@ skip_predictor.early: $(TOP_DEF)
 TOP_LEF_OPTIONS := $(addprefix --lef ,$(TOP_MACRO_LEFS))
 
 # Each check runs, and the target fails after the last if any failed. A miss
-# listed in signoff/pending under a key without a colon shows as OPEN.
+# listed in tb/pending under a key without a colon shows as OPEN.
 define top_checks
 	@status=0; \
 	python3 scripts/check_slvt_share.py --netlist $(1) --def $(2) || status=1; \
 	python3 scripts/check_utilization.py --settings $(TOP_SETTINGS) --def $(2) $(TOP_LEF_OPTIONS) \
-	    --pending signoff/pending || status=1; \
+	    --pending tb/pending || status=1; \
 	python3 scripts/check_floorplan.py --settings $(TOP_SETTINGS) --def $(2) --scan-chains $(TOP_BUILD)/scan_chains.tsv \
-	    $(TOP_LEF_OPTIONS) --pending signoff/pending || status=1; \
+	    $(TOP_LEF_OPTIONS) --pending tb/pending || status=1; \
 	exit $$status
 endef
 

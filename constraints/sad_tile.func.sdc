@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 set constraints_dir [file dirname [file normalize [info script]]]
-set period          943
+set period          833
 
 # ---------------------------------------------------------------------------
 # Core clock
@@ -38,13 +38,22 @@ source [file join $constraints_dir ocv.sdc]
 # straight from a register, so the tile needs only a buffer and a short wire
 # on each side. The top keeps three quarters of the period for the operand
 # broadcast and the result reduction across the channels.
+#
+# op_valid alone drives a clock gate's enable, the operand gate's, which sits
+# at the root of the tile's tree and is clocked about 110 ps ahead of the
+# registers' mean arrival, and whose setup time is about 63 ps. It gets 65% of
+# the period, 541 ps, from the top; the top's timing sees the real arc through
+# the tile's timing model.
 source /opt/signoff/sdc.tcl
-set outside    [at_mean_arrival clk]
-set top_share  [expr {0.75 * $period}]
+set outside     [at_mean_arrival clk]
+set top_share   [expr {0.75 * $period}]
+set valid_share 541
 
 # Operand broadcast
-set_input_delay {*}$outside -max $top_share [get_ports {op_valid op_row_first op_row_last op_ctu_first op_ctu_last}]
-set_input_delay {*}$outside -min 0          [get_ports {op_valid op_row_first op_row_last op_ctu_first op_ctu_last}]
+set_input_delay {*}$outside -max $valid_share [get_ports op_valid]
+set_input_delay {*}$outside -min 0            [get_ports op_valid]
+set_input_delay {*}$outside -max $top_share [get_ports {op_row_first op_row_last op_ctu_first op_ctu_last}]
+set_input_delay {*}$outside -min 0          [get_ports {op_row_first op_row_last op_ctu_first op_ctu_last}]
 set_input_delay {*}$outside -max $top_share [get_ports {op_ref op_cur}]
 set_input_delay {*}$outside -min 0          [get_ports {op_ref op_cur}]
 

@@ -10,7 +10,7 @@
 # rst_n and presetn are asynchronous and enter two-stage synchronizers, whose
 # first stage may go metastable but must settle within one core period at
 # speed; that bound holds in every mode.
-set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # No hold check on the reset pins, which follow no clock
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
@@ -50,17 +50,17 @@ set status_ack         [registers $status_crossing/acknowledge*]
 set status_ack_in      [registers $status_crossing/u_acknowledge_sync/stage_first*]
 
 # Configuration request into the core's synchronizer
-set_max_delay 943 -ignore_clock_latency -from $config_request -to $config_request_in
+set_max_delay 833 -ignore_clock_latency -from $config_request -to $config_request_in
 # Configuration bundle, held by the register file while the core captures it
-set_max_delay 943 -ignore_clock_latency -from $config_held -to $config_bundle
+set_max_delay 833 -ignore_clock_latency -from $config_held -to $config_bundle
 # Configuration acknowledge back into the register file's synchronizer
-set_max_delay 943 -ignore_clock_latency -from $config_ack -to $config_ack_in
+set_max_delay 833 -ignore_clock_latency -from $config_ack -to $config_ack_in
 # Status request into the register file's synchronizer
-set_max_delay 943 -ignore_clock_latency -from $status_request -to $status_request_in
+set_max_delay 833 -ignore_clock_latency -from $status_request -to $status_request_in
 # Status bundle, held by the core while the register file captures it
-set_max_delay 943 -ignore_clock_latency -from $status_held -to $status_bundle
+set_max_delay 833 -ignore_clock_latency -from $status_held -to $status_bundle
 # Status acknowledge back into the core's synchronizer
-set_max_delay 943 -ignore_clock_latency -from $status_ack -to $status_ack_in
+set_max_delay 833 -ignore_clock_latency -from $status_ack -to $status_ack_in
 
 # No hold check on the configuration request, whose clocks have no phase
 set_false_path -hold -from $config_request -to $config_request_in

@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 set constraints_dir [file dirname [file normalize [info script]]]
-set core_period     943
+set core_period     833
 set config_period   5000
 
 # ---------------------------------------------------------------------------
@@ -45,21 +45,21 @@ set core   [at_mean_arrival clk]
 set config [at_mean_arrival pclk]
 
 # Pixel stream and CTU descriptor, west edge
-set_input_delay  {*}$core -max 377 [get_ports {pix_tdata pix_tvalid pix_tlast desc_data desc_valid}]
+set_input_delay  {*}$core -max 333 [get_ports {pix_tdata pix_tvalid pix_tlast desc_data desc_valid}]
 set_input_delay  {*}$core -min 0   [get_ports {pix_tdata pix_tvalid pix_tlast desc_data desc_valid}]
-set_output_delay {*}$core -max 377 [get_ports {pix_tready desc_ready}]
+set_output_delay {*}$core -max 333 [get_ports {pix_tready desc_ready}]
 set_output_delay {*}$core -min 0   [get_ports {pix_tready desc_ready}]
 
 # Decisions and check results, south edge
-set_input_delay  {*}$core -max 472 [get_ports {dec_ready chk_data chk_valid}]
+set_input_delay  {*}$core -max 417 [get_ports {dec_ready chk_data chk_valid}]
 set_input_delay  {*}$core -min 0   [get_ports {dec_ready chk_data chk_valid}]
-set_output_delay {*}$core -max 472 [get_ports {dec_data dec_valid chk_ready}]
+set_output_delay {*}$core -max 417 [get_ports {dec_data dec_valid chk_ready}]
 set_output_delay {*}$core -min 0   [get_ports {dec_data dec_valid chk_ready}]
 
 # Rate control, notch edges
-set_input_delay  {*}$core -max 330 [get_ports rc_scale]
+set_input_delay  {*}$core -max 292 [get_ports rc_scale]
 set_input_delay  {*}$core -min 0   [get_ports rc_scale]
-set_output_delay {*}$core -max 330 [get_ports {rc_frame_start rc_stat_*}]
+set_output_delay {*}$core -max 292 [get_ports {rc_frame_start rc_stat_*}]
 set_output_delay {*}$core -min 0   [get_ports {rc_frame_start rc_stat_*}]
 
 # APB3 on the configuration clock, west edge
@@ -76,13 +76,13 @@ for {set chain 0} {$chain < 16} {incr chain} {
     lappend core_scan_in  "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay  {*}$core   -max 330 [get_ports $core_scan_in]
+set_input_delay  {*}$core   -max 292 [get_ports $core_scan_in]
 set_input_delay  {*}$core   -min 0   [get_ports $core_scan_in]
-set_output_delay {*}$core   -max 330 [get_ports $core_scan_out]
+set_output_delay {*}$core   -max 292 [get_ports $core_scan_out]
 set_output_delay {*}$core   -min 0   [get_ports $core_scan_out]
-set_input_delay  {*}$config -max 330 [get_ports {scan_in[16]}]
+set_input_delay  {*}$config -max 292 [get_ports {scan_in[16]}]
 set_input_delay  {*}$config -min 0   [get_ports {scan_in[16]}]
-set_output_delay {*}$config -max 330 [get_ports {scan_out[16]}]
+set_output_delay {*}$config -max 292 [get_ports {scan_out[16]}]
 set_output_delay {*}$config -min 0   [get_ports {scan_out[16]}]
 
 # ---------------------------------------------------------------------------
@@ -93,9 +93,9 @@ set_output_delay {*}$config -min 0   [get_ports {scan_out[16]}]
 # counts. The budget counts from the clock's edge, not from the registers'
 # mean arrival: the bound ignores clock latency, and a reference pin would
 # add the whole tree's latency to it.
-set_input_delay  -clock clk  -max 330 [get_ports rst_n]
+set_input_delay  -clock clk  -max 292 [get_ports rst_n]
 set_input_delay  -clock clk  -min 0   [get_ports rst_n]
-set_input_delay  -clock pclk -max 330 [get_ports presetn]
+set_input_delay  -clock pclk -max 292 [get_ports presetn]
 set_input_delay  -clock pclk -min 0   [get_ports presetn]
 
 # Bounds of the asynchronous inputs and of the crossings, alike in every mode

@@ -3,7 +3,7 @@
   "files": ["rtl/skip_pkg.sv", "rtl/clock_gate.sv", "rtl/sad_lane.sv", "rtl/quadrant_accumulators.sv",
             "rtl/candidate_minimum.sv", "rtl/best_select.sv", "rtl/predictor_capture.sv", "rtl/sad_tile.sv"],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.943, "target_ns": 0.943}],
+  "clocks": [{"port": "clk", "period_ns": 0.833, "target_ns": 0.833}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {"top": "sad_tile_tb",
             "files": ["tb/models/icg_cell.sv", "tb/sad_tile_tb.sv"],

@@ -11,7 +11,7 @@
             "rtl/threshold_controller.sv", "rtl/config_crossing.sv", "rtl/status_crossing.sv",
             "rtl/register_file.sv", "rtl/skip_control.sv", "rtl/skip_predictor.sv"],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
+  "clocks": [{"port": "clk", "period_ns": 0.833, "target_ns": 0.833},
              {"port": "pclk", "period_ns": 5.0, "target_ns": 5.0}],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
@@ -26,7 +26,7 @@
   "model": "model/skip_model.py",
   "macros": ["sad_tile", "fakeram_256x128", "fakeram7_64x256", "fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/skip_predictor.tcl", "sdc": ["constraints/skip_predictor.func.sdc"]},
+  "flow": {"config": "flow/skip_predictor_compact.tcl", "sdc": ["constraints/skip_predictor.func.sdc"]},
   "goal": {"figure": "bench_cycles_per_ctu", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

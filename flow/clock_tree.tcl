@@ -32,7 +32,7 @@ set_propagated_clock [all_clocks]
 
 # Hold is left for the stage that sees the fast corner.
 estimate_parasitics -placement
-repair_timing -setup -max_utilization $place_max_utilization
+repair_timing -setup -setup_margin $setup_margin -max_utilization $place_max_utilization
 
 # The tree's buffers took sites beside the scan enable's tree, whose limits
 # are repaired again with the enable free.

@@ -41,6 +41,12 @@ set core_area   [expr {$cell_area * 100.0 / $floorplan_utilization}]
 set sites       [expr {int(floor(($floorplan_pin_edge - 2 * $floorplan_core_space) / $site_width + 1e-6))}]
 set rows        [expr {2 * int(ceil($core_area / ($sites * $site_width) / $row_height / 2))}]
 
+# A level whose outline is fixed names its rows, and the area then only
+# reports the utilization.
+if {[info exists floorplan_rows]} {
+    set rows $floorplan_rows
+}
+
 initialize_rows $rows $sites $floorplan_core_space $floorplan_site
 source $kit_dir/openRoad/make_tracks.tcl
 align_tracks_to_rows

@@ -27,7 +27,7 @@ global_route -allow_congestion -congestion_report_file $report_dir/7_groute_firs
 estimate_parasitics -global_routing
 report_corners 7_before_repair
 repair_design_scan_free
-repair_timing -hold_margin $hold_margin -max_utilization $place_max_utilization
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -max_utilization $place_max_utilization
 detailed_placement
 check_placement -verbose
 connect_supply

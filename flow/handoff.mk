@@ -3,7 +3,7 @@
 # Hand-off views and the whole sign-off of both levels
 # ----------------------------------------------------------------------------
 
-HANDOFF_DIR  := $(if $(filter released,$(OUTLINE)),build/handoff,build/handoff_$(OUTLINE))$(if $(ECO),_$(ECO))
+HANDOFF_DIR  := build/handoff
 HANDOFF_SDCS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(TILE_BUILD)/handoff_sdc/$(TILE).$(mode).$(corner).sdc \
                                                               $(TOP_SIGNED)/handoff_sdc/$(TOP).$(mode).$(corner).sdc))
 LOOP_REPORT  := $(TOP_FLAT_DIR)/loop_report.rst
@@ -86,7 +86,7 @@ skip_predictor.loop_report: $(LOOP_REPORT)
 
 $(LOOP_REPORT): skip_predictor.flat_timing scripts/loop_report.py
 	python3 scripts/loop_report.py $(TOP_FLAT_DIR)/flat_SS.txt --run "$$(git rev-parse --short HEAD)" \
-	    --outline $(OUTLINE) --output $@
+	    --outline compact --output $@
 
 # Every case under tests/cases/loop_report is a bad report, which the
 # generator must reject by its own message and without writing a table.

@@ -117,5 +117,5 @@ sad_tile.final_checks: sad_tile.scan_sim sad_tile.reset_sim sad_tile.clock_repor
 .PHONY: sad_tile.signoff
 
 sad_tile.signoff: sad_tile.backend
-	signoff run signoff/$(TILE).toml --out build/signoff/$(TILE) -j $(THREADS) --record
+	signoff run $(TILE_CONFIG) --out build/signoff/$(notdir $(basename $(TILE_CONFIG))) -j $(THREADS) --record
 	$(MAKE) sad_tile.final_checks

@@ -14,6 +14,10 @@
 # still takes every pin at every second M5 track at C = 10.
 set floorplan_utilization   58
 set floorplan_pin_edge      62.0
+
+# The outline of the 1.06 GHz grade, 61.992 x 82.080 um, stays in the 1.2 GHz
+# grade, whose netlist is about 1% larger: 296 rows.
+set floorplan_rows          296
 set floorplan_core_space    1.08
 set floorplan_site          asap7sc7p5t
 
@@ -76,6 +80,11 @@ set scan_not_last           {}
 
 set place_density           0.66
 set place_max_utilization   68
+
+# Setup slack that every repair aims for, from the tree on. The tile's paths
+# read worse in the flat timing across the top than alone, and the 1.2 GHz
+# grade's first trial left every repaired path at about +0.2 ps.
+set setup_margin            15
 
 # ---------------------------------------------------------------------------
 # Clock tree

@@ -9,7 +9,7 @@ TOP_FINAL_DEF := $(TOP_FINAL_DIR)/$(TOP).def
 TOP_FINAL_V   := $(TOP_FINAL_DIR)/$(TOP).v
 TOP_GDS       := $(TOP_FINAL_DIR)/$(TOP).gds
 
-# The final files of the layout that is judged, the ECO's where there is one
+# The final files of the layout that is judged
 TOP_SIGNED_DEF := $(TOP_SIGNED)/final/$(TOP).def
 TOP_SIGNED_V   := $(TOP_SIGNED)/final/$(TOP).v
 TOP_SIGNED_GDS := $(TOP_SIGNED)/final/$(TOP).gds

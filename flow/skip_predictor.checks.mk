@@ -72,17 +72,12 @@ skip_predictor.reset_sim: $(TOP_CHECK_NETLIST) $(TILE_FINAL_V)
 # ---------------------------------------------------------------------------
 
 # Sign-off's supply sources, derived from the mesh in BUMP_SITES_DEF and
-# compared with the committed table: the [power] section of the released
-# configuration, or the derivative's generated fragment. The fragment is
-# written to BUMP_SITES_OUT, so that naming the committed fragment there
-# regenerates it.
+# compared with the committed table, the outline's generated fragment. The
+# fragment is written to BUMP_SITES_OUT, so that naming the committed
+# fragment there regenerates it.
 BUMP_SITES_DEF   ?= $(TOP_DEF)
 BUMP_SITES_OUT   ?= $(TOP_CHECKS)/bump_sites/$(notdir $(basename $(TOP_CONFIG))).power.toml
-ifeq ($(OUTLINE),compact)
 BUMP_SITES_TABLE ?= signoff/skip_predictor_compact.power.toml
-else
-BUMP_SITES_TABLE ?= $(TOP_CONFIG)
-endif
 
 skip_predictor.bump_sites: $(BUMP_SITES_DEF) scripts/bump_sites.py
 	@mkdir -p $(dir $(BUMP_SITES_OUT))

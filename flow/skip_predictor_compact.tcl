@@ -177,6 +177,9 @@ set place_density           0.45
 # in the released outline.
 set place_max_utilization   80
 
+# Setup slack that every repair aims for, from the tree on
+set setup_margin            0
+
 # Most of the top's nets cross slots, so the placer keeps the netlist as it
 # is and the design is buffered and repaired for setup once it stands.
 set place_repair_timing     1

@@ -133,11 +133,13 @@ class SearchResult:
 class Decision:
     ctu_x: int
     ctu_y: int
+    frame_start: bool
     check: bool
     skip: bool
     pred_valid: bool
     frame_end: bool
     frame_tag: int
+    row_end: bool
     classes: Tuple[int, int, int, int]
     best_dx: int
     best_dy: int
@@ -147,11 +149,13 @@ class Decision:
         class_bits = sum((c & 3) << (2 * q) for q, c in enumerate(self.classes))
         return ((self.ctu_x & 0x7F)
                 | (self.ctu_y & 0x7F) << 8
+                | int(self.frame_start) << 15
                 | int(self.check) << 16
                 | int(self.skip) << 17
                 | int(self.pred_valid) << 18
                 | int(self.frame_end) << 19
                 | (self.frame_tag & 3) << 20
+                | int(self.row_end) << 22
                 | class_bits << 24
                 | (self.best_dx & 0x7F) << 32
                 | (self.best_dy & 0x3F) << 40
@@ -416,9 +420,10 @@ class SkipPredictor:
                     frame.misses += 1
             frame_end = descriptor.last_row and descriptor.row_end
             frame.end_issued |= frame_end
-            records.append((Decision(ctu_x=x, ctu_y=y, check=check, skip=skip,
-                                     pred_valid=result.pred_valid, frame_end=frame_end,
-                                     frame_tag=frame.tag, classes=classes,
+            records.append((Decision(ctu_x=x, ctu_y=y, frame_start=descriptor.frame_start,
+                                     check=check, skip=skip, pred_valid=result.pred_valid,
+                                     frame_end=frame_end, frame_tag=frame.tag,
+                                     row_end=descriptor.row_end, classes=classes,
                                      best_dx=result.best_dx, best_dy=result.best_dy,
                                      best_sad=result.best_sad), result))
         return records

@@ -142,8 +142,9 @@ module skip_classifier (
   // ---------------------------------------------------------------------------
   // Record register
   // ---------------------------------------------------------------------------
-  // Bits 15, 22 and 23 are reserved in the issued record. In the buffer they
-  // carry the frame start, row end and last row flags for the scheduler.
+  // Bit 23 is reserved in the issued record. In the buffer it carries the
+  // last row flag for the scheduler, beside the frame start and row end
+  // flags that the record also issues.
   always_ff @(posedge clk) begin
     record_valid <= core_reset_n & result_valid;
   end

@@ -50,7 +50,7 @@ module wavefront_scheduler (
   localparam int          BIT_TAG         = 20;
   localparam int          BIT_ROW_END     = 22;
   localparam int          BIT_LAST_ROW    = 23;
-  localparam logic [63:0] ISSUE_MASK      = 64'hFFFF_3F7F_FF3E_7F7F;
+  localparam logic [63:0] ISSUE_MASK      = 64'hFFFF_3F7F_FF7E_FF7F;
 
   logic [7:0]   grant_address;
   logic [255:0] busy;

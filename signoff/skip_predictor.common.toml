@@ -1,10 +1,9 @@
 # ----------------------------------------------------------------------------
 # skip_predictor.common.toml
-# Sign-off settings shared by every outline of the top
+# Sign-off settings of the top that do not depend on its outline or grade
 # ----------------------------------------------------------------------------
 
-# The design file stands in each outline's own configuration, since an ECO
-# names patched copies of the sources.
+# The design file stands in the grade's own configuration.
 patience = 4
 
 # ---------------------------------------------------------------------------

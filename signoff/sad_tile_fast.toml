@@ -1,9 +1,9 @@
 # ----------------------------------------------------------------------------
-# sad_tile.toml
-# Sign-off configuration of the SAD tile
+# sad_tile_fast.toml
+# Sign-off configuration of the SAD tile, 1.2 GHz grade
 # ----------------------------------------------------------------------------
 
-include = "signoff/sad_tile.limits.toml"
+include = "signoff/sad_tile_fast.limits.toml"
 design  = "designs/sad_tile.json"
 
 [files]
@@ -29,11 +29,18 @@ sdc  = ["constraints/sad_tile.shift.sdc"]
 
 # Every input is registered at the tile's edge and every output leaves a
 # register, so the tile keeps a quarter of the period and the top the rest.
+# op_valid, which drives the operand gate's enable at the root of the tile's
+# tree, gets 65% of the period from the top.
+[[timing.port]]
+name      = ["op_valid"]
+modes     = ["func"]
+input_ns  = [0.0, 0.541]
+
 [[timing.port]]
 name      = ["*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.707]
-output_ns = [0.0, 0.707]
+input_ns  = [0.0, 0.625]
+output_ns = [0.0, 0.625]
 
 [[timing.port]]
 name      = ["*"]

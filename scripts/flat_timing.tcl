@@ -97,6 +97,26 @@ set misses     {}
 line [format "flat %s: setup %.1f ps, hold %.1f ps, tns %.1f ps" $corner $flat_setup $flat_hold \
           [total_negative_slack -max]]
 
+# The worst path of each kind is named, so that its cause can be read: its
+# start and end points and the tile instance that each lies in, if any.
+proc tile_of {name} {
+    if {[regexp {^(u_tile_\d+)/} $name -> tile]} {
+        return $tile
+    }
+    return top
+}
+foreach {kind delay} {setup max hold min} {
+    set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+        error "no $kind path in the design"
+    }
+    set path  [lindex $paths 0]
+    set start [get_full_name [get_property $path startpoint]]
+    set end   [get_full_name [get_property $path endpoint]]
+    line [format "worst %s path %s: %.1f ps, %s (%s) -> %s (%s)" $kind $corner [get_property $path slack] \
+              $start [tile_of $start] $end [tile_of $end]]
+}
+
 # ---------------------------------------------------------------------------
 # Interfaces of each tile
 # ---------------------------------------------------------------------------

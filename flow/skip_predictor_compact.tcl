@@ -258,8 +258,11 @@ set hold_margin             10
 # with free tracks, routed clean; the route of 8 edges on 17.28 um channels
 # kept about 130 shorts on M6 over the tiles (Run record: the compact
 # derivative of the top). The count does not foretell detailed routing here,
-# so the bound only stops a route that is plainly short of tracks.
-set groute_overflow_bound   30
+# so the bound only stops a route that is plainly short of tracks. At 833 ps
+# the hold repair's buffers add to the same places: a route with 62 tracks
+# over routed clean, and one with 90, whose netlist still had one rotation
+# register for both legs, kept 110 violations after 18 rounds.
+set groute_overflow_bound   75
 set groute_adjustments      {M2 0.15 M3 0.10 M4 0.15 M5 0.10 M6 0.0 M7 0.0}
 
 # ---------------------------------------------------------------------------

@@ -60,7 +60,8 @@ module search_sequencer
   output logic                                     operand_ctu_first,
   output logic                                     operand_ctu_last,
   output logic                                     operand_upper,
-  output logic [WINDOW_COLUMNS*WINDOW_BANKS-1:0]   rotation,
+  output logic [WINDOW_COLUMNS*WINDOW_BANKS-1:0]   rotation_north,
+  output logic [WINDOW_COLUMNS*WINDOW_BANKS-1:0]   rotation_east,
   output logic [TILES-1:0]                         pred_valid,
   output logic [CANDIDATE_BITS-1:0]                pred_candidate,
   output logic [ROUND_BITS-1:0]                    pred_round,
@@ -289,13 +290,17 @@ module search_sequencer
     end
   end
 
-  // Window column k comes from bank base + k
+  // Window column k comes from bank base + k. Each leg's rotation select has
+  // its own copy of the register, placed by that leg's entry, because one
+  // copy drove 128 selects per bit in both legs and missed 833 ps by its
+  // buffer trees alone.
   always_ff @(posedge clk) begin
     if (row_valid) begin
       operand_upper  <= block_row[0];
       for (int k = 0; k < WINDOW_COLUMNS; k++) begin
         for (int b = 0; b < WINDOW_BANKS; b++) begin
-          rotation[WINDOW_BANKS*k + b] <= (((int'(search_base_bank) + k) % WINDOW_BANKS) == b);
+          rotation_north[WINDOW_BANKS*k + b] <= (((int'(search_base_bank) + k) % WINDOW_BANKS) == b);
+          rotation_east[WINDOW_BANKS*k + b]  <= (((int'(search_base_bank) + k) % WINDOW_BANKS) == b);
         end
       end
       pred_valid     <= search_pred_valid;

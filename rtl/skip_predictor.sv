@@ -119,11 +119,13 @@ module skip_predictor
   logic                                     operand_ctu_first;
   logic                                     operand_ctu_last;
   logic                                     operand_upper;
-  logic [WINDOW_COLUMNS*WINDOW_BANKS-1:0]   rotation;
+  logic [WINDOW_COLUMNS*WINDOW_BANKS-1:0]   rotation_north;
+  logic [WINDOW_COLUMNS*WINDOW_BANKS-1:0]   rotation_east;
   logic [TILES-1:0]                         pred_valid;
   logic [CANDIDATE_BITS-1:0]                pred_candidate;
   logic [ROUND_BITS-1:0]                    pred_round;
-  logic [8*WINDOW_PIXELS-1:0]               window_row;
+  logic [8*WINDOW_PIXELS-1:0]               window_north;
+  logic [8*WINDOW_PIXELS-1:0]               window_east;
   logic [127:0]                             block_row;
 
   logic                                     north_valid;
@@ -233,16 +235,18 @@ module skip_predictor
   // Window and block buffers
   // ---------------------------------------------------------------------------
   window_buffer u_window_buffer (
-    .clk         (clk),
-    .read_valid  (read_valid),
-    .read_row    (read_row),
-    .read_set    (read_set),
-    .rotation    (rotation),
-    .write_valid (window_write_valid),
-    .write_bank  (window_write_bank),
-    .write_row   (window_write_row),
-    .write_data  (window_write_data),
-    .window_row  (window_row)
+    .clk            (clk),
+    .read_valid     (read_valid),
+    .read_row       (read_row),
+    .read_set       (read_set),
+    .rotation_north (rotation_north),
+    .rotation_east  (rotation_east),
+    .write_valid    (window_write_valid),
+    .write_bank     (window_write_bank),
+    .write_row      (window_write_row),
+    .write_data     (window_write_data),
+    .window_north   (window_north),
+    .window_east    (window_east)
   );
 
   block_buffer u_block_buffer (
@@ -304,7 +308,8 @@ module skip_predictor
     .operand_ctu_first  (operand_ctu_first),
     .operand_ctu_last   (operand_ctu_last),
     .operand_upper      (operand_upper),
-    .rotation           (rotation),
+    .rotation_north     (rotation_north),
+    .rotation_east      (rotation_east),
     .pred_valid         (pred_valid),
     .pred_candidate     (pred_candidate),
     .pred_round         (pred_round),
@@ -329,7 +334,8 @@ module skip_predictor
     .in_row_last          (operand_row_last),
     .in_ctu_first         (operand_ctu_first),
     .in_ctu_last          (operand_ctu_last),
-    .in_window            (window_row),
+    .in_window_north      (window_north),
+    .in_window_east       (window_east),
     .in_block             (block_row),
     .in_pred_valid        (pred_valid),
     .in_pred_candidate    (pred_candidate),

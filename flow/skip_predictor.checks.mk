@@ -143,3 +143,14 @@ skip_predictor.congestion_map_cases: scripts/congestion_map.py
 	    fi; \
 	done; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# Layer ranges of the routed top
+# ---------------------------------------------------------------------------
+
+# The nets on the tiles' pins are routed on M4 to M7. The report counts the
+# nets whose wires leave that range, for the run record.
+.PHONY: skip_predictor.net_layers
+skip_predictor.net_layers: $(TOP_SIGNED)/9_final.odb tools/net_layers.tcl
+	$(call layout,DB_FILE=$< REPORT_FILE=$(TOP_SIGNED)/reports/net_layers.txt,tools/net_layers.tcl,$(TOP_SIGNED)/logs/net_layers.log)
+	@grep -h "^net layers:" $(TOP_SIGNED)/logs/net_layers.log

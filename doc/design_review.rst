@@ -317,6 +317,113 @@ and the layout checks named are those of the same run (Run record: closure of bo
      - Interface section 7.1 gives 0 for the first frame after a core reset, which the bench checks on every
        record.
      - ``+test=core_reset``.
+   * - FG-1
+     - Section 14.3 did not say where each leg's AND-OR select stands. If it stood by the banks, a copy placed at
+       the north leg's entry would carry its select 170 um south and the data back north in one cycle.
+     - High
+     - Section 14.3 states that synthesis folds each column's select into the logic of that leg's entry registers
+       (AO332 cells of ``u_operand_broadcast.u_north`` and ``u_east``), which the placer puts by the entry box, and
+       that each copy drives only its own leg's selects.
+     - The 1.2 GHz trial's global route (worst path before repair -78.7 ps against -114.8 ps with one register,
+       detailed route clean) and the release 1.3 run's flat timing at SS and FF.
+   * - FG-2
+     - The bank read data missed by 84 ps on the same route, and no fix was named.
+     - High
+     - Section 14.2 gives the figure as before repair on global routes. The repair closes it, and section 14.3 names
+       the spare broadcast register of section 4 as the fallback. The SRAM arcs stay estimates.
+     - The release 1.3 run: setup at SS by sign-off and the operand figures of the flat timing (all twelve tiles).
+   * - FG-3
+     - The threshold controller's statistics path (-51 ps) and the west inputs (-18 ps) had no fix.
+     - High
+     - Section 14.2 gives them as before repair; both close in the repair on global routes, without a change of the
+       same-cycle rule of Skip Predictor Interface, section 9.1.
+     - The release 1.3 run: setup at SS by sign-off, and the bench's ``+test=thresholds`` and ``+test=split_race``.
+   * - FG-4
+     - The loops were shown for release 1.2's tile only, as one worst figure, and the tile's margin of 15 ps was not
+       derived. The best-select loop ends at a clock gate's enable, which a register-to-register figure leaves out.
+     - High
+     - The flat timing reports both loops in all twelve instances at SS and FF, and the loop report of the release
+       run carries them. Section 14.3 states the 15 ps margin as a choice, since release 1.2 gives no pair of one
+       path alone and flat, and section 14.2 states that the trial's register-to-register figure excludes the gate
+       enables, whose worst stood at +79.8 ps in the tile alone.
+     - The release 1.3 run's flat timing and loop report.
+   * - FG-5
+     - Synthesis that merges equal registers would fold the two rotation copies into one.
+     - Medium
+     - Synthesis keeps every register by name (its register policy), so both copies stay. Synthesis also drops the
+       bits that a leg does not read: 55 flops for the north leg and 66 for the east leg.
+     - The synthesized netlist of the release 1.3 run (55 ``rotation_north`` and 66 ``rotation_east`` flops), and
+       sign-off's equiv and rtl checks.
+   * - FG-6
+     - No check would notice the two copies disagreeing, such as the east copy loaded one cycle late.
+     - Medium
+     - Two faults in ``skip_predictor_fast`` break the east copy alone: off by one bank, and stale in the first row
+       of each CTU. The bench must fail on both. The bench is locked and is not changed.
+     - Sign-off's faults check (trial: 2 of 2 caught by the bench; and the release 1.3 run).
+   * - FG-7
+     - The scan chains were said to stay as in release 1.2, but the copies add flops and the new netlists change
+       the counts.
+     - Medium
+     - Section 14.5 gives the new counts: 5,431 top flops, chains 0 to 15 with 324 or 325 top flops and three tile
+       chains each, chain 16 with 237 ``pclk`` flops. The copies are plain ``clk`` scan flops.
+     - The scan shift run on the release 1.3 netlist through all 17 chains, and ``check_floorplan.py``'s count.
+   * - FG-8
+     - Only maximum budgets were given at the tile's edge, no fast model was named, and op_valid's budget was not
+       in the tile's configuration.
+     - Medium
+     - Section 14.1 states the minimum of 0 at every tile port, the tile's SS, TT and FF models from the routed
+       1.2 GHz tile, one corner a session, the top's tree balanced to those models' insertion delays, and
+       ``op_valid``'s 541 ps in ``sad_tile_fast``.
+     - The release 1.3 run: hold at SS, TT and FF by sign-off at both levels, and flat hold at SS and FF.
+   * - FG-9
+     - The IR-drop figure at 1.2 GHz was one scaled estimate, with no per-rail or tile figure, and the SRAM powers
+       differed from those of the 1.06 GHz grade without saying which the check uses.
+     - Medium
+     - Section 14.4 gives release 1.2's drops per rail at both levels and states that the check uses the grade's
+       locked SRAM powers, 4.53, 3.40 and 1.70 mW. The figures at 1.2 GHz come from sign-off.
+     - Sign-off's ir check at ``sad_tile_fast`` and ``skip_predictor_fast`` in the release 1.3 run.
+   * - FG-10
+     - The SRAM derate had no stated direction.
+     - Medium
+     - Section 14.5 states it: late 1.10 and early 0.90 on the three SRAM cells at every corner, so the SRAM's
+       arcs count slower for setup and faster for hold.
+     - Setup at SS and hold at FF by sign-off in the release 1.3 run.
+   * - FG-11
+     - The plan did not say what the 1.3 checkout builds.
+     - Medium
+     - It builds the 1.2 GHz grade only; releases 1.0 to 1.2 rebuild from their own commits (Skip Predictor
+       Releases). Section 13.1 says so.
+     - ``make signoff`` from a fresh clone in the release 1.3 run.
+   * - FG-12
+     - The limits of the grade's configurations were not shown to be locked.
+     - Low
+     - Section 14.1 names them as the grade's locked limits. ``op_valid``'s budget is the project's own split and
+       stands in ``sad_tile_fast``.
+     - Sign-off's lock check at both levels.
+   * - FG-13
+     - The "core scan" budget row had no origin, and ``scan_en`` at speed was not ruled out.
+     - Low
+     - Section 14.1 names the ports (``scan_in`` and ``scan_out`` of chains 0 to 15, in the functional mode by the
+       limits' catch-all row) and states that ``scan_en`` is held low by case analysis in that mode.
+     - Sign-off's sdc and constrained checks in the release 1.3 run.
+   * - FG-14
+     - "Met the clock" described -5.3 ps, and several figures named no run.
+     - Low
+     - Section 14 now names each run (Run record: the 1.2 GHz grade) and gives the synthesis figure as a miss of
+       5.3 ps under a 10% late derate.
+     - None; a documentation fix.
+   * - FG-15
+     - The interface and the clock tables gave 943 ps only, and the operand gate "at the root" read as gating the
+       whole tile.
+     - Low
+     - Both give 833 ps and the earlier 943 ps. Interface section 14 states that ``op_valid`` gates only the
+       operand input registers, and with ``op_ctu_first`` the predictor sample.
+     - None; a documentation fix.
+   * - FG-16
+     - A netlist 1% larger in the fixed tile outline starts above 58%.
+     - Low
+     - Section 14.3 gives the measured start, 58.6%, and the check's bound of 68% after placement, which it meets.
+     - ``check_utilization.py`` on the release 1.3 tile.
 
 3. Later changes
 ================
@@ -341,3 +448,11 @@ release 1.1's database before the review, and that trial gave the bound of EC-14
 sign-off of that trial (logic, layout and timing checks) also ran before the review's findings were in. The
 findings were fixed before the release run of the ECO, ``make signoff ECO=boundary_flags`` in a fresh clone of
 commit d29bc21 (the release 1.2 run named in the table), in which every check named there passed.
+
+The plan of the 1.2 GHz grade (Skip Predictor Specification, section 14) was reviewed with the requirements, the
+specification and the interface as the only inputs. The review worked the two rotation copies through back-to-back
+CTUs, a CTU after a bubble and a core reset, recomputed the port shares, the loops and the op_valid budget, and
+found FG-1 to FG-16 above. The review came after the grade's first trial layouts: the tile's trial, the top's four
+trials of Run record: the 1.2 GHz grade, section 3, and the rotation change they led to had run before its findings
+were in. A stand-alone sign-off of the trial tile and the faults check of the trial top also ran before the
+findings were fixed. The release run of the grade is the run named for each finding.

@@ -18,7 +18,7 @@ The ports are grouped by interface in the table below. The APB3 group and ``scan
    ======================  =====  =====  ====================================================
    Port                    Dir    Width  Function
    ======================  =====  =====  ====================================================
-   ``clk``                 in     1      Core clock, 943 ps
+   ``clk``                 in     1      Core clock, 833 ps (943 ps before release 1.3)
    ``rst_n``               in     1      Core reset, asynchronous, active low
    ``pclk``                in     1      Configuration clock, 5 ns, asynchronous to ``clk``
    ``presetn``             in     1      Register file reset, asynchronous, active low
@@ -433,6 +433,8 @@ The cases in which two requests can meet on one address or resource are listed b
 The tile ``sad_tile`` is placed twelve times. Tile t evaluates the candidates dx = -6C + Ct .. -6C + Ct + C-1 of every
 round, and receives window pixels Ct .. Ct + C+14 of each row and the block row. Its ports are listed below. Every
 input but ``clk`` and ``scan_en`` is registered at the tile's edge and every output comes from a register.
+``op_valid`` also enables the clock gate of the operand input registers (``op_ref`` and ``op_cur``), and together
+with ``op_ctu_first`` the gate of the predictor sample.
 
 .. table:: Tile ports
 

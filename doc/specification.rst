@@ -7,9 +7,10 @@ Skip Predictor Specification
 
 The skip predictor (``skip_predictor``) is the hierarchical motion early-skip predictor of one encode pipe of an 8K120
 encoder. It searches each 64 x 64 CTU at quarter resolution, where the CTU is a block of 16 x 16 pixels of 8-bit luma,
-and tells the full-resolution search in a 64-bit decision record which quadrants it can skip. The block is closed on
-ASAP7 at 1.06 GHz (943 ps) at the SS corner (0.63 V, 100 C, 5% OCV), with hold also checked at FF. The encoder chip
-carries two instances, one per encode pipe.
+and tells the full-resolution search in a 64-bit decision record which quadrants it can skip. The block was closed on
+ASAP7 at 1.06 GHz (943 ps) at the SS corner (0.63 V, 100 C, 5% OCV), with hold also checked at FF, in releases 1.0 to
+1.2. The 1.2 GHz grade (833 ps) of section 14 is built from the same plan. The encoder chip carries two instances,
+one per encode pipe.
 
 The block is built from one hardened partition, the SAD tile (``sad_tile``), placed twelve times under a top that
 holds the window and block buffers, the decision buffer and the control. The plan gave 304,000 cells, twelve tiles of
@@ -256,7 +257,8 @@ by four-phase handshakes with two-stage synchronizers.
    ======================  ========  ===========================  ===============================================
    Clock                   Port      Period                       Use
    ======================  ========  ===========================  ===============================================
-   Core clock              ``clk``   943 ps (10 ns in shift)      Everything but the register file
+   Core clock              ``clk``   833 ps, 943 ps at 1.06 GHz   Everything but the register file
+                                     (10 ns in shift)
    Configuration clock     ``pclk``  5 ns (10 ns in shift)        APB3 register file
    ======================  ========  ===========================  ===============================================
 
@@ -277,7 +279,8 @@ The two modes are listed below. The setup uncertainty is 28 ps and the hold unce
    =========  ==========================  ===========  ===================================================
    Mode       Clocks                      ``scan_en``  Use
    =========  ==========================  ===========  ===================================================
-   ``func``   ``clk`` at 1.06 GHz,        Low          Normal operation
+   ``func``   ``clk`` at 1.2 GHz          Low          Normal operation
+              (1.06 GHz before 1.3),
               ``pclk`` at 200 MHz
    ``shift``  Both at 100 MHz             High         Scan shift through the 17 chains
    =========  ==========================  ===========  ===================================================
@@ -361,7 +364,7 @@ listed as an open item.
 8.5 Compact derivative
 ----------------------
 
-A derivative of the top (``OUTLINE=compact``) lays out the same RTL and the same tile in a smaller L of the same
+A derivative of the top (``OUTLINE=compact`` at release 1.1) lays out the same RTL and the same tile in a smaller L of the same
 form. Its notch is the same 40% of the width by 50% of the height, plain channels between tiles stay at most 12 um,
 and layers, pins by side and power are those of sections 8.3, 8.4 and 9.3. The released outline of section 8.1 stays
 as built.
@@ -490,7 +493,8 @@ SLVT cells are at most 35% of the cells at each level, and LVT cells are open.
 10.1 One-cycle loops
 --------------------
 
-Two loops must close in one cycle at 943 ps, because rounds run back to back. Each quadrant accumulator's
+Two loops must close in one cycle of ``clk`` (833 ps in the 1.2 GHz grade, 943 ps before it), because rounds run
+back to back. Each quadrant accumulator's
 add-and-clear feeds its own output back through a 14-bit adder, and each running best's compare-and-select feeds the
 best back through a 16-bit comparator and a multiplexer. Both loops lie inside every tile instance, and the flat-timing
 report gives the worst slack of each in all twelve instances at SS.
@@ -664,7 +668,9 @@ alone, which now passes bits 15 and 22. Every other field, the issue order, the 
 section 11.7 is the interface change asked for release 1.2.
 
 Release 1.0 is the released outline (section 11.7), release 1.1 the compact outline of section 8.5, and release 1.2
-is release 1.1 with this ECO. The change is made on release 1.1's routed database. The RTL, model, testbench and
+is release 1.1 with this ECO. The change is made on release 1.1's routed database. The patch, the stage script and
+the make variables named in this section are those of release 1.2's commit, from which the release rebuilds (Skip
+Predictor Releases). From the 1.2 GHz grade on, the sources carry the change directly. The RTL, model, testbench and
 scripts of release 1.1 stay as they are, and make rebuilds its database from them. The changes to the RTL, model and
 testbench are one patch in ``eco/``, which make applies to copies in the ECO's build folder, and the patched RTL is
 synthesized for the equivalence check of the ECO's layout. The ECO itself is a stage script on the routed database.
@@ -753,3 +759,122 @@ compares the final layout with release 1.1's routed DEF. The ports, clock tree, 
 outline are kept, with no exception. The goals are the planned counts of section 13.2 as maxima (2 cells added,
 0 removed, 0 resized, 14 nets rerouted), ``cells_moved`` at most 0 and the die area of release 1.1, 365.904 x 375.840
 um (137,521.4 um\ :sup:`2`). The locked limits' die area of 173,529 um\ :sup:`2` holds as well.
+
+14. The 1.2 GHz grade (release 1.3)
+===================================
+
+14.1 Clock and budgets
+----------------------
+
+The grade runs the function of release 1.2 at 1.2 GHz (833 ps) at the SS corner, in the tile outline and the compact
+top outline of release 1.1, with the uncertainty, OCV, SLVT limit and IR-drop shares of the 1.06 GHz grade. Its
+sign-off configurations are ``sad_tile_fast`` and ``skip_predictor_fast``, each on the grade's locked limits: the
+833 ps clock, the top's port budgets below, one core period for the crossings, the SRAM powers, 1,040 cycles per CTU
+and the die areas of release 1.1 (5,089 and 137,522 um\ :sup:`2`). The port budgets keep their share of the period,
+as the table below gives. Every minimum is 0.
+
+.. table:: Port budgets at 833 ps
+
+   ===================================  ===============  =======================================================
+   Ports                                Budget           Share or origin
+   ===================================  ===============  =======================================================
+   Stream and descriptor (west)         333 ps           40% of the period
+   Decision and check (south)           417 ps           50%
+   Rate control                         292 ps           35%
+   Every other port in ``func``         292 ps           35%: ``scan_in`` and ``scan_out`` of chains 0 to 15,
+                                                         static at speed
+   APB (``pclk``)                       2.5 ns           Half of 5 ns
+   Shift mode, every port               4 ns             Of the 10 ns shift period
+   Crossings and asynchronous inputs    833 ps           One core period
+   Tile inputs and outputs              625 ps           75% to the top, the split of the 1.06 GHz grade
+   Tile ``op_valid``                    541 ps           65% to the top
+   ===================================  ===============  =======================================================
+
+``scan_en`` is held low by case analysis in the functional mode. The tile's budgets are the project's own split and
+stand in ``sad_tile_fast``. ``op_valid`` is the one tile input that enables a clock gate, the gate of the operand
+input registers (Skip Predictor Interface, section 14). That gate stands next to the clock port, ahead of the tree's
+leaf buffers, so it is clocked about 110 ps before the registers' mean arrival, and its setup time is about 63 ps.
+At 75% the tile would keep 7 ps for the pin's buffer and wire, so it keeps 35% on that pin. The top's timing and the
+flat timing read the real arcs, minimum and maximum, through the tile's SS, TT and FF models, which are written from
+the routed 1.2 GHz tile one corner a session, and the top's tree is balanced to those models' insertion delays.
+
+14.2 Paths at 833 ps
+--------------------
+
+Release 1.2's routed layout was first timed flat at 833 ps with no change (Run record: the 1.2 GHz grade, section
+2). The table below gives the worst path of each class against its figure at 943 ps.
+
+.. table:: Worst paths of release 1.2's layout at 943 ps and at 833 ps, SS
+
+   ===============================================  =========  ========  ==================================
+   Path                                             943 ps     833 ps    Cause
+   ===============================================  =========  ========  ==================================
+   Tile adder tree, ``abs_diff`` to half sums       +18.8 ps   -91.2 ps  Eight 8-bit inputs in full adders
+   Tile candidate minimum, to ``min_sad``           not read   -90.1 ps  Two compare levels, ten candidates
+   Tile whole sums, to ``whole_sad``                not read   -75.5 ps  Four 14-bit quadrant sums
+   Tile differences, to ``abs_diff``                not read   -36.4 ps  Subtract and negate
+   Accumulator loop, all twelve tiles               +134.7 ps  +24.7 ps  14-bit add and clear
+   Best-select loop, all twelve tiles               +166.4 ps  +56.4 ps  16-bit compare to the gate enable
+   Result return, ``u_tile_1`` to the column merge  +71.9 ps   -38.1 ps  Tile output to the merge compare
+   Operand bus, to ``u_tile_11``                    +84.3 ps   -25.7 ps  East leg's far end
+   Tile valid, to the operand gate                  +186.0 ps  +76.0 ps  Leg register to the gate enable
+   ===============================================  =========  ========  ==================================
+
+The tile's internal paths miss by up to 91 ps, but they were repaired for 943 ps. Synthesis of the unchanged tile RTL
+for 833 ps missed its own estimate by only 5.3 ps under a 10% late derate, before placement, and a trial layout of it
+closed every register-to-register path at +17.1 ps after routing, the clock gates' enables excepted, whose worst was
++79.8 ps. The tile's seven stages therefore stay. The locked tile testbench also fixes the tile's latency at seven
+cycles, so no stage can be added inside the tile.
+
+At the top, the trial layouts at 833 ps missed after global routing and before repair. The worst paths started at
+the rotation select of the window buffer: its one register, in the search sequencer, drove the AND-OR select of 128
+bits per bit in both legs and reached the leg entry registers through buffer trees of ten stages (-114.8 ps). The
+bank read data missed by up to 84 ps on the same route, the threshold controller's statistics path by 51 ps and the
+descriptor and stream inputs by up to 18 ps. The repair on the global routes closed all of them, but its buffers and
+upsized cells around the block buffer column's west edge left the route 90 tracks over and detailed routing did not
+converge.
+
+14.3 Changes
+------------
+
+The RTL keeps the pipeline of section 4, 14 cycles from the last reference-row read to the decision write, and the
+cycles per CTU of section 5. The one RTL change is that the rotation select register has one copy for each leg
+(``rotation_north`` and ``rotation_east`` in the search sequencer), loaded from the same value in the same cycle, and
+the window buffer selects each leg's columns with its own copy. Synthesis folds each column's select into the logic of
+that leg's entry registers, which the floorplan holds in the entry box of the leg (section 8.5), so each copy drives
+one leg's selects only, and the placer puts it there. Synthesis keeps every register by name and drops the bits that a
+leg does not read: 55 flops for the north leg and 66 for the east leg. The function, the latency and the behaviour at
+reset and in the shift mode are unchanged. Both copies are plain scan flops of the ``clk`` domain without reset, like
+the register that they replace, and are loaded only in cycles with a row read. Should the bank data still miss, the
+spare broadcast register of section 4 remains, at 15 cycles of latency.
+
+The layout changes are these. The tile is synthesized and repaired for 833 ps, with repairs from the tree on aiming
+for a setup margin of 15 ps. The margin is a choice rather than a derivation, because release 1.2 gives no pair of the
+same path alone and flat: its tile's worst path alone was an input against its budget. The release run's flat timing
+gives the tiles' paths in place. The tile's outline is fixed at 296 rows (61.992 x 82.080 um), because its netlist at
+833 ps is about 1% larger and its area would otherwise set a taller tile. It starts at 58.6% utilization against the
+58% that sized the outline, and the check's bound after placement is 68%. The top is synthesized, placed and repaired
+for 833 ps on the compact floorplan of section 8.5, and its global route may end up to 75 tracks over the adjusted
+capacity before detailed routing.
+
+14.4 Threshold voltage, power and IR drop
+-----------------------------------------
+
+SLVT cells stay at most 35% of the cells at each level. The repairs choose the flavour of each cell, and the project's
+check counts the share in the placed and final netlists. At 943 ps the top held 11.2% SLVT.
+
+Dynamic power scales with the clock. Release 1.2's top drew 246.5 mW at 943 ps, which gives about 279 mW at 833 ps
+as an estimate. Its static IR drop was 1.502% on VDD and 1.499% on VSS against the top's 2% share, and the tile's
+0.278% and 0.289% against 1% (release 1.2 run), so about 1.7% and 0.33% are expected at 1.2 GHz with the same grids
+and bump sites. The check uses the grade's locked SRAM powers, 4.53, 3.40 and 1.70 mW, which rest on the SRAMs'
+typical-only views, so their share of the drop is an estimate.
+
+14.5 What stays
+---------------
+
+The tile's RTL, its stages and its latency, the outlines of both levels, the floorplans, pins, power grids, bump
+sites and clock structure, the SRAMs and their placement, and every interface of Skip Predictor Interface but the
+core clock's period stay as in release 1.2. The scan chains keep their structure: 5,431 top flops, chains 0 to 15
+with 324 or 325 of them and three tile chains each, chain 16 with the 237 ``pclk`` flops. The SRAM timing at SS and
+FF rests on the typical-only views with a late derate of 1.10 and an early derate of 0.90 at every corner, so the
+SRAM arcs count slower for setup and faster for hold, and those paths are estimates.

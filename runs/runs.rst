@@ -9,7 +9,9 @@ the stage's own report (taps and buffers included) or by sign-off (taps left out
 not produce the figure. A sign-off row marked part is a run of some of the checks only. Level compact is the top in
 the compact outline of release 1.1, and level flags its boundary flags ECO of release 1.2 (trial 1 is the stage's
 first trial, before the layer rule was lifted from untouched nets); the rows named plan 2 and plan 3 ran floorplans of its record that were tried
-between e913ef7 and 0135635 and not committed.
+between e913ef7 and 0135635 and not committed. Levels tile833 and top833 are the 1.2 GHz grade's tile and compact
+top; its rows named 833 t1, t2 and 833 p1 to p3 are trials of its record on uncommitted trees, and its sign-off rows
+marked FAIL failed only their record and level checks, before the grade had rows in ``runs/signoff.csv``.
 
 .. table:: Runs
 
@@ -87,4 +89,17 @@ between e913ef7 and 0135635 and not committed.
    d29bc21     flags     sign-off, PASS  +72.1     0         +10.4    -         0     5,107       boundary_flags_eco
    725a153     tile      sign-off, PASS  +6.1      0         +13.0    -         0     3,046       boundary_flags_eco
    725a153     top       sign-off, PASS  +73.5     0         +12.0    -         0     5,306       boundary_flags_eco
+   833 t1      tile833   detailed route  -20.3     -20.3     +10.4    -         0     -           fast_grade
+   833 t2      tile833   detailed route  +4.5      0         +2.5     -         0     -           fast_grade
+   8f85ff3     tile833   detailed route  +4.4      0         +2.2     -         0     -           fast_grade
+   ca640e8     tile833   sign-off, FAIL  +4.2      0         +2.1     -         0     3,082       fast_grade
+   833 p1      top833    global route    +14.4     0         +10.6    1         -     -           fast_grade
+   833 p1      top833    detailed route  -         -         -        -         110   -           fast_grade
+   833 p2      top833    global route    -         -         -        80        -     -           fast_grade
+   833 p3      top833    global route    +29.1     0         +10.7    105       -     -           fast_grade
+   ca640e8     top833    placement       +49.1     0         -        -         -     -           fast_grade
+   ca640e8     top833    hold repair     +4.2      0         +10.0    -         -     -           fast_grade
+   ca640e8     top833    global route    +24.6     0         +10.5    61        -     -           fast_grade
+   ca640e8     top833    detailed route  +25.5     0         +11.2    -         0     -           fast_grade
+   ca640e8     top833    sign-off, FAIL  +11.3     0         +11.4    -         0     5,326       fast_grade
    ==========  ========  ==============  ========  ========  =======  ========  ====  ==========  ===================

@@ -21,7 +21,7 @@ Skip Predictor Specification.
 The views below are built by ``make handoff`` from the routed and filled databases of both levels, into
 ``build/handoff/sad_tile/`` and ``build/handoff/skip_predictor/``. The top's views are the ones that the chip uses.
 The tile's views are handed over with them for flat timing and layout checks. Every view of the table comes from the
-run named in section 12. Release 1.1 hands over the top in its compact outline (section 10): ``make handoff
+run named in section 13. Release 1.1 hands over the top in its compact outline (section 10): ``make handoff
 OUTLINE=compact`` builds the same views into ``build/handoff_compact/``, from the run named there.
 
 .. table:: Hand-off views
@@ -125,7 +125,7 @@ clock's jitter at the pins.
 -------------------
 
 The clock trees of the routed top give the insertion delays below, from the clock pin to the registers' clock pins,
-late arrival of the rising edge, one corner per session (``make skip_predictor.clock_report``, section 12). The
+late arrival of the rising edge, one corner per session (``make skip_predictor.clock_report``, section 13). The
 ``clk`` figures count each tile's ``clk`` pin as the top's sink. The port registers' arrivals, against which the port
 budgets count, are held within 47.2 ps of their mean by the sign-off clocks check.
 
@@ -483,7 +483,75 @@ stand-alone SDC files of release 1.2 read back with the same slack, the same tim
 and 16,532 hold endpoints of ``clk``, 509 and 506 of ``pclk``) and the same 32 unconstrained endpoints, all of them
 inputs that the interface ignores.
 
-12. Source of the figures
+12. Release 1.3: the 1.2 GHz grade
+==================================
+
+Release 1.3 runs the function of release 1.2 at 1.2 GHz, ``clk`` at 833 ps, in the outline, pins, power grid and
+bump sites of release 1.1 (Skip Predictor Specification, section 14). For the chip, the differences from release 1.2
+are the clock, the port budgets, the power and the timing views. The ports, the record format, the register map,
+the scan chains' structure and the modes stay. The latency stays 14 cycles from the last reference-row read to the
+decision write, the tile's ``res_valid`` still comes seven cycles after ``op_ctu_last`` at its pins, and a CTU still
+takes 1,024 cycles of search, so at 1.2 GHz the block searches 1.17 M CTUs per second alone and 1.156 M with one
+row-start preload in 40 CTUs (1,038.4 cycles per CTU).
+
+The port budgets keep their share of the period, as the table below gives. Hold is still checked with a minimum
+external delay of 0 ps.
+
+.. table:: Port budgets at 833 ps
+
+   =====================  ========  =========  ===========  ============
+   Ports                  Clock     Mode       Input delay  Output delay
+   =====================  ========  =========  ===========  ============
+   ``pix_*``, ``desc_*``  ``clk``   ``func``   333 ps       333 ps
+   ``dec_*``, ``chk_*``   ``clk``   ``func``   417 ps       417 ps
+   ``rc_*``               ``clk``   ``func``   292 ps       292 ps
+   APB3 group             ``pclk``  ``func``   2.5 ns       2.5 ns
+   Every other port       Its own   ``func``   292 ps       292 ps
+   Every port             Its own   ``shift``  4 ns         4 ns
+   =====================  ========  =========  ===========  ============
+
+The clock trees of the routed top give the insertion delays below (``make skip_predictor.clock_report`` in the
+release 1.3 run). The port registers' arrivals are held within 41.7 ps of their mean, 5% of the period; sign-off
+read 16.0 ps for ``clk`` and 2.4 ps for ``pclk`` at SS. The tile's registers sit behind its ``clk`` pin by a mean of
+182.9 ps at SS, 129.2 ps at TT and 99.9 ps at FF, and its timing models carry that tree in every arc.
+
+.. table:: Insertion delay of the top at 1.2 GHz
+
+   ========  ======  =========  ==============  =========  ===========
+   Clock     Corner  Registers  Range (ps)      Mean (ps)  Spread (ps)
+   ========  ======  =========  ==============  =========  ===========
+   ``clk``   SS      5,219      329.1 to 554.6  533.7      225.5
+   ``clk``   TT      5,219      238.3 to 401.2  381.3      162.9
+   ``clk``   FF      5,219      186.7 to 317.4  295.3      130.7
+   ``pclk``  SS      237        145.3 to 150.5  149.2      5.2
+   ``pclk``  TT      237        101.6 to 105.8  104.6      4.2
+   ``pclk``  FF      237        76.6 to 80.8    79.6       4.2
+   ========  ======  =========  ==============  =========  ===========
+
+The SRAMs count 4.53 mW for each window bank, 3.40 mW for the block buffer and 1.70 mW for the decision buffer at
+this clock. The sign-off power and IR-drop analyses gave the figures below, on the workload run at TT. As before, the
+SRAMs' share rests on their views and these figures, so the top's power and drop are estimates.
+
+.. table:: Power and static IR drop at 1.2 GHz
+
+   ========================  ============  ==================
+   Figure                    ``sad_tile``  ``skip_predictor``
+   ========================  ============  ==================
+   Power, workload, TT       12.87 mW      282.9 mW
+   IR drop, VDD              0.285%        1.730%
+   IR drop, VSS              0.337%        1.726%
+   Limit                     1%            2%
+   ========================  ============  ==================
+
+``make handoff`` builds the views of the grade into ``build/handoff/``, with the same files as section 2: GDS, LEF,
+Liberty at SS, TT and FF (one corner a session), netlists, SPEF, the SDC of each mode and corner with its
+read-back, and the loop report. Both LEF files are byte for byte those of release 1.2, so the tile's and the top's
+outlines and pins are unchanged. The stand-alone SDC files read back with the same slack and the same timed
+endpoints as the layout's own constraints: 16,579 setup and 16,576 hold endpoints of ``clk``, 509 and 506 of
+``pclk``, and the same 32 unconstrained endpoints, all inputs that the interface ignores. The Liberty models carry
+the 833 ps timing, and a chip that used release 1.2's models must take the new ones.
+
+13. Source of the figures
 =========================
 
 Every figure of sections 1 to 9 comes from release 1.0's release run: ``make signoff`` and then ``make handoff`` in
@@ -495,9 +563,11 @@ gave the same rates. The figures of section 10 come from the release 1.1 run: ``
 then ``make handoff OUTLINE=compact`` in a fresh clone of commit d0e05c8 (Run record: the compact derivative of
 the top). The figures of section 11 come from the release 1.2 run: ``make signoff ECO=boundary_flags``
 and then ``make handoff ECO=boundary_flags`` in a fresh clone of commit d29bc21 (Run record: the boundary flags ECO
-(1.2)).
+(1.2)). The figures of section 12 come from the release 1.3 run: ``make signoff`` in a fresh clone of commit
+f73b4d4 and then ``make handoff`` in the same clone at commit e367220 (Run record: the 1.2 GHz grade). Sections 1 to 11 describe releases 1.0 to 1.2, whose
+commits build them (Skip Predictor Releases).
 
-13. Open items
+14. Open items
 ==============
 
 The sign-off status of both levels, and the one target that is missed (the top's starting utilization), are given in

@@ -361,7 +361,7 @@ These items were open at release 1.2:
   against the specification's 52%, the one target missed in each. The twelve tiles, thirteen SRAMs and their pin
   channels set both outlines. In the compact one, the two middle channels that the operand bus needs hold more rows
   than 52% would allow. Nothing was added to reach a size (Run record: a bound on the top's outline from macros, and
-  Run record: the compact derivative of the top). The miss is listed in ``signoff/pending``.
+  Run record: the compact derivative of the top). The miss was listed in ``signoff/pending`` at those commits.
 - A smaller compact outline failed. With 17.28 um middle channels the detailed router could not clear M6 over the
   tiles, where the operand bus and the tiles' straps meet (Run record: the compact derivative of the top, plan 2).
 - The compact outline's global-route bound is 30 tracks over the adjusted capacity, against 8 in the released
@@ -387,4 +387,7 @@ These items were open at release 1.2:
 9. Release 1.3
 ==============
 
-Release 1.3 is the 1.2 GHz grade; its figures are in the README's targets table and in its run record.
+Release 1.3 is commit e367220, the 1.2 GHz grade: the function of release 1.2 at 833 ps in the tile and compact
+top outlines of release 1.1 (Skip Predictor Specification, section 14). It is built by ``make signoff`` and
+``make handoff`` at the head of the repository, and its figures are in the README's targets table and in Run
+record: the 1.2 GHz grade.

@@ -7,7 +7,14 @@ Run record: the 1.2 GHz grade
 
 Release 1.3 runs the function of release 1.2 at 1.2 GHz (833 ps) in the tile and compact top outlines of release
 1.1 (Skip Predictor Specification, section 14). The tile's RTL is unchanged. The top's one RTL change gives each leg
-of tiles its own copy of the rotation select register. The release run's figures are in section 6.
+of tiles its own copy of the rotation select register. One ``make signoff`` from a fresh clone of commit f73b4d4,
+with ``build/`` a link to an empty folder and alone on the machine, gave SIGNOFF PASS at ``sad_tile_fast`` (27
+checks) and ``skip_predictor_fast`` (30 checks) with ``--record`` in 96 min 47 s, and every project check passed but
+the listed starting utilization of the top. ``make handoff`` in the same clone then stopped on the loop report: its
+generator took the flat timing's new worst-path lines as unparsed lines and failed, as it must. Commit e367220 makes it
+read those lines, and changes no input of a stage or of a sign-off check. After it was pulled into the clone, ``make
+handoff`` regenerated the loop report alone and built the views in 40 s. That is the release 1.3 run (section 5),
+and release 1.3 is commit e367220.
 
 2. Paths at 833 ps
 ==================
@@ -143,9 +150,47 @@ y = 271.2 to 272.0 um), and 0.612 um in ``net325147``. Release 1.1 left 42. They
 router's pin access, and the jog lies in the channel that the operand bus fills. The rule matters only to an ECO that
 reroutes the nets that miss it, as release 1.2's did, and such an ECO lifts the rule from untouched nets first.
 
-5. What failed or was not checked
+5. Release run
+==============
+
+The release run rebuilt trial 4 and the tile of trial 3 with the same figures at every stage, and its sign-off read
+the figures of the trials' own sign-off runs. The table below gives the release run's sign-off figures against release 1.2's.
+
+.. table:: Release 1.3 against release 1.2, by sign-off
+
+   ============================  ============================  ============================
+   Figure                        Release 1.2 (d29bc21)         Release 1.3 (f73b4d4)
+   ============================  ============================  ============================
+   Clock                         943 ps                        833 ps
+   Tile setup, SS                +6.1 ps                       +4.2 ps
+   Tile hold, SS / TT / FF       +26.5 / +19.0 / +13.0 ps      +28.4 / +11.0 / +2.1 ps
+   Top setup, SS / TT / FF       +72.1 / +218.6 / +267.6 ps    +11.3 / +126.8 / +191.7 ps
+   Top hold, SS / TT / FF        +32.6 / +20.7 / +10.4 ps      +34.4 / +21.8 / +11.4 ps
+   Flat, SS setup / FF hold      +18.8 / +11.3 ps              +7.6 / +10.0 ps
+   Loops, SS                     +134.7 / +166.4 ps            +86.5 / +130.3 ps
+   Power, workload, TT           246.5 mW                      282.9 mW
+   IR drop, top VDD / VSS        1.502% / 1.499%               1.730% / 1.726%
+   IR drop, tile VDD / VSS       0.278% / 0.289%               0.285% / 0.337%
+   Top cells, synthesized        23,462                        24,364
+   Tile cells, synthesized       16,669                        16,886
+   SLVT, tile / top              9.2% / 11.2%                  13.9% / 13.3%
+   ============================  ============================  ============================
+
+The tile's hold at FF, +2.1 ps, is on its inputs, whose budget holds them at a minimum delay of 0 from the mean
+clock arrival. The top reads those arcs from the tile's FF model, and the flat hold at FF, with every tile's own
+parasitics, is +10.0 ps. The top's mutant run passed its bars, 96.7% of all mutants and 95.0% of the control ones.
+Mutant 21 (``config_crossing``, the settled flag inverted) survives as before. Control mutant 107 survives too: it
+holds ``rc_frame_start`` at 1 as the condition of the split threshold's update in the threshold controller, so the
+split threshold takes the configured value in every cycle instead of at each frame start. No run of the locked bench
+sees the difference, and sign-off's equivalence proof of the survivors had not finished after 60 minutes, so the
+mutant is neither caught nor proved equivalent. A test would write the split threshold while a frame runs and check
+that frame's records, but the bench is locked, so none was added.
+
+6. What failed or was not checked
 =================================
 
 - Top trials 1 to 3 did not route; their causes and changes are above.
 - The margin of 15 ps in the tile's repairs is a choice, not a derived figure (Design Review, FG-4).
 - The SRAM paths rest on the typical-only views and are estimates.
+- Control mutant 107 survives the locked bench (section 5).
+- At the commits of releases 1.0 to 1.2 the lock check now fails (Skip Predictor Releases, section 4).

@@ -512,8 +512,9 @@ external delay of 0 ps.
 
 The clock trees of the routed top give the insertion delays below (``make skip_predictor.clock_report`` in the
 release 1.3 run). The port registers' arrivals are held within 41.7 ps of their mean, 5% of the period; sign-off
-read 16.0 ps for ``clk`` and 2.4 ps for ``pclk`` at SS. The tile's registers sit behind its ``clk`` pin by a mean of
-182.9 ps at SS, 129.2 ps at TT and 99.9 ps at FF, and its timing models carry that tree in every arc.
+read 16.0 ps for ``clk`` and 2.4 ps for ``pclk`` at SS. The tile's 3,444 registers sit 196.9 to 207.5 ps behind its
+``clk`` pin at SS (mean 202.0 ps), 137.1 to 147.6 ps at TT and 104.5 to 114.8 ps at FF, and its timing models carry
+that tree in every arc.
 
 .. table:: Insertion delay of the top at 1.2 GHz
 

@@ -102,4 +102,9 @@ marked FAIL failed only their record and level checks, before the grade had rows
    ca640e8     top833    global route    +24.6     0         +10.5    61        -     -           fast_grade
    ca640e8     top833    detailed route  +25.5     0         +11.2    -         0     -           fast_grade
    ca640e8     top833    sign-off, FAIL  +11.3     0         +11.4    -         0     5,326       fast_grade
+   f73b4d4     tile833   detailed route  +4.4      0         +2.2     -         0     -           fast_grade
+   f73b4d4     tile833   sign-off, PASS  +4.2      0         +2.1     -         0     3,082       fast_grade
+   f73b4d4     top833    global route    +24.6     0         +10.5    61        -     -           fast_grade
+   f73b4d4     top833    detailed route  +25.5     0         +11.2    -         0     -           fast_grade
+   f73b4d4     top833    sign-off, PASS  +11.3     0         +11.4    -         0     5,326       fast_grade
    ==========  ========  ==============  ========  ========  =======  ========  ====  ==========  ===================

@@ -82,8 +82,8 @@ to a cache folder.
 - `make ci` is the test command. CI runs it through `.ci/run`, and at dee5a14 it passed 13 steps in 3 min 22 s
   in a fresh clone with an empty HOME.
 
-With more than one job, the top's sign-off needs more memory than a 47 GB machine holds, and the release runs of
-1.0 and 1.1 used a 32 GB swap file (Skip Predictor Releases, section 3).
+With more than one job, the top's sign-off needs more memory than a 47 GB machine holds. The release runs, 1.3's
+included, used a 32 GB swap file (Skip Predictor Releases, section 3).
 
 Earlier releases rebuild only from their own commits (Skip Predictor Releases, section 4).
 

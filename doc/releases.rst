@@ -110,6 +110,12 @@ gives each release's commit, its commands, its build folders and the result of i
    |         |                | ECO=boundary_flags``     |                                           |                              |
    +---------+----------------+--------------------------+-------------------------------------------+------------------------------+
 
+After the 1.2 GHz grade's release run, the layouts were rebuilt at the releases' own commits, each in a fresh clone
+with ``build/`` a link to an empty folder. At 52d066a, ``make skip_predictor.backend`` rebuilt release 1.0's tile and
+top to GDS in 606 s, and both final DEF files are byte for byte those of the rebuild at 725a153. At d29bc21,
+``make eco.layout ECO=boundary_flags`` rebuilt release 1.1's compact top and release 1.2's ECO in 380 s, and both
+final DEF files are byte for byte those of the release 1.2 run. Sign-off was not run on these rebuilds.
+
 The sign-off command compares every run with the customer's locked limits and testbench. Since the 1.2 GHz grade
 the lock also holds the grade's two limits files and release 1.2's testbench with its boundary flag checks, which
 none of these commits carries (release 1.2 applied its testbench patch to a copy in its build folder). At each of

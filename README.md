@@ -85,7 +85,9 @@ to a cache folder.
 With more than one job, the top's sign-off needs more memory than a 47 GB machine holds. The release runs, 1.3's
 included, used a 32 GB swap file (Skip Predictor Releases, section 3).
 
-Earlier releases rebuild only from their own commits (Skip Predictor Releases, section 4).
+Head's Makefile builds only the 1.2 GHz grade: the released outline, the compact outline at 1.06 GHz and the
+boundary flags ECO were removed from it. Releases 1.0 to 1.2 rebuild from their own commits with the commands of Skip
+Predictor Releases, section 4, where their layouts were rebuilt byte for byte after the release 1.3 run.
 
 ## Documents
 

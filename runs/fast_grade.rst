@@ -142,8 +142,8 @@ on 17 chains, RESET PASS, SLVT 13.3% of 40,599 cells, and utilization 22.6%, whi
 4. Layer ranges
 ===============
 
-Every net on a tile pin is given the layers M4 to M7 before placement. In trial 4, 57 of the 6,313 nets with that
-range have wire outside it (``make skip_predictor.net_layers``). In 55 of them the wire off the range is 0.096 to
+Every net on a tile pin is given the layers M4 to M7 before placement. In the release run's top, as in trial 4, 57
+of the 6,313 nets with that range have wire outside it (``make skip_predictor.net_layers`` in the release clone). In 55 of them the wire off the range is 0.096 to
 0.384 um long, short stubs on M2 and M3 where a via stack reaches a standard cell's pin off its grid. In two it is
 longer: 1.146 um in ``net301796``, which jogs through M3 for 0.84 um in the north leg's middle channel (x = 41.2 um,
 y = 271.2 to 272.0 um), and 0.612 um in ``net325147``. Release 1.1 left 42. They are not fixed: the stubs are the

@@ -409,8 +409,8 @@ and the layout checks named are those of the same run (Run record: closure of bo
    * - FG-14
      - "Met the clock" described -5.3 ps, and several figures named no run.
      - Low
-     - Section 14 now names each run (Run record: the 1.2 GHz grade) and gives the synthesis figure as a miss of
-       5.3 ps under a 10% late derate.
+     - Section 14 now names each run (Run record: the 1.2 GHz grade) and gives the synthesis figure that the flow
+       reports, the clock met by 1 ps by its estimate of the layout under a 10% late derate.
      - None; a documentation fix.
    * - FG-15
      - The interface and the clock tables gave 943 ps only, and the operand gate "at the root" read as gating the

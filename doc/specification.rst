@@ -821,8 +821,8 @@ Release 1.2's routed layout was first timed flat at 833 ps with no change (Run r
    ===============================================  =========  ========  ==================================
 
 The tile's internal paths miss by up to 91 ps, but they were repaired for 943 ps. Synthesis of the unchanged tile RTL
-for 833 ps missed its own estimate by only 5.3 ps under a 10% late derate, before placement, and a trial layout of it
-closed every register-to-register path at +17.1 ps after routing, the clock gates' enables excepted, whose worst was
+for 833 ps met the clock by its own estimate of the layout, with 1 ps to spare under a 10% late derate, and a trial
+layout of it closed every register-to-register path at +17.1 ps after routing, the clock gates' enables excepted, whose worst was
 +79.8 ps. The tile's seven stages therefore stay. The locked tile testbench also fixes the tile's latency at seven
 cycles, so no stage can be added inside the tile.
 

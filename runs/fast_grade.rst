@@ -42,9 +42,10 @@ script now names the worst setup and hold path at each corner, with the tile ins
 3.1 Tile
 --------
 
-Synthesis of the unchanged RTL for 833 ps reported 16,807 cells, 2,547.5 um\ :sup:`2`, and a miss of its own estimate
-by at most 5.3 ps under its 10% late derate (FLOW-040 reported the clock met with 1 ps to spare). Three trials
-followed.
+Synthesis of the unchanged RTL for 833 ps reported 16,807 cells, 2,547.5 um\ :sup:`2`, and the clock met with 1 ps
+to spare by its estimate of the layout under a 10% late derate. Its figure by ideal clocks and fan-out wires before
+any repair is worse (-60.2 ps on an accumulator in the release run's synthesis of 16,886 cells), and a scratch
+synthesis of the first constraints read -5.3 ps by that figure. Three trials followed.
 
 .. table:: Tile trials at 833 ps
 

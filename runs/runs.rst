@@ -11,7 +11,9 @@ the compact outline of release 1.1, and level flags its boundary flags ECO of re
 first trial, before the layer rule was lifted from untouched nets); the rows named plan 2 and plan 3 ran floorplans of its record that were tried
 between e913ef7 and 0135635 and not committed. Levels tile833 and top833 are the 1.2 GHz grade's tile and compact
 top; its rows named 833 t1, t2 and 833 p1 to p3 are trials of its record on uncommitted trees, and its sign-off rows
-marked FAIL failed only their record and level checks, before the grade had rows in ``runs/signoff.csv``.
+marked FAIL failed only their record and level checks, before the grade had rows in ``runs/signoff.csv``. The
+records of releases 1.0 to 1.2 name scripts and settings as they stood at those releases' commits; the released
+outline's and the ECO's files are no longer at the head (Skip Predictor Releases, section 4).
 
 .. table:: Runs
 

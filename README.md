@@ -86,8 +86,18 @@ With more than one job, the top's sign-off needs more memory than a 47 GB machin
 included, used a 32 GB swap file (Skip Predictor Releases, section 3).
 
 Head's Makefile builds only the 1.2 GHz grade: the released outline, the compact outline at 1.06 GHz and the
-boundary flags ECO were removed from it. Releases 1.0 to 1.2 rebuild from their own commits with the commands of Skip
-Predictor Releases, section 4, where their layouts were rebuilt byte for byte after the release 1.3 run.
+boundary flags ECO were removed from it. Each release rebuilds from its own commit, in a fresh clone with `build/` a
+link to an empty folder:
+
+| Release | Commit | Commands |
+|---|---|---|
+| 1.0, released outline, 1.06 GHz | 52d066a | `make signoff`, then `make handoff` |
+| 1.1, compact outline, 1.06 GHz | d0e05c8 | `make signoff OUTLINE=compact`, then `make handoff OUTLINE=compact` |
+| 1.2, boundary flags ECO on 1.1 | d29bc21 | `make signoff ECO=boundary_flags`, then `make handoff ECO=boundary_flags` |
+| 1.3, 1.2 GHz grade | e367220 | `make signoff`, then `make handoff` |
+
+The layouts of releases 1.0 to 1.2 were rebuilt byte for byte at their commits after the release 1.3 run, and their
+sign-off's lock check now fails there (Skip Predictor Releases, section 4).
 
 ## Documents
 

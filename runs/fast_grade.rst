@@ -16,6 +16,12 @@ read those lines, and changes no input of a stage or of a sign-off check. After 
 handoff`` regenerated the loop report alone and built the views in 40 s. That is the release 1.3 run (section 5),
 and release 1.3 is commit e367220.
 
+A second run, ``make signoff`` and then ``make handoff`` from a fresh clone of 9d8c674, whose commits after e367220
+change documents only, gave SIGNOFF PASS at both levels again in 91 min 45 s, with the same figures and the same
+rows of ``runs/signoff.csv``, and built the views in 71 s. Its netlists and LEF files are byte for byte the first
+run's. Its GDS files differ from the first run's in 1,008 (tile) and 1,554 (top) bytes, the first of them in the
+header's date field, and were not compared further.
+
 2. Paths at 833 ps
 ==================
 

@@ -16,7 +16,9 @@ SIGNOFF PASS at `sad_tile_fast` (27 checks) and `skip_predictor_fast` (30 checks
 and every project check passes but the listed starting utilization of the top. `make handoff` in the same clone
 stopped on the loop report, whose generator did not read the flat timing's new worst-path lines. With the generator
 fixed in e367220, which changes no input of any stage or sign-off check, `make handoff` in that clone built the
-views into `build/handoff/`. That is the release 1.3 run, and its record is Run record: the 1.2 GHz grade. The
+views into `build/handoff/`. That is the release 1.3 run, and its record is Run record: the 1.2 GHz grade. A second
+`make signoff` and `make handoff` from a fresh clone of 9d8c674, later than e367220 by documents only, gave SIGNOFF
+PASS at both levels again in 91 min 45 s and then the views, with the same figures and rows of `runs/signoff.csv`. The
 tile's RTL is unchanged. At the top, each leg of tiles has its own copy of the window buffer's rotation select
 register (Skip Predictor Specification, section 14).
 

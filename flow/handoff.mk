@@ -107,6 +107,31 @@ skip_predictor.loop_report_cases: scripts/loop_report.py $(LOOP_REPORT_CASES)
 	    echo "rejected $$case: $$(grep "^loop report: FAIL, " $$scratch/error.txt)"; \
 	done
 
+# The cell count on its cases: the good one gives its table, each other one
+# and a bound under the good case's count stop the script with its message.
+CELL_COUNT_CASES := $(filter-out tests/cases/cell_count/good.def,$(wildcard tests/cases/cell_count/*.def))
+
+.PHONY: cell_count_cases
+cell_count_cases: scripts/cell_count.py tests/cases/cell_count/good.def tests/cases/cell_count/good.expected $(CELL_COUNT_CASES)
+	@test -n "$(CELL_COUNT_CASES)" || { echo "cell count cases: none in tests/cases/cell_count"; exit 1; }
+	@scratch=$$(mktemp -d) && trap 'rm -rf $$scratch' EXIT && \
+	lef=tests/cases/cell_count/cells.lef && \
+	python3 scripts/cell_count.py tests/cases/cell_count/good.def --lef $$lef --max "hold repair=1" > $$scratch/good.txt && \
+	diff tests/cases/cell_count/good.expected $$scratch/good.txt && echo "cell count cases: good.def as expected" && \
+	for case in $(CELL_COUNT_CASES) bound; do \
+	    if [ $$case = bound ]; then \
+	        set -- tests/cases/cell_count/good.def --lef $$lef --max "hold repair=0"; \
+	    else \
+	        set -- $$case --lef $$lef; \
+	    fi; \
+	    if python3 scripts/cell_count.py "$$@" > /dev/null 2> $$scratch/error.txt; then \
+	        echo "cell count cases: $$case was accepted"; exit 1; \
+	    fi; \
+	    grep -q "^cell_count: " $$scratch/error.txt || { echo "cell count cases: $$case failed without the script's message"; \
+	        cat $$scratch/error.txt; exit 1; }; \
+	    echo "rejected $$case: $$(cat $$scratch/error.txt)"; \
+	done
+
 # Every level from its RTL to GDS, the sign-off command on each with its
 # figures recorded, and the project's own checks. The top's sign-off comes
 # last, alone on the machine.

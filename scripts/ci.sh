@@ -54,10 +54,11 @@ step sad_tile.views       make sad_tile.views
 step skip_predictor.synth make skip_predictor.synth
 step skip_predictor_fast.early early_level skip_predictor_fast build/top/synth/skip_predictor.v
 
-# Generators of the loop report, the bump sites and the congestion map on their cases
+# Generators of the loop report, the bump sites and the congestion map, and the cell count, on their cases
 step skip_predictor.loop_report_cases make skip_predictor.loop_report_cases
 step bump_sites.cases      make skip_predictor.bump_sites_cases
 step congestion_map.cases  make skip_predictor.congestion_map_cases
+step cell_count.cases      make cell_count_cases
 
 # The top's floorplan, macros and pins on the same netlist
 step skip_predictor.floorplan make skip_predictor.floorplan

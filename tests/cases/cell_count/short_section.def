@@ -1,0 +1,9 @@
+VERSION 5.8 ;
+DESIGN case ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 20000 20000 ) ;
+COMPONENTS 3 ;
+    - _0012_ BUFx2_ASAP7_75t_R + PLACED ( 0 0 ) N ;
+    - hold1 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 0 270 ) N ;
+END COMPONENTS
+END DESIGN

@@ -108,8 +108,19 @@ sad_tile.clock_report: $(TILE_BUILD)/9_final.odb
 	    && grep -h "^clock \|^  earliest\|skew$$" $(TILE_BUILD)/reports/clock_$$corner.log || exit 1; \
 	done
 
-# Threshold flavours and utilization of the final design
-sad_tile.final_checks: sad_tile.scan_sim sad_tile.reset_sim sad_tile.clock_report
+# Cells by kind, with hold repair held to half of release 1.3's 1,617 cells
+# (Skip Predictor Specification, section 15)
+CELL_COUNT_LEFS := $(foreach vt,R L SL,--lef $(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TILE_HOLD_BOUND := 808
+
+.PHONY: sad_tile.cell_count
+sad_tile.cell_count: $(TILE_FINAL_DEF)
+	@python3 scripts/cell_count.py $(TILE_FINAL_DEF) $(CELL_COUNT_LEFS) --label "$(TILE) final" \
+	    --max "hold repair=$(TILE_HOLD_BOUND)" > $(TILE_BUILD)/reports/cell_count.txt 2>&1 \
+	    && cat $(TILE_BUILD)/reports/cell_count.txt || { cat $(TILE_BUILD)/reports/cell_count.txt; exit 1; }
+
+# Threshold flavours, utilization and cells of the final design
+sad_tile.final_checks: sad_tile.scan_sim sad_tile.reset_sim sad_tile.clock_report sad_tile.cell_count
 	python3 scripts/check_slvt_share.py --netlist $(TILE_FINAL_V) --def $(TILE_FINAL_DEF)
 	python3 scripts/check_utilization.py --settings $(TILE_SETTINGS) --def $(TILE_FINAL_DEF)
 

@@ -114,8 +114,18 @@ skip_predictor.signoff: skip_predictor.backend $(TOP_SIGNED_GDS)
 # Threshold flavours, utilization and floorplan targets of the final top
 .PHONY: skip_predictor.final_checks
 
-skip_predictor.final_checks: $(TOP_SIGNED_V) $(TOP_SIGNED_DEF)
+skip_predictor.final_checks: $(TOP_SIGNED_V) $(TOP_SIGNED_DEF) skip_predictor.cell_count
 	$(call top_checks,$(TOP_SIGNED_V),$(TOP_SIGNED_DEF))
+
+# Cells by kind, with hold repair held to half of release 1.3's 4,659 cells
+# (Skip Predictor Specification, section 15)
+TOP_HOLD_BOUND := 2329
+
+.PHONY: skip_predictor.cell_count
+skip_predictor.cell_count: $(TOP_SIGNED_DEF)
+	@python3 scripts/cell_count.py $(TOP_SIGNED_DEF) $(CELL_COUNT_LEFS) $(addprefix --lef ,$(TOP_MACRO_LEFS)) \
+	    --label "$(TOP) final" --max "hold repair=$(TOP_HOLD_BOUND)" > $(TOP_SIGNED)/reports/cell_count.txt 2>&1 \
+	    && cat $(TOP_SIGNED)/reports/cell_count.txt || { cat $(TOP_SIGNED)/reports/cell_count.txt; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Flat timing across the hierarchy
@@ -147,10 +157,20 @@ skip_predictor.flat_timing: $(TOP_SIGNED_V) $(TILE_FINAL_V) $(TOP_SPEF) $(TILE_S
 	    && cat $(TOP_FLAT_DIR)/flat_$$corner.txt || exit 1; \
 	done
 
-# Insertion delay and skew of the routed top, one corner a session
+# Insertion delay and skew of the routed top, one corner a session; the mean
+# insertion delay of clk at SS is held to 430 ps, about 20% under release
+# 1.3's (Skip Predictor Specification, section 15)
+TOP_INSERTION_BOUND := 430
+
 .PHONY: skip_predictor.clock_report
 skip_predictor.clock_report: $(TOP_SIGNED)/9_final.odb
 	@for corner in SS TT FF; do \
 	    $(call layout,$(TOP_SIGNED_ENV) CORNER=$$corner,flow/clock_report.tcl,$(TOP_SIGNED)/reports/clock_$$corner.log) \
 	    && grep -h "^clock \|^  earliest\|skew$$" $(TOP_SIGNED)/reports/clock_$$corner.log || exit 1; \
 	done
+	@mean=$$(sed -n 's/^clock clk at SS: .* mean \([0-9.]*\) ps.*/\1/p' $(TOP_SIGNED)/reports/clock_SS.log); \
+	test -n "$$mean" || { echo "clock report: no mean insertion delay of clk at SS"; exit 1; }; \
+	awk -v mean=$$mean -v bound=$(TOP_INSERTION_BOUND) 'BEGIN { \
+	    verdict = mean > bound ? "over" : "within"; \
+	    printf "clock report: clk mean insertion delay %.1f ps at SS, %s the bound of %.1f ps\n", mean, verdict, bound; \
+	    exit mean > bound }'

@@ -90,9 +90,11 @@ set setup_margin            15
 # Clock tree
 # ---------------------------------------------------------------------------
 
+# SLVT buffers take about a third off each stage of the tree, and with it the
+# on-chip variation that hold repair pads out.
 set cts_wire_layer          M5
-set cts_root_buffer         BUFx12f_ASAP7_75t_R
-set cts_buffers             {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_root_buffer         BUFx12f_ASAP7_75t_SL
+set cts_buffers             {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_max_skew            30
 
 # ---------------------------------------------------------------------------

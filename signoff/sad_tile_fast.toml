@@ -29,17 +29,19 @@ sdc  = ["constraints/sad_tile.shift.sdc"]
 
 # Every input is registered at the tile's edge and every output leaves a
 # register, so the tile keeps a quarter of the period and the top the rest.
+# A functional input changes no earlier than 10 ps after the registers' mean
+# arrival, the least that the top delivers at FF less a margin.
 # op_valid, which drives the operand gate's enable at the root of the tile's
 # tree, gets 65% of the period from the top.
 [[timing.port]]
 name      = ["op_valid"]
 modes     = ["func"]
-input_ns  = [0.0, 0.541]
+input_ns  = [0.010, 0.541]
 
 [[timing.port]]
 name      = ["*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.625]
+input_ns  = [0.010, 0.625]
 output_ns = [0.0, 0.625]
 
 [[timing.port]]

@@ -25,6 +25,7 @@ if {[info exists ::env(LAYOUT_HOOK)]} {
 # clocked far from the registers that read them. Their clock pins leave the
 # clock net here and join the register tree beside them once it stands.
 set sram_clocks {}
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {![string match $cts_late_macros [[$inst getMaster] getName]]} continue
     set iterm [$inst findITerm $cts_macro_clock_pin]
@@ -32,8 +33,24 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} {
         error "[$inst getName] has no clock net"
     }
-    lappend sram_clocks [list $iterm [$net getName]]
-    $iterm disconnect
+    # An SRAM behind a clock gate of its own is held off the tree at the
+    # gate's clock input, and the gate takes the size that drives the pin.
+    set hook $iterm
+    foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set gate [$driver getInst]
+        if {[string match $cts_gate_master [[$gate getMaster] getName]]} {
+            if {[llength [$net getITerms]] != 2} {
+                error "the clock gate [$gate getName] of [$inst getName] drives other pins too"
+            }
+            $gate swapMaster [[ord::get_db] findMaster $cts_macro_gate_size]
+            lappend sram_gates [$gate getName]
+            set hook [$gate findITerm $cts_macro_gate_clock]
+            set net [$hook getNet]
+        }
+    }
+    lappend sram_clocks [list $hook [$net getName] $iterm]
+    $hook disconnect
 }
 puts "clock tree: [llength $sram_clocks] SRAM clock pins held off the tree"
 
@@ -54,7 +71,8 @@ detailed_placement
 # them as logic and move their registers' clock arrival.
 set gates {}
 foreach inst [$block getInsts] {
-    if {[string match $cts_gate_master [[$inst getMaster] getName]]} {
+    if {[string match $cts_gate_master [[$inst getMaster] getName]] &&
+        [lsearch -exact $sram_gates [$inst getName]] < 0} {
         lappend gates [$inst getName]
     }
 }
@@ -162,28 +180,39 @@ proc driver_of {net} {
 set sram_buffer_master [[ord::get_db] findMaster $cts_macro_buffer]
 set index 0
 foreach entry $sram_clocks {
-    lassign $entry iterm root_name
-    set target [mean_clock_arrival $root_name]
+    lassign $entry hook root_name iterm
+    set target [expr {[mean_clock_arrival $root_name] - $cts_macro_advance}]
     lassign [centre_of [$iterm getBBox]] pin_x pin_y
     # The SRAM's own buffer and net
     set buffer [odb::dbInst_create $block $sram_buffer_master sram_clkbuf_$index]
     set buffer_net [odb::dbNet_create $block sram_clknet_$index]
     $buffer_net setSigType CLOCK
-    $iterm connect $buffer_net
+    $hook connect $buffer_net
     [$buffer findITerm $cts_macro_buffer_output] connect $buffer_net
     set buffer_input [$buffer findITerm $cts_macro_buffer_input]
     incr index
-    set candidates {}
+    # The nearest nets whose driver's clock leaves early enough for the
+    # buffer, the wire and the gate to reach the target; the nearest others
+    # after them.
+    set early {}
+    set late {}
     foreach net [tree_nets [$block findNet $root_name]] {
         set driver [driver_of $net]
         if {$driver eq ""} continue
         lassign [centre_of [$driver getBBox]] x y
-        lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net [expr {round($x)}] [expr {round($y)}]]
+        set entry [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net [expr {round($x)}] [expr {round($y)}]]
+        set leaves [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+        if {$leaves <= $target - $cts_macro_path} {
+            lappend early $entry
+        } else {
+            lappend late $entry
+        }
     }
-    if {![llength $candidates]} {
+    if {![llength $early] && ![llength $late]} {
         error "the tree of $root_name has no net to clock [[$iterm getInst] getName]"
     }
-    set candidates [lrange [lsort -real -index 0 $candidates] 0 [expr {$cts_macro_candidates - 1}]]
+    set candidates [lrange [concat [lsort -real -index 0 $early] [lsort -real -index 0 $late]] \
+                        0 [expr {$cts_macro_candidates - 1}]]
     set best {}
     foreach candidate $candidates {
         lassign $candidate distance net x y
@@ -210,8 +239,11 @@ foreach entry $sram_clocks {
               [[$iterm getInst] getName] [$net getName] [$buffer getName] [expr {$distance / 1000.0}] $arrival $target $shift]
 }
 # The SRAMs' buffers stand on the sites of the tree's buffers until the
-# cells are legalized.
+# cells are legalized. Their gates keep their size from here on.
 detailed_placement
+if {[llength $sram_gates]} {
+    set_dont_touch $sram_gates
+}
 
 # ---------------------------------------------------------------------------
 # Port registers' groups

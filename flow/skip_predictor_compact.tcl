@@ -194,20 +194,33 @@ set place_congestion_map    1
 # Clock tree
 # ---------------------------------------------------------------------------
 
+# SLVT buffers, as in the tile
 set cts_wire_layer          M5
-set cts_root_buffer         BUFx12f_ASAP7_75t_R
-set cts_buffers             {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_root_buffer         BUFx12f_ASAP7_75t_SL
+set cts_buffers             {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_max_skew            30
 
-# SRAMs join the register tree after it is built, each on the one of its
-# nearest tree nets that clocks it closest to the registers.
+# SRAMs join the register tree after it is built, each through its own gate
+# on the one of its nearest tree nets that clocks it closest to its target,
+# ahead of the registers by the advance below (Skip Predictor
+# Specification, section 15.5).
 set cts_late_macros         fakeram*
 set cts_macro_clock_pin     clk
 set cts_macro_candidates    24
 set cts_macro_max_shift     4
-set cts_macro_buffer        BUFx8_ASAP7_75t_R
+set cts_macro_buffer        BUFx8_ASAP7_75t_SL
 set cts_macro_buffer_input  A
 set cts_macro_buffer_output Y
+
+# Each SRAM's clock gate stands between its buffer and its clock pin, at
+# this size; the SRAMs are clocked this much (ps at SS) ahead of the
+# registers' mean.
+set cts_macro_gate_size     ICGx4_ASAP7_75t_SL
+set cts_macro_gate_clock    CLK
+set cts_macro_advance       40
+# Delay of the SRAM's buffer, its wire and its gate, by which a candidate
+# net's driver leaves ahead of the target (ps at SS)
+set cts_macro_path          60
 
 # Groups of port registers, by clock gate or leaf buffer, further than the
 # tolerance (ps) from the other port registers' mean move to the best of the

@@ -20,8 +20,19 @@ module decision_ram (
   assign chip_enable = write_enable | read_enable;
   assign address     = write_enable ? write_address : read_address;
 
+  // The SRAM's clock runs only in the cycles that it is enabled: its clock
+  // pin draws energy at every edge, enabled or not.
+  logic ram_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (chip_enable),
+    .test_enable (1'b0),
+    .gated_clk   (ram_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (chip_enable),
     .we_in   (write_enable),
     .addr_in (address),

@@ -12,8 +12,19 @@ module window_bank (
   output logic [127:0] read_data
 );
 
+  logic ram_clk;
+
+  // The SRAM's clock runs only in the cycles that it is enabled: its clock
+  // pin draws energy at every edge, enabled or not.
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (1'b0),
+    .gated_clk   (ram_clk)
+  );
+
   fakeram_256x128 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

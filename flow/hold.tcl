@@ -14,7 +14,14 @@ open_repair_stage 5_cts
 # Every port meets the tile's logic through a buffer of its own, which the
 # later repairs keep. Without it a port drove a clock gate's enable or a
 # register straight, and the top would see that cell's pin.
-buffer_ports -max_utilization $place_max_utilization
+if {[info exists port_input_buffer]} {
+    unset_dont_use $port_input_buffer
+    buffer_ports -inputs -buffer_cell $port_input_buffer -max_utilization $place_max_utilization
+    set_kit_dont_use
+    buffer_ports -outputs -max_utilization $place_max_utilization
+} else {
+    buffer_ports -max_utilization $place_max_utilization
+}
 detailed_placement
 
 # ---------------------------------------------------------------------------

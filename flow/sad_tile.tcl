@@ -98,8 +98,13 @@ set cts_buffers             {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7
 set cts_max_skew            30
 
 # ---------------------------------------------------------------------------
-# Hold repair
+# Port buffers and hold repair
 # ---------------------------------------------------------------------------
+
+# Each input's own buffer is a delay cell, about 12 ps slower than the
+# smallest buffer at FF: the input paths then carry the hold that the tile's
+# tree asks of them, in place of a second buffer on each.
+set port_input_buffer       HB2xp67_ASAP7_75t_R
 
 # Setup is held at SS while hold is repaired at both corners. The margin
 # covers the estimate's error and the few picoseconds that flat timing at

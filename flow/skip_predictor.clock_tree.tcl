@@ -311,6 +311,31 @@ proc mean_arrival {pins} {
     return [expr {$sum / [llength $pins]}]
 }
 
+# The net at the head of the tree that holds a net: up through the tree's
+# buffers to the clock port's net or a clock gate's output
+proc tree_root {net} {
+    while 1 {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return $net
+        }
+        set inst [$driver getInst]
+        if {[lsearch -exact [concat $::cts_buffers $::cts_root_buffer] [[$inst getMaster] getName]] < 0} {
+            return $net
+        }
+        set upstream ""
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                set upstream [$input getNet]
+            }
+        }
+        if {$upstream eq ""} {
+            return $net
+        }
+        set net $upstream
+    }
+}
+
 proc iterm_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -352,7 +377,6 @@ proc report_port_spread {label} {
 }
 report_port_spread "as built"
 
-set clock_root [$block findNet clk]
 for {set round 1} {$round <= $cts_port_rounds} {incr round} {
     estimate_parasitics -placement
     # Groups by their distance from the others' mean, the furthest first
@@ -378,8 +402,10 @@ for {set round 1} {$round <= $cts_port_rounds} {incr round} {
                 set downstream [concat $downstream [tree_nets [$output getNet]]]
             }
         }
+        # A head below a clock gate moves only within that gate's tree: a
+        # net of another tree would clock its registers without the gate.
         set candidates {}
-        foreach net [tree_nets $clock_root] {
+        foreach net [tree_nets [tree_root $current]] {
             if {$net eq $current || [lsearch -exact $downstream $net] >= 0} continue
             lappend candidates [list [net_distance $net $x $y] $net]
         }

@@ -34,6 +34,7 @@ module block_buffer (
 
   block_ram u_ram (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (read | write_request),
     .write      (write_done),
     .address    ({2'b00, read ? read_address : write_address}),

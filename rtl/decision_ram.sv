@@ -5,6 +5,7 @@
 
 module decision_ram (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        write_enable,
   input  logic [7:0]  write_address,
   input  logic [63:0] write_data,
@@ -20,14 +21,14 @@ module decision_ram (
   assign chip_enable = write_enable | read_enable;
   assign address     = write_enable ? write_address : read_address;
 
-  // The SRAM's clock runs only in the cycles that it is enabled: its clock
-  // pin draws energy at every edge, enabled or not.
+  // The SRAM's clock runs only in the cycles that it is enabled, and in the
+  // shift mode: its clock pin draws energy at every edge, enabled or not.
   logic ram_clk;
 
   clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (chip_enable),
-    .test_enable (1'b0),
+    .test_enable (scan_en),
     .gated_clk   (ram_clk)
   );
 

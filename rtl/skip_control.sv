@@ -6,6 +6,7 @@
 module skip_control (
   input  logic        clk,
   input  logic        pclk,
+  input  logic        scan_en,
   input  logic        core_reset_n,
   input  logic        apb_reset_n,
 
@@ -247,6 +248,7 @@ module skip_control (
   // ---------------------------------------------------------------------------
   wavefront_scheduler u_wavefront_scheduler (
     .clk               (clk),
+    .scan_en           (scan_en),
     .core_reset_n      (core_reset_n),
     .start_request     (start_request),
     .start_x           (start_x),

@@ -236,6 +236,7 @@ module skip_predictor
   // ---------------------------------------------------------------------------
   window_buffer u_window_buffer (
     .clk            (clk),
+    .scan_en        (scan_en),
     .read_valid     (read_valid),
     .read_row       (read_row),
     .read_set       (read_set),
@@ -718,6 +719,7 @@ module skip_predictor
   skip_control u_skip_control (
     .clk                (clk),
     .pclk               (pclk),
+    .scan_en            (scan_en),
     .core_reset_n       (core_reset_n),
     .apb_reset_n        (apb_reset_n),
     .paddr              (paddr),

@@ -5,6 +5,7 @@
 
 module wavefront_scheduler (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        core_reset_n,
 
   // Search start
@@ -178,6 +179,7 @@ module wavefront_scheduler (
 
   decision_ram u_decision_ram (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (record_valid),
     .write_address (record_address),
     .write_data    (record_data),

@@ -5,6 +5,7 @@
 
 module window_bank (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
@@ -14,12 +15,12 @@ module window_bank (
 
   logic ram_clk;
 
-  // The SRAM's clock runs only in the cycles that it is enabled: its clock
-  // pin draws energy at every edge, enabled or not.
+  // The SRAM's clock runs only in the cycles that it is enabled, and in the
+  // shift mode: its clock pin draws energy at every edge, enabled or not.
   clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (enable),
-    .test_enable (1'b0),
+    .test_enable (scan_en),
     .gated_clk   (ram_clk)
   );
 

@@ -7,6 +7,7 @@ module window_buffer
   import skip_pkg::*;
 (
   input  logic                                     clk,
+  input  logic                                     scan_en,
 
   // Search reads
   input  logic                                     read_valid,
@@ -44,6 +45,7 @@ module window_buffer
 
     window_bank u_bank (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (bank_enable[b]),
       .write      (bank_write[b]),
       .address    (address),

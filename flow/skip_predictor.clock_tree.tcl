@@ -183,6 +183,13 @@ foreach entry $sram_clocks {
     lassign $entry hook root_name iterm
     set target [expr {[mean_clock_arrival $root_name] - $cts_macro_advance}]
     lassign [centre_of [$iterm getBBox]] pin_x pin_y
+    # The gate stands at the SRAM's clock pin, so that the long wire is the
+    # buffer's; the legalizer takes it to the nearest free site.
+    if {$hook ne $iterm} {
+        set gate [$hook getInst]
+        $gate setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+        $gate setPlacementStatus PLACED
+    }
     # The SRAM's own buffer and net
     set buffer [odb::dbInst_create $block $sram_buffer_master sram_clkbuf_$index]
     set buffer_net [odb::dbNet_create $block sram_clknet_$index]
@@ -377,24 +384,31 @@ proc report_port_spread {label} {
 }
 report_port_spread "as built"
 
-for {set round 1} {$round <= $cts_port_rounds} {incr round} {
+# Moves the head of each group further than the tolerance from its target,
+# the furthest first, to the nearby net of its tree that brings its
+# registers' mean closest to the target: the mean of the other groups'
+# registers, or the given arrival. Returns the number of heads moved.
+proc move_groups {groups all_pins fixed_target label} {
     estimate_parasitics -placement
-    # Groups by their distance from the others' mean, the furthest first
     set order {}
     dict for {head pins} $groups {
-        set others [lmap pin $port_pins {expr {[lsearch -exact $pins $pin] < 0 ? $pin : [continue]}}]
-        set miss [expr {[mean_arrival $pins] - [mean_arrival $others]}]
+        set others [lmap pin $all_pins {expr {[lsearch -exact $pins $pin] < 0 ? $pin : [continue]}}]
+        set target [expr {$fixed_target eq "" ? [mean_arrival $others] : $fixed_target}]
+        set miss [expr {[mean_arrival $pins] - $target}]
         lappend order [list [expr {abs($miss)}] $head]
     }
     set moved 0
     foreach entry [lsort -real -decreasing -index 0 $order] {
         lassign $entry miss head
-        if {$miss <= $cts_port_tolerance} break
+        if {$miss <= $::cts_port_tolerance} break
         set pins [dict get $groups $head]
-        set others [lmap pin $port_pins {expr {[lsearch -exact $pins $pin] < 0 ? $pin : [continue]}}]
+        set others [lmap pin $all_pins {expr {[lsearch -exact $pins $pin] < 0 ? $pin : [continue]}}]
         set iterm $head
         set current [$iterm getNet]
         lassign [centre_of [$iterm getBBox]] x y
+        # A clock gate keeps its size; only its clock input moves.
+        set held [[$iterm getInst] isDoNotTouch]
+        [$iterm getInst] setDoNotTouch 0
         # The head's own output nets lie downstream: never a candidate.
         set downstream {}
         foreach output [[$iterm getInst] getITerms] {
@@ -409,9 +423,9 @@ for {set round 1} {$round <= $cts_port_rounds} {incr round} {
             if {$net eq $current || [lsearch -exact $downstream $net] >= 0} continue
             lappend candidates [list [net_distance $net $x $y] $net]
         }
-        set candidates [lrange [lsort -real -index 0 $candidates] 0 [expr {$cts_port_candidates - 1}]]
+        set candidates [lrange [lsort -real -index 0 $candidates] 0 [expr {$::cts_port_candidates - 1}]]
         estimate_parasitics -placement
-        set target [mean_arrival $others]
+        set target [expr {$fixed_target eq "" ? [mean_arrival $others] : $fixed_target}]
         set best [list [expr {abs([mean_arrival $pins] - $target)}] $current 0]
         $iterm disconnect
         foreach candidate $candidates {
@@ -424,22 +438,97 @@ for {set round 1} {$round <= $cts_port_rounds} {incr round} {
             set error [expr {abs([mean_arrival $pins] - $target)}]
             set shift [latest_shift $before [probe_arrivals $probes]]
             $iterm disconnect
-            if {$shift <= $cts_macro_max_shift && $error < [lindex $best 0] - 1.0} {
+            if {$shift <= $::cts_macro_max_shift && $error < [lindex $best 0] - 1.0} {
                 set best [list $error $net $distance]
             }
         }
         lassign $best error net distance
         $iterm connect $net
+        [$iterm getInst] setDoNotTouch $held
         if {$net ne $current} {
             incr moved
-            puts [format "clock tree: %s (%d port registers) from %s to %s, %.1f um away, %.1f ps from the others' mean, was %.1f" \
-                      [iterm_name $head] [llength $pins] [$current getName] [$net getName] [expr {$distance / 1000.0}] $error $miss]
+            puts [format "clock tree: %s (%d %s) from %s to %s, %.1f um away, %.1f ps from the target, was %.1f" \
+                      [iterm_name $head] [llength $pins] $label [$current getName] [$net getName] \
+                      [expr {$distance / 1000.0}] $error $miss]
         }
     }
+    return $moved
+}
+
+for {set round 1} {$round <= $cts_port_rounds} {incr round} {
+    set moved [move_groups $groups $port_pins "" "port registers"]
     estimate_parasitics -placement
     report_port_spread "after round $round"
     if {!$moved} break
 }
+
+# ---------------------------------------------------------------------------
+# Tile result registers' groups
+# ---------------------------------------------------------------------------
+
+# The registers that capture the tiles' results meet registers inside the
+# tiles, which the tree balances to the top's registers' mean through the
+# tiles' models. The tree builder counts a clock gate as one sink and leaves
+# its registers a branch later: in the trials the column merges' registers
+# arrived 20 to 30 ps after the mean at SS, and up to 90 ps at FF on the
+# global routes, and their hold repair took 1,100 to 2,200 cells. Each
+# clock gate above such registers moves, at its clock input, to bring them
+# ahead of the registers' mean by the advance, which their setup affords
+# (Skip Predictor Specification, section 15.3). The registers that launch
+# the operands stay: a later launch is hold margin at the tiles' inputs.
+
+# The clock input of the gate at the head of a register's tree, or else the
+# input of its leaf buffer
+proc gate_head {clock_pin} {
+    set iterm [[sta::sta_to_db_inst [$clock_pin instance]] findITerm $::cts_register_clock_pin]
+    set driver [driver_of [tree_root [$iterm getNet]]]
+    if {$driver ne "" && [string match $::cts_gate_master [[[$driver getInst] getMaster] getName]]} {
+        return [[$driver getInst] findITerm $::cts_gate_clock_pin]
+    }
+    return [group_head $clock_pin]
+}
+
+set tile_outputs {}
+foreach pin [get_pins $cts_tile_pattern/*] {
+    if {[string match scan* [get_property $pin lib_pin_name]]} continue
+    if {[get_property $pin direction] eq "output"} {
+        lappend tile_outputs $pin
+    }
+}
+set interface_pins {}
+set interface_set {}
+foreach pin [get_fanout -from $tile_outputs -endpoints_only -flat] {
+    if {[$pin is_top_level_port]} continue
+    set inst [get_cells -of_objects $pin]
+    if {[get_property $inst is_macro]} continue
+    if {[string match $cts_gate_master [get_property $inst ref_name]]} continue
+    set clock_pin [get_pins -quiet [get_full_name $inst]/$cts_register_clock_pin]
+    if {$clock_pin ne ""} {
+        dict set interface_set [get_full_name $clock_pin] $clock_pin
+    }
+}
+set interface_pins [dict values $interface_set]
+set interface_groups {}
+foreach pin $interface_pins {
+    set head [gate_head $pin]
+    if {$head eq ""} {
+        error "no clock driver for [get_full_name $pin]"
+    }
+    # A leaf buffer clocks other registers too, which a move would skew.
+    if {[[$head getMTerm] getName] ne $cts_gate_clock_pin} continue
+    dict lappend interface_groups $head $pin
+}
+puts [format "clock tree: %d tile result registers in %d gated groups, mean %.1f ps against the registers' %.1f ps" \
+          [llength $interface_pins] [dict size $interface_groups] [mean_arrival $interface_pins] [mean_clock_arrival clk]]
+for {set round 1} {$round <= $cts_port_rounds} {incr round} {
+    set target [expr {[mean_clock_arrival clk] - $cts_result_advance}]
+    set moved [move_groups $interface_groups $interface_pins $target "result registers"]
+    estimate_parasitics -placement
+    puts [format "clock tree: tile result registers after round %d, mean %.1f ps against the registers' %.1f ps" \
+              $round [mean_arrival $interface_pins] [mean_clock_arrival clk]]
+    if {!$moved} break
+}
+report_port_spread "after the result groups"
 
 
 # Port budgets count from the mean arrival at the registers once the tree

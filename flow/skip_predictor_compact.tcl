@@ -232,14 +232,22 @@ set cts_port_tolerance      12
 set cts_port_candidates     40
 set cts_port_rounds         3
 
+# The gated groups of registers that capture the tiles' results are clocked
+# at the registers' mean, less this advance (ps at SS)
+set cts_tile_pattern        u_tile_*
+set cts_gate_clock_pin      CLK
+set cts_result_advance      0
+
 # ---------------------------------------------------------------------------
 # Hold repair
 # ---------------------------------------------------------------------------
 
-# Setup is held at SS while hold is repaired at both corners, with the
-# tile's margin.
+# Setup is held at SS while hold is repaired at both corners. The margin
+# covers the estimate's error, 1.0 to 1.6 ps from global route to the final
+# top in the release 1.4 trials, and the 1.4 ps by which flat timing read
+# the tiles' interfaces worse than the top's models in release 1.3.
 set repair_corners          {SS FF}
-set hold_margin             10
+set hold_margin             5
 
 # ---------------------------------------------------------------------------
 # Global route

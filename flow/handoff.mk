@@ -135,7 +135,8 @@ cell_count_cases: scripts/cell_count.py tests/cases/cell_count/good.def tests/ca
 # Every level from its RTL to GDS, the sign-off command on each with its
 # figures recorded, and the project's own checks. The top's sign-off comes
 # last, alone on the machine.
-signoff: sad_tile.signoff skip_predictor.backend skip_predictor.flat_timing skip_predictor.latency_check \
+signoff: sad_tile.signoff skip_predictor.backend skip_predictor.flat_timing skip_predictor.tile_input_arrival \
+         skip_predictor.latency_check \
          skip_predictor.scan_sim skip_predictor.reset_sim skip_predictor.clock_report skip_predictor.final_checks \
          skip_predictor.signoff
 

@@ -157,6 +157,17 @@ skip_predictor.flat_timing: $(TOP_SIGNED_V) $(TILE_FINAL_V) $(TOP_SPEF) $(TILE_S
 	    && cat $(TOP_FLAT_DIR)/flat_$$corner.txt || exit 1; \
 	done
 
+# Earliest functional input at each tile, flat at FF, against the tile's
+# minimum input delay (Skip Predictor Specification, section 15.4)
+TILE_INPUT_MINIMUM := 10
+
+.PHONY: skip_predictor.tile_input_arrival
+skip_predictor.tile_input_arrival: $(TOP_SIGNED_V) $(TILE_FINAL_V) $(TOP_SPEF) $(TILE_SPEF) scripts/tile_input_arrival.tcl
+	@$(call layout,CORNER=FF TILE_INPUT_MINIMUM=$(TILE_INPUT_MINIMUM) TOP_NETLIST=$(TOP_SIGNED_V) \
+	    TILE_NETLIST=$(TILE_FINAL_V) TOP_SPEF=$(TOP_SPEF) TILE_SPEF=$(TILE_SPEF) SDC_FILE=$(TOP_SDC) \
+	    SRAM_LIBS='$(SRAM_LIBS)' REPORT_FILE=$(TOP_FLAT_DIR)/tile_inputs_FF.txt,scripts/tile_input_arrival.tcl,$(TOP_FLAT_DIR)/tile_inputs_FF.log) \
+	    && cat $(TOP_FLAT_DIR)/tile_inputs_FF.txt
+
 # Insertion delay and skew of the routed top, one corner a session; the mean
 # insertion delay of clk at SS is held to 430 ps, about 20% under release
 # 1.3's (Skip Predictor Specification, section 15)

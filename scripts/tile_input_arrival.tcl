@@ -53,7 +53,7 @@ foreach tile $tiles {
 # Specification, section 15.4). Clock gates and scan inputs are left out.
 set channel [open $report_file w]
 set misses {}
-foreach tile [lsort -dictionary [get_full_name $tiles]] {
+foreach tile [lsort -dictionary [lmap instance $tiles {get_full_name $instance}]] {
     set sum 0.0
     set count 0
     foreach pin [get_pins $tile/*/CLK] {

@@ -424,6 +424,72 @@ and the layout checks named are those of the same run (Run record: closure of bo
      - Low
      - Section 14.3 gives the measured start, 58.6%, and the check's bound of 68% after placement, which it meets.
      - ``check_utilization.py`` on the release 1.3 tile.
+   * - PR-1
+     - The tile's 10 ps minimum input delay rests on release 1.3's flat timing at FF, and the trees of both levels
+       change. A shift of more than 6 ps at ``u_tile_6`` or ``u_tile_7`` would put hold cells on about 340 input
+       nets a tile at the top, against its bound.
+     - High
+     - The budget stays one figure, as the port budget is one for all corners and FF is where the top delivers
+       least (Skip Predictor Specification, section 15.4). The top's operand launch registers are not moved by the
+       new gate groups. The release's top timing reads the hold arcs at SS, TT and FF, the flat timing reads the
+       paths at FF, and ``scripts/tile_input_arrival.tcl`` gives the earliest arrival at each instance.
+     - Release 1.4 run: top hold, flat FF hold, the input arrival report and hold cells on tile inputs.
+   * - PR-2
+     - Neither level's halving of hold cells was derived: by the plan's own figures about 400 of the tile's 880
+       input cells remain, and the top had no estimate.
+     - Medium
+     - Measured on trials (Run record: power recovery at 1.2 GHz, section 3). The tile's input port buffers are
+       delay cells, the SRAMs are clocked ahead, the result-capturing gates move to the registers' mean, and the
+       top's hold margin is 5 ps, from the measured estimate error.
+     - ``make skip_predictor.cell_count`` and ``sad_tile.cell_count`` in the release run.
+   * - PR-3
+     - The gates might stay RVT inside SLVT trees, so that gated and free branches scale apart across corners.
+     - Medium
+     - None needed: the tree builder sizes the gates and picks SLVT for them (ICGx6p67DC and ICGx8DC in the tile,
+       ICGx2 to ICGx8DC at the top, in the trials); the SRAM gates are set to ICGx4 SLVT.
+     - Clock reports at SS, TT and FF; port register spread and hold at every corner in the release run.
+   * - PR-4
+     - The SRAM gates' test enable tied low contradicts section 9.1 (every gate open in the shift mode) and the
+       interface, and leaves the SRAMs clocked by shifting enables.
+     - Medium
+     - The SRAM gates' test enable is on ``scan_en`` through the window buffer, block buffer and skip control.
+     - Bench, scan shift simulation and shift-mode timing in the release run.
+   * - PR-5
+     - The SRAM hold arithmetic subtracted the uncertainty twice, the derate's direction was unstated, and the
+       advance's scaling to FF and the read paths' loss of hold were not given.
+     - Low
+     - Section 15.5 restated: 50 ps checks, derates on the views' delays, about 25 ps at FF, read data's 196 ps
+       early clock-to-output.
+     - Top timing at the SRAM pins at SS, TT and FF in the release run.
+   * - PR-6
+     - Each SRAM gate's enable meets a clock about 60 ps ahead of the registers' mean, a new setup check.
+     - Low
+     - The enables are the SRAMs' chip enables of release 1.3, one gate level from registers. Their slack at SS is
+       read on the release run.
+     - Release 1.4 run: setup at SS on the 13 gates' enables (Run record: power recovery at 1.2 GHz, section 5).
+   * - PR-7
+     - At power-up the gates' latches hold X, and the SRAM clocks may toggle between 0 and X.
+     - Low
+     - None in the design; the SRAMs' contents are dropped at reset.
+     - The four-state reset simulation of the release netlist.
+   * - PR-8
+     - The 42.0 mW clock-pin figure needs 1.345 pJ for the 64x256 SRAM too, the accounting counts each SRAM's view
+       and its locked power, and the gates' own power was not subtracted.
+     - Low
+     - All three views give 1.345 pJ; section 15.1 states the accounting, kept from release 1.3; section 15.6
+       subtracts about 0.3 mW for the gates and buffers and marks the SRAM figures as estimates.
+     - Power check of the release run.
+   * - PR-9
+     - Sections 9.1 and 14.1 and the section reference of 15.3 contradicted the plan; the models' change for the
+       chip and the place of the new targets were not stated.
+     - Low
+     - Sections 9.1, 14.1, 15.3, 15.7 and 15.8 and Integration Notes, section 13, updated.
+     - The documents of release 1.4.
+   * - PR-10
+     - A test enable tied low is a coverage hole, and a mutant that holds an SRAM gate open changes no function.
+     - Low
+     - PR-4 ties the test enable to ``scan_en``. Surviving mutants are listed with their reason.
+     - Mutation check of the release run.
 
 3. Later changes
 ================
@@ -456,3 +522,9 @@ found FG-1 to FG-16 above. The review came after the grade's first trial layouts
 trials of Run record: the 1.2 GHz grade, section 3, and the rotation change they led to had run before its findings
 were in. A stand-alone sign-off of the trial tile and the faults check of the trial top also ran before the
 findings were fixed. The release run of the grade is the run named for each finding.
+
+The plan of release 1.4 (Skip Predictor Specification, section 15) was reviewed with the requirements, the
+specification and the interface as the only inputs. The review recomputed the budgets, the SRAM arrival, the hold
+cells and the power, and found PR-1 to PR-10 above. It came after the first trials: the first tile and top trials
+of Run record: power recovery at 1.2 GHz, section 3, had run before its findings were in. The release run of
+release 1.4 is the run named for each finding.

@@ -878,3 +878,162 @@ core clock's period stay as in release 1.2. The scan chains keep their structure
 with 324 or 325 of them and three tile chains each, chain 16 with the 237 ``pclk`` flops. The SRAM timing at SS and
 FF rests on the typical-only views with a late derate of 1.10 and an early derate of 0.90 at every corner, so the
 SRAM arcs count slower for setup and faster for hold, and those paths are estimates.
+
+15. Power recovery at 1.2 GHz (release 1.4)
+===========================================
+
+Release 1.4 runs the function, clock, outlines, pins, SRAMs, power grids and bump sites of release 1.3 and its
+locked limits and bench. It recovers power, clock insertion delay and hold repair cells that release 1.3 spends
+beyond the function. Every figure of release 1.3 below is from the release 1.3 run (commit f73b4d4), counted by
+``scripts/cell_count.py`` on the routed databases and by sign-off's power analysis at TT on the workload. The
+figures of release 1.4's trials and release run stand in Run record: power recovery at 1.2 GHz.
+
+15.1 Where the cells and the power go
+-------------------------------------
+
+The table below gives release 1.3 by kind; the top counts its tiles and SRAMs as macros.
+
+.. table:: Release 1.3 by kind: cells, area and workload power at TT
+
+   ==============  ======  =========  ========  ======  =========  ========
+   Kind            Tile                         Top
+   --------------  ---------------------------  ---------------------------
+   \               Cells   Area um2   mW        Cells   Area um2   mW
+   ==============  ======  =========  ========  ======  =========  ========
+   Registers       3,444   1,255.5    5.245     5,431   1,979.8    6.673
+   Logic           13,291  1,539.8    4.404     18,096  1,903.2    3.771
+   Clock tree      156     39.7       1.725     474     97.7       3.987
+   Clock gates     15      9.7        0.075     14      9.8        0.063
+   Hold repair     1,617   130.3      0.453     4,659   380.3      0.129
+   Setup repair    834     59.8       0.679     7,260   554.6      6.617
+   Electrical      1       0.1        0.000     4,369   375.4      5.781
+   Port buffers    497     47.4       0.288     296     25.5       0.007
+   Taps            890     26.0       0         10,086  294.1      0
+   Macros          -       -          -         25      78,767.3   255.896
+   Total           20,745  3,108.2    12.869    50,710  84,387.7   282.924
+   ==============  ======  =========  ========  ======  =========  ========
+
+The top's macro power is 154.4 mW for the twelve tiles (each at its own run's 12.869 mW), 54.9 mW of the locked SRAM
+powers and 46.5 mW that the SRAMs' typical views give on the workload, the same accounting as every release. Of those
+46.5 mW, 42.0 mW is the energy that each view charges to its clock pin at every edge, enabled or not: 1.345 pJ for
+each of the 13 SRAMs (all three sizes give that figure). The workload enables the eleven window banks in 81% of the
+cycles, the block buffer's SRAM in 50% and the decision SRAM in 0.2%. The top's own cells draw 27.0 mW, of which the
+clock tree draws 4.0 mW and the setup and electrical repair buffers of the long buses 12.4 mW. Its 4,659 hold cells
+draw 0.13 mW, as they sit on paths that switch seldom.
+
+Of the top's hold cells, about 2,000 sit on the results' return from the tiles into the column merges, 700 on the
+window SRAMs' write data and 430 on the stream intake's registers. Of the tile's 1,617, about 880 sit on the inputs'
+paths to the first-stage registers and about 700 on the scan chains' shift paths. Both follow from the clock's
+insertion delay. A tile input is held from the tile's mean register arrival, early against late: at SS the
+reference register's early arrival and an input register's late one lay 39 ps apart in release 1.3, of which 20 ps is
+the derate on 200 ps of tree and the rest the input registers' place in the tree, on top of 11 ps of hold time and
+8 ps of uncertainty, against 16 ps in the port buffer. The shift paths of flops on different leaf buffers and the
+results' return meet the same derate wherever the launch and capture branches part.
+
+15.2 Insertion delay that each level needs
+------------------------------------------
+
+At SS a tree buffer drives its load in 20 to 33 ps in SLVT and 31 to 52 ps in RVT (the tiles' trees of release 1.3 and
+of the first trial). The tile's 3,444 registers on 61.992 x 82.080 um need a root, one or two levels to the gates,
+the gate, and two levels below it to reach about 30 sinks a leaf: five or six buffer stages and a gate, about 150 ps
+in SLVT against 202 ps in RVT, with the pin's wire. The top's tree runs from the clock pin over up to 370 um to the
+twelve tile pins and the register groups of the channels. On M4 to M7 that is five to six stages, about 150 to 200 ps
+in SLVT, to which each tile adds its own insertion through its model. The top's registers are balanced to the tiles'
+registers, so their mean is about the trunk's delay plus the tile's, 300 to 360 ps at SS, against the bound of 430 ps.
+
+15.3 Clock structure
+--------------------
+
+Both levels keep the tree builder's trees, with the tile pins as sinks that carry the tile's model insertion, and
+take SLVT for every clock buffer: root, levels and leaves, and the SRAMs' own buffers. The tree builder sizes the
+clock gates, and picks SLVT for them too. The gates then keep their size, as in release 1.3.
+
+Each SRAM gets a clock gate of its own in the RTL, enabled by the SRAM's own chip enable, between its clock buffer
+and its clock pin. The gate passes the clock only in the cycles in which the SRAM reads or writes, in which it needs
+it anyway, so the function does not change. Its test enable is on ``scan_en``, as every gate's (section 9.1), so in
+the shift mode every SRAM is clocked as in release 1.3. The tree is built with each SRAM gate's clock input off the
+clock net. The gate is then placed at the SRAM's clock pin and sized to drive it (ICGx4, SLVT), and it joins the tree
+through its own buffer at the tree net that brings the SRAM's clock pin closest to the target of section 15.5, as the
+SRAMs' clock pins themselves did in release 1.3.
+
+The tree builder counts a clock gate as one sink, so the registers behind a gate arrive a branch later than the
+others. After the tree is built, the port registers' groups are moved as in release 1.3, and a group below a gate
+moves only within that gate's tree. Then each gate above registers that capture the tiles' results moves, at its
+clock input, to the nearby net that brings those registers closest to the registers' mean: in the trials they stood
+20 to 45 ps after it at SS.
+
+15.4 Tile port budgets and port buffers
+---------------------------------------
+
+The tile's inputs are all registered at the tile's edge and its outputs leave registers, so the budgets at the pins
+count from the tile's mean register arrival. The minimum input delay is what the top delivers at the earliest: the
+top's launching register's clock arrival, early, less the tile's mean arrival, late, plus the launching register's
+clock-to-output and the bus's repeaters, less a margin. In release 1.3's routed top, timed flat at FF, the earliest
+functional input arrived 16.1 ps after the tile's mean register arrival (``op_ref`` of ``u_tile_6``; 20.1 ps at
+``u_tile_7``; 26 to 160 ps at the others). With a margin of 6 ps the tile takes 10 ps as every functional input's
+minimum input delay. ``scan_in`` keeps 0, as the chains' shift paths are timed in the shift mode. The figure is one
+for all corners because the port budget is one, and FF is the corner at which the top delivers least. The top's
+registers that launch the operands are not moved by the groups of section 15.3, so they keep their place behind the
+tiles' registers. The top's timing reads the tile's hold arcs through its models at SS, TT and FF, and the flat
+timing at FF reads the paths themselves, so both check that the top delivers what the tile takes, and the release's
+flat run reports the earliest arrival at every instance.
+
+Each input's port buffer is a delay cell, HB2xp67 in RVT, about 12 ps slower than the smallest buffer at FF and
+about 25 ps at SS. The input paths then carry in one cell the hold that the tile's tree asks of them, and need no
+second buffer. Repair may resize a port buffer where an input's setup needs it. The outputs keep their minimum output
+delay of 0: each leaves a register through its port buffer, and the top's capture registers meet their hold at the
+top, which the top's timing and the flat timing read.
+
+15.5 SRAM clock arrival
+-----------------------
+
+The SRAMs' views ask 50 ps of setup and 50 ps of hold at every input at every corner; the SRAM derates of 1.10 and
+0.90, which stay, act on the views' delays, not on these checks. Their read data leaves 218 ps after the clock. In
+release 1.3 each SRAM was clocked at the registers' mean, and the hold repair put about 700 cells on the window SRAMs'
+write data. Clocked earlier by a time d, an SRAM's inputs gain d of hold and lose d of setup, and its read paths gain d
+of setup and lose d of hold, which their 196 ps of early clock-to-output (218 x 0.90) cover. The SRAMs' input paths
+are short: a register, the address or data select and the wire, and they had over 150 ps of setup slack at SS in
+release 1.3. The SRAMs are clocked 40 ps ahead of the registers' mean at SS. The same branches scale to about 25 ps
+at FF, as the trees' delays at FF are about 0.63 of those at SS. With a launching register's clock-to-output of about
+35 ps at FF and 8 ps of hold uncertainty, the inputs then need about 0 to 10 ps of their own delay rather than the 23
+to 33 ps of release 1.3. The figures rest on the typical-only SRAM views and are estimates; the top's timing at SS,
+TT and FF judges them.
+
+15.6 Power that each change should save
+---------------------------------------
+
+The table below gives the expected savings.
+
+.. table:: Expected savings at TT on the workload, against release 1.3's 282.9 mW
+
+   ======================================  ==========  ==============================================
+   Change                                  Saving      Basis
+   ======================================  ==========  ==============================================
+   SRAM clock gates                        11.6 mW     1.345 pJ an edge in the cycles with the enable
+                                                       low: 19% of eleven window banks, 50% of the
+                                                       block SRAM, 99.8% of the decision SRAM; the
+                                                       13 gates and buffers cost about 0.3 mW
+   Tile: tree, port buffers, hold cells    5.5 mW      The third trial tile drew 12.409 mW against
+                                                       12.869 mW, times twelve
+   Top: hold cells and tree                under 1 mW  The top's hold cells draw 0.13 mW
+   Target                                  14.2 mW     268.7 mW, 5% under release 1.3
+   ======================================  ==========  ==============================================
+
+The SRAM figures rest on the typical-only views and are estimates. Leakage is 1.7 mW of the top's own cells at TT and
+0.03 mW of the tile's; the SLVT clock buffers add to it, and the release run's analysis gives the figure.
+
+15.7 Targets and their checks
+-----------------------------
+
+Sign-off runs at ``sad_tile_fast`` and ``skip_predictor_fast`` with the locked limits. The release's own targets are
+the project's checks of the final levels: the top's mean ``clk`` insertion delay at SS at most 430 ps, by the clock
+report, and hold repair cells at most 808 in the tile and 2,329 at the top, half of release 1.3's, by the cell count.
+Both fail the release run when they are missed.
+
+15.8 What stays
+---------------
+
+The RTL's function, latency and cycles per CTU, the tile's RTL, the outlines, the floorplans, the pins, the tile's
+LEF, the power grids, the bump sites, the SRAMs and their placement, the scan chains and the setup margins stay as in
+release 1.3. The one RTL change is the SRAMs' clock gates. The timing models of both levels change with the trees:
+a chip that used release 1.3's models takes the new Liberty and insertion delays (Integration Notes, section 13).

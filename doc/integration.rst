@@ -552,7 +552,29 @@ endpoints as the layout's own constraints: 16,579 setup and 16,576 hold endpoint
 ``pclk``, and the same 32 unconstrained endpoints, all inputs that the interface ignores. The Liberty models carry
 the 833 ps timing, and a chip that used release 1.2's models must take the new ones.
 
-13. Source of the figures
+13. Release 1.4: power recovery (not signed off)
+================================================
+
+Release 1.4 recovers power, clock insertion delay and hold repair cells of release 1.3 with the same function,
+ports, pins, outlines, budgets at the top's ports and limits (Skip Predictor Specification, section 15). Its top is
+not signed off: the release 1.4 run at commit be69d17 failed the static IR-drop check alone (2.18% on VDD and 2.36%
+on VSS against 2%), and release 1.3 remains the release to integrate. For a chip that plans with release 1.4's
+figures, the differences from release 1.3 are these.
+
+- Timing models. Both levels' models change with the trees and must be taken from the release 1.4 run's views.
+  ``make handoff`` was not run for release 1.4, so no views of it are handed over.
+- Insertion delay. The top's ``clk`` reaches its registers at a mean of 381.1 ps at SS (220.7 to 396.4 ps), 298.5
+  ps at TT and 255.2 ps at FF, against 533.7, 381.3 and 295.3 ps in release 1.3. ``pclk`` reaches its 237 registers
+  at 149.0 to 157.2 ps at SS. The tile's 3,444 registers sit 150.9 to 166.7 ps behind its ``clk`` pin at SS (mean
+  157.0 ps), 119.6 ps at TT and 100.4 ps at FF, against 202.0, 142.2 and 109.4 ps.
+- Power. The workload at TT draws 265.6 mW at the top and 12.41 mW in each tile, against 282.9 and 12.87 mW. The
+  SRAMs' clocks stop in the cycles in which they are not enabled, so the SRAMs' share falls most; it rests on their
+  typical-only views and is an estimate.
+- Tile inputs. The tile takes each functional input as changing no earlier than 10 ps after its registers' mean
+  clock arrival. In the release run the top delivered at least 19.7 ps (``u_tile_5``) at FF.
+- Scan. Each SRAM's gate has its test enable on ``scan_en``, so the shift mode clocks the SRAMs as in release 1.3.
+
+14. Source of the figures
 =========================
 
 Every figure of sections 1 to 9 comes from release 1.0's release run: ``make signoff`` and then ``make handoff`` in
@@ -565,10 +587,11 @@ then ``make handoff OUTLINE=compact`` in a fresh clone of commit d0e05c8 (Run re
 the top). The figures of section 11 come from the release 1.2 run: ``make signoff ECO=boundary_flags``
 and then ``make handoff ECO=boundary_flags`` in a fresh clone of commit d29bc21 (Run record: the boundary flags ECO
 (1.2)). The figures of section 12 come from the release 1.3 run: ``make signoff`` in a fresh clone of commit
-f73b4d4 and then ``make handoff`` in the same clone at commit e367220 (Run record: the 1.2 GHz grade). Sections 1 to 11 describe releases 1.0 to 1.2, whose
-commits build them (Skip Predictor Releases).
+f73b4d4 and then ``make handoff`` in the same clone at commit e367220 (Run record: the 1.2 GHz grade). The figures of section 13 come from the release 1.4 run: ``make signoff`` in a fresh
+clone of commit be69d17 (Run record: power recovery at 1.2 GHz). Sections 1 to 11 describe releases 1.0 to 1.2,
+whose commits build them (Skip Predictor Releases).
 
-14. Open items
+15. Open items
 ==============
 
 The sign-off status of both levels, and the one target that is missed (the top's starting utilization), are given in

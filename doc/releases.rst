@@ -5,8 +5,9 @@ Skip Predictor Releases
 The skip predictor was released three times at 1.06 GHz (943 ps) at the SS corner, each time as twelve ``sad_tile``
 instances under ``skip_predictor`` with thirteen SRAMs. Release 1.0 lays out the top in the released outline, release
 1.1 lays out the same design in a compact L outline, and release 1.2 adds the boundary flags ECO to release 1.1. The
-grade at 1.2 GHz (833 ps) is release 1.3. The Makefile at the head of the repository builds only the 1.2 GHz grade,
-so each earlier release rebuilds from its own commit with the command of section 4.
+grade at 1.2 GHz (833 ps) is release 1.3, and release 1.4 recovers its power. The Makefile at the head of the
+repository builds only release 1.4, so each earlier release rebuilds from its own commit with the command of section
+4.
 
 1. Release 1.2
 ==============
@@ -394,7 +395,18 @@ These items were open at release 1.2:
 ==============
 
 Release 1.3 is commit e367220, the 1.2 GHz grade: the function of release 1.2 at 833 ps in the tile and compact
-top outlines of release 1.1 (Skip Predictor Specification, section 14). It is built by ``make signoff`` and
-``make handoff`` at the head of the repository, and its figures are in the README's targets table and in Run
-record: the 1.2 GHz grade. Its sign-off ran in a fresh clone of f73b4d4 (96 min 47 s) and again in one of 9d8c674
+top outlines of release 1.1 (Skip Predictor Specification, section 14). It rebuilds by ``make signoff`` and then
+``make handoff`` in a fresh clone of e367220, and its figures are in the README's targets table and in Run record:
+the 1.2 GHz grade. Its sign-off ran in a fresh clone of f73b4d4 (96 min 47 s) and again in one of 9d8c674
 (91 min 45 s), SIGNOFF PASS at both levels each time.
+
+10. Release 1.4
+===============
+
+Release 1.4 recovers the 1.2 GHz grade's power, clock insertion delay and hold repair cells (Skip Predictor
+Specification, section 15). It is not signed off. ``make signoff`` in a fresh clone of be69d17 gave SIGNOFF PASS at
+``sad_tile_fast`` and SIGNOFF FAIL at ``skip_predictor_fast``, whose static IR drop (2.18% and 2.36%) missed the
+2% limit, in 91 min 29 s; every other check and every project check but the listed utilization passed. Its figures
+and the drop's cause are in Run record: power recovery at 1.2 GHz, and the README's targets table. Release 1.3
+(e367220) remains the released grade.
+

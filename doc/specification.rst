@@ -456,10 +456,12 @@ um\ :sup:`2` of rows, more than the 7,384 um\ :sup:`2` at which the synthesized 
 
 The core clock enters on the west edge and its tree is balanced to the tiles' clock pins, the SRAMs and the top's
 registers. Each tile's clock pin is clocked early by the tile's own insertion delay, so the registers on both sides
-of a tile boundary see one arrival. The SRAMs are clocked with the registers that read them, not with the tiles.
+of a tile boundary see one arrival. The SRAMs are clocked with the registers that read them, not with the tiles;
+from release 1.4 on each SRAM has a gate of its own and is clocked ahead of the registers (section 15.5).
 
 Wide register groups are gated by the wrapper ``clock_gate``, which holds the kit's integrated clock gate
-(``ICGx1_ASAP7_75t_R``) with its test enable on ``scan_en``. In the ``shift`` mode every gate is therefore open.
+(``ICGx1_ASAP7_75t_R``) with its test enable on ``scan_en``. In the ``shift`` mode every gate is therefore open. The
+layout sizes the gates: the tree builder those of the register groups, the tree stage those of the SRAMs.
 
 9.2 Scan
 --------
@@ -771,7 +773,8 @@ top outline of release 1.1, with the uncertainty, OCV, SLVT limit and IR-drop sh
 sign-off configurations are ``sad_tile_fast`` and ``skip_predictor_fast``, each on the grade's locked limits: the
 833 ps clock, the top's port budgets below, one core period for the crossings, the SRAM powers, 1,040 cycles per CTU
 and the die areas of release 1.1 (5,089 and 137,522 um\ :sup:`2`). The port budgets keep their share of the period,
-as the table below gives. Every minimum is 0.
+as the table below gives. Every minimum is 0; release 1.4 gives the tile's functional inputs a minimum of 10 ps
+(section 15.4).
 
 .. table:: Port budgets at 833 ps
 

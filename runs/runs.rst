@@ -11,7 +11,9 @@ the compact outline of release 1.1, and level flags its boundary flags ECO of re
 first trial, before the layer rule was lifted from untouched nets); the rows named plan 2 and plan 3 ran floorplans of its record that were tried
 between e913ef7 and 0135635 and not committed. Levels tile833 and top833 are the 1.2 GHz grade's tile and compact
 top; its rows named 833 t1, t2 and 833 p1 to p3 are trials of its record on uncommitted trees, and its sign-off rows
-marked FAIL failed only their record and level checks, before the grade had rows in ``runs/signoff.csv``. The
+marked FAIL failed only their record and level checks, before the grade had rows in ``runs/signoff.csv``. Rows
+named 1.4 t1 to t10 are trials of Run record: power recovery at 1.2 GHz on scratch builds; the release 1.4 run's top
+failed its IR-drop check alone. The
 records of releases 1.0 to 1.2 name scripts and settings as they stood at those releases' commits; the released
 outline's and the ECO's files are no longer at the head (Skip Predictor Releases, section 4).
 
@@ -109,4 +111,13 @@ outline's and the ECO's files are no longer at the head (Skip Predictor Releases
    f73b4d4     top833    global route    +24.6     0         +10.5    61        -     -           fast_grade
    f73b4d4     top833    detailed route  +25.5     0         +11.2    -         0     -           fast_grade
    f73b4d4     top833    sign-off, PASS  +11.3     0         +11.4    -         0     5,326       fast_grade
+   1.4 t1      tile833   detailed route  +16.4     0         +7.9     -         0     -           power_recovery
+   1.4 t3      tile833   detailed route  +13.9     0         +8.3     -         0     -           power_recovery
+   1.4 t2      top833    detailed route  +40.1     0         +10.5    -         0     -           power_recovery
+   1.4 t4      top833    global route    +29.3     0         +11.7    -         -     -           power_recovery
+   1.4 t9      top833    global route    +28.6     0         +8.8     -         -     -           power_recovery
+   1.4 t9      top833    detailed route  +8.5      0         +9.2     -         0     -           power_recovery
+   1.4 t10     top833    detailed route  +0.8      0         +8.4     -         0     -           power_recovery
+   be69d17     tile833   sign-off, PASS  +14.9     0         +0.2     -         0     2,975       power_recovery
+   be69d17     top833    sign-off, FAIL  +13.1     0         +7.0     -         0     5,133       power_recovery
    ==========  ========  ==============  ========  ========  =======  ========  ====  ==========  ===================

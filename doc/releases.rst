@@ -397,7 +397,7 @@ These items were open at release 1.2:
 Release 1.3 is commit e367220, the 1.2 GHz grade: the function of release 1.2 at 833 ps in the tile and compact
 top outlines of release 1.1 (Skip Predictor Specification, section 14). It rebuilds by ``make signoff`` and then
 ``make handoff`` in a fresh clone of e367220, and its figures are in the README's targets table and in Run record:
-the 1.2 GHz grade. Its sign-off ran in a fresh clone of f73b4d4 (96 min 47 s) and again in one of 9d8c674
+the 1.2 GHz grade. After the release 1.4 run its layouts were rebuilt there byte for byte (321 s). Its sign-off ran in a fresh clone of f73b4d4 (96 min 47 s) and again in one of 9d8c674
 (91 min 45 s), SIGNOFF PASS at both levels each time.
 
 10. Release 1.4

@@ -218,5 +218,9 @@ is not yet held with margin.
 - The release run's rows of ``runs/signoff.csv`` were not committed, as the top did not pass.
 - The tile's hold in the shift mode at FF is +0.2 ps, on an input whose shift-mode budget keeps a minimum of 0.
 - The plan's review came after the first trials (Design Review, section 3).
+- Release 1.3 still rebuilds: ``make skip_predictor.backend`` in a fresh clone of e367220 gave both final DEF files
+  byte for byte the release 1.3 run's, in 321 s. Its sign-off was not run again.
+- CI passed 14 steps in 2 min 53 s at be69d17 in a fresh clone with an empty HOME; later commits change documents
+  and ``tb/pending`` only.
 - The SRAM figures rest on typical-only views.
 

@@ -115,6 +115,9 @@ clone with `build/` a link to an empty folder:
 | 1.3, 1.2 GHz grade | e367220 | `make signoff`, then `make handoff` |
 | 1.4 candidate, power recovery (not signed off) | be69d17 | `make signoff` |
 
+After the release 1.4 run, `make skip_predictor.backend` in a fresh clone of e367220 rebuilt release 1.3's tile
+and top in 321 s, both final DEF files byte for byte the release 1.3 run's.
+
 The layouts of releases 1.0 to 1.2 were rebuilt byte for byte at their commits after the release 1.3 run, and their
 sign-off's lock check now fails there (Skip Predictor Releases, section 4).
 

@@ -25,6 +25,7 @@ module status_crossing #(
   logic             request_synced;
   logic             acknowledge;
   logic             capture;
+  logic             taken;
 
   // ---------------------------------------------------------------------------
   // Source, core clock
@@ -61,16 +62,22 @@ module status_crossing #(
     .q       (request_synced)
   );
 
+  // A register file reset clears the acknowledge while the core runs on, so a
+  // request still high afterwards delivers a snapshot launched before or
+  // during the reset. That first capture is taken but not shown: the status
+  // registers load from the second capture on, whose snapshot was launched
+  // after the reset ended, and read 0 until then.
   assign capture = request_synced & !acknowledge;
 
   always_ff @(posedge pclk) begin
     acknowledge <= apb_reset_n & request_synced;
+    taken       <= apb_reset_n & (taken | capture);
   end
 
   always_ff @(posedge pclk) begin
     if (!apb_reset_n) begin
       status <= '0;
-    end else if (capture) begin
+    end else if (capture && taken) begin
       status <= held;
     end
   end

@@ -78,7 +78,9 @@ In the ``shift`` mode both clocks run at 100 MHz and ``scan_en`` is high. The ``
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and each passes a two-stage synchronizer in its own domain,
 after which the logic is reset synchronously. A reset must be held low for at least four cycles of its clock, with the
-clock running. The internal reset ends on the third rising edge after the pin rises.
+clock running. The internal reset ends on the third rising edge after the pin rises. The outputs that a reset holds
+low fall on the third rising edge of its clock after the pin falls, so a transfer can still complete on the first
+two, and ``chk_ready`` and ``pready`` rise on the third rising edge after the pin rises.
 
 No port accepts a transfer while the logic behind it is in reset. ``pix_tready``, ``desc_ready``, ``chk_ready`` and
 ``dec_valid`` are low while the core is in reset, and ``pready`` is low while the register file is in reset. A
@@ -98,9 +100,14 @@ The table below gives what a reset of one domain alone does.
                    reset the core takes a complete copy of the configuration over the crossing, loads
                    ``SKIP_THRESHOLD`` as both the active and the pending skip threshold, and only then raises
                    ``desc_ready``. The first descriptor after the reset must start a frame.
-   ``presetn``     The register file returns to its reset values, and the status registers read 0 until the core
-                   has sent a new status. The core keeps running. The reset values cross to the core and take effect
-                   at the next frame start as if every register had been written, including ``SKIP_THRESHOLD``.
+   ``presetn``     The register file returns to its reset values. A write completed less than 20 ``pclk``
+                   cycles before ``presetn`` falls may be lost. The core keeps running. The reset values cross to
+                   the core and take effect as if every register had been written, including ``SKIP_THRESHOLD``.
+                   A frame that starts while the register file is in reset keeps the configuration last received,
+                   one that starts less than 20 ``pclk`` cycles after it leaves reset may keep it, and every frame
+                   start after that takes the reset values. The status registers read 0 until a status that the
+                   core sent after the reset arrives, at most 20 ``pclk`` cycles after the register file leaves
+                   reset.
    ==============  ==================================================================================================
 
 A check result for a decision issued before a core reset must not be returned after it, because its frame tag can no
@@ -194,12 +201,13 @@ beats from the descriptor and does not check ``pix_tlast``.
 
 ``pix_tready`` is low while no bank is free for the next column, while both block slots are full, and between a CTU's
 last beat and the acceptance of the next descriptor. With the stream offered at full rate, consecutive CTUs of a row
-are searched back to back, one every 1,024 cycles. A CTU whose last beat is accepted, or whose entry's previous
-record is taken, near the end of the previous search can start later, by the rule of Skip Predictor Specification,
-section 4. With ``dec_ready`` high its record then leaves later by the same number of cycles. The window buffer has
-``WINDOW_BANKS`` banks, 11 at C = 10, of which two refill while nine are read. At a row start the first two columns
-load into the refilling banks while the previous row's last CTU is still searched, and the remaining 7 columns and
-the block (576 beats) load after it.
+are searched back to back, one every 1,024 cycles. With ``dec_ready`` high a record's ``dec_valid`` rises 1,041 cycles
+after the first row read of its search, 18 cycles after the read of its last reference row. A CTU whose last beat is
+accepted, or whose entry's previous record is taken, near the end of the previous search can start later, by the rule
+of Skip Predictor Specification, section 4. With ``dec_ready`` high its record then leaves later by the same number of
+cycles. The window buffer has ``WINDOW_BANKS`` banks, 11 at C = 10, of which two refill while nine are read. At a row
+start the first two columns load into the refilling banks while the previous row's last CTU is still searched, and the
+remaining 7 columns and the block (576 beats) load after it.
 
 6. Search results and classification
 ====================================
@@ -276,8 +284,9 @@ Decisions are written into a buffer of two CTU rows, at entry 128 x (y mod 2) + 
 Rows are issued in pairs (y, y+1) with y even. For a pair, step k = 0, 1, ..., W+1 issues (k, y) if k < W, then
 (k-2, y+1) if 2 <= k and k-2 < W. The even row thus leads and the odd row trails it by two CTUs: (x, y) is followed
 by (x-2, y+1). A row that is the frame's last and has an even y (a frame with an odd number of rows) is issued
-alone, in order. Each record is issued once it has been written and every record before it has been issued. The
-CTUs of a frame never overtake those of an earlier frame.
+alone, in order. Each record is issued once it has been written and every record before it has been issued. A
+record that is already written when the record before it is taken has ``dec_valid`` high at most 10 cycles after
+that transfer. The CTUs of a frame never overtake those of an earlier frame.
 
 For a frame five CTUs wide the first pair is issued as (0,0) (1,0) (2,0) (0,1) (3,0) (1,1) (4,0) (2,1) (3,1) (4,1),
 with ``row_end`` on (4,0) and (4,1). In general the records (W-3, y+1) to (W-1, y+1) come after the ``row_end`` of
@@ -309,7 +318,8 @@ are ignored. ``chk_ready`` is high whenever the core is out of reset, so a resul
    ========  ===============  ===========================================================
 
 Results may return in any order and at any time after their decision was issued, also after later frames have
-started. A result whose frame tag has no outstanding check is dropped.
+started. A result whose frame tag has no outstanding check is dropped. A check whose record is taken in the cycle of
+the result's transfer counts as outstanding.
 
 9. Frames and threshold adaptation
 ==================================
@@ -342,7 +352,7 @@ misses. With M the frame's misses, L the frame's ``MISS_LIMIT`` and T the pendin
 
 - if M > L, T becomes T - (T >> 4), the quotient truncated;
 - if M = 0, T becomes min(the frame's ``THRESHOLD_CEILING``, T + ceil(T / 64)), computed in 17 bits, so that a threshold
-  below 64 still rises by 1 and a threshold of 65,535 does not wrap;
+  of 1 to 63 still rises by 1, a threshold of 0 stays 0 and a threshold of 65,535 does not wrap;
 - otherwise T is unchanged.
 
 Adjustments are thus applied in frame order to the pending threshold. A frame that started before a software write
@@ -384,8 +394,11 @@ registers are listed below.
 
 The read-write registers take effect at the first frame start that comes at least 20 ``pclk`` cycles after the
 write's access phase. At a frame start closer to the write, the write may take effect at that frame or the next;
-the order is free. Two writes of one register before a frame start leave the second. The status registers show the
-core's state at most 20 ``pclk`` cycles late. While the core is in reset they keep the last status received.
+the order is free. The read-write registers reach the core as one copy, so a frame start that takes a write also
+takes every write before it. Two writes of one register before a frame start leave the second. The status registers
+show the core's state at most 20 ``pclk`` cycles late. While the core is in reset, and until it has taken its copy of
+the configuration, they keep the last status received. A status from after the reset arrives at most 20 ``pclk``
+cycles after ``rst_n`` rises.
 
 12. Scan
 ========

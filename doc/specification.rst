@@ -269,8 +269,8 @@ registers are not reset. No port accepts a transfer while the logic behind it is
 A reset of one domain alone leaves the other domain running. A core reset drops all CTUs in progress, the buffers'
 contents, the unissued decisions and the frame and check counts, restarts both crossings and the frame tag, and then
 reloads the whole configuration from the register file before ``desc_ready`` rises. The first descriptor after it must
-start a frame. A register file reset returns the registers to their reset values, which reach the core and apply
-from the next frame start. Skip Predictor Interface, section 2.2, states both cases in full.
+start a frame. A register file reset returns the registers to their reset values, which cross to the core after the
+reset and apply from a later frame start. Skip Predictor Interface, section 2.2, states both cases in full.
 
 The two modes are listed below. The setup uncertainty is 28 ps and the hold uncertainty 8 ps in both.
 
@@ -528,6 +528,13 @@ synchronizers. A write takes effect at the first frame start that comes at least
 phase, and the core applies configuration only at a frame start, so the configuration of a frame never changes while
 the frame runs.
 
+After a reset of its receiving domain, each crossing takes its first capture without using it, because that capture
+may carry a bundle or snapshot launched before or during the reset. The core counts bundles as updates from the
+second capture after a core reset and starts no frame before one, and the status registers load from the second
+snapshot after a register file reset and read 0 until then. After a core reset the status crossing launches its first
+snapshot only once the core has taken an update, because the register file may still take the request that the reset
+dropped.
+
 11. Sizes and margins
 =====================
 
@@ -639,8 +646,8 @@ in Design Review, section 2.
    A core reset alone              The core restarts both crossings and reloads the whole               SR-2
                                    configuration before it accepts a descriptor, and the first
                                    descriptor starts a frame (Skip Predictor Interface, section 2.2)
-   A register file reset alone     The reset values cross to the core and apply from the next frame     SR-2
-                                   start (Skip Predictor Interface, section 2.2)
+   A register file reset alone     The reset values cross to the core after the reset and apply from    SR-2
+                                   a later frame start (Skip Predictor Interface, section 2.2)
    The tiles' load in the top's    Each tile's own power, from its routed netlist and the workload      SR-3
    IR-drop analysis                run's activity, is applied at its supply pins, and the mesh and
                                    tile connections are sized for it

@@ -7,10 +7,10 @@ Integration Notes
 
 The skip predictor (``skip_predictor``) searches each CTU of an encode pipe at quarter resolution and issues one
 64-bit decision record per CTU to the full-resolution search. It is a hardened block on ASAP7, built from twelve
-instances of the SAD tile (``sad_tile``) under a top that holds the SRAMs and the control, and it runs at 1.06 GHz.
-The block is built with ``CANDIDATES`` = 10, which gives horizontal offsets -60 to +59 and eleven window banks, and
-it holds 13 SRAMs. The encoder chip carries two instances, one per encode pipe. Each instance has its own ports and is
-configured over its own APB3 select, and the two can share their clock and reset sources.
+instances of the SAD tile (``sad_tile``) under a top that holds the SRAMs and the control, and in releases 1.3 and 1.4
+it runs at 1.2 GHz. The block is built with ``CANDIDATES`` = 10, which gives horizontal offsets -60 to +59 and eleven
+window banks, and it holds 13 SRAMs. The encoder chip carries two instances, one per encode pipe. Each instance has
+its own ports and is configured over its own APB3 select, and the two can share their clock and reset sources.
 
 Ports, formats and registers are specified in Skip Predictor Interface. The plan, floorplan and clocking are given in
 Skip Predictor Specification.
@@ -21,7 +21,7 @@ Skip Predictor Specification.
 The views below are built by ``make handoff`` from the routed and filled databases of both levels, into
 ``build/handoff/sad_tile/`` and ``build/handoff/skip_predictor/``. The top's views are the ones that the chip uses.
 The tile's views are handed over with them for flat timing and layout checks. Every view of the table comes from the
-run named in section 13. Release 1.1 hands over the top in its compact outline (section 10): ``make handoff
+run named in section 14. Release 1.1 hands over the top in its compact outline (section 10): ``make handoff
 OUTLINE=compact`` builds the same views into ``build/handoff_compact/``, from the run named there.
 
 .. table:: Hand-off views
@@ -112,7 +112,7 @@ relation is needed.
    ===========  =============================================  ============
    Port         In ``func``                                    In ``shift``
    ===========  =============================================  ============
-   ``clk``      1.06 GHz (943 ps)                              100 MHz
+   ``clk``      1.2 GHz (833 ps)                               100 MHz
    ``pclk``     200 MHz (5 ns)                                 100 MHz
    ``rst_n``    Asynchronous, active low, core reset           Held high
    ``presetn``  Asynchronous, active low, register file reset  Held high
@@ -124,10 +124,11 @@ clock's jitter at the pins.
 3.1 Insertion delay
 -------------------
 
-The clock trees of the routed top give the insertion delays below, from the clock pin to the registers' clock pins,
-late arrival of the rising edge, one corner per session (``make skip_predictor.clock_report``, section 13). The
-``clk`` figures count each tile's ``clk`` pin as the top's sink. The port registers' arrivals, against which the port
-budgets count, are held within 47.2 ps of their mean by the sign-off clocks check.
+The clock trees of release 1.0's routed top give the insertion delays below, from the clock pin to the registers'
+clock pins, late arrival of the rising edge, one corner per session (``make skip_predictor.clock_report``, section
+14). The ``clk`` figures count each tile's ``clk`` pin as the top's sink. The port registers' arrivals, against which
+the port budgets count, are held within 47.2 ps of their mean by the sign-off clocks check. Section 12 gives the
+insertion delays of release 1.3.
 
 .. table:: Insertion delay of the top
 
@@ -219,21 +220,21 @@ with (Skip Predictor Interface, section 11).
 5. Port budgets
 ===============
 
-The port budgets below are the specification's limits. The input delay is the time that the chip's logic takes from
-the clock edge to the pin, and the output delay is the time that it needs from the pin to its capturing edge, both
-counted from the mean clock arrival at the block's port registers. The block takes the rest of the period. Hold is
-checked with a minimum external delay of 0 ps.
+The port budgets below are the specification's limits for releases 1.3 and 1.4. The input delay is the time that the
+chip's logic takes from the clock edge to the pin, and the output delay is the time that it needs from the pin to its
+capturing edge, both counted from the mean clock arrival at the block's port registers. The block takes the rest of
+the period. Hold is checked with a minimum external delay of 0 ps.
 
 .. table:: Port budgets
 
    =====================  ========  =========  ===========  ============
    Ports                  Clock     Mode       Input delay  Output delay
    =====================  ========  =========  ===========  ============
-   ``pix_*``, ``desc_*``  ``clk``   ``func``   377 ps       377 ps
-   ``dec_*``, ``chk_*``   ``clk``   ``func``   472 ps       472 ps
-   ``rc_*``               ``clk``   ``func``   330 ps       330 ps
+   ``pix_*``, ``desc_*``  ``clk``   ``func``   333 ps       333 ps
+   ``dec_*``, ``chk_*``   ``clk``   ``func``   417 ps       417 ps
+   ``rc_*``               ``clk``   ``func``   292 ps       292 ps
    APB3 group             ``pclk``  ``func``   2.5 ns       2.5 ns
-   Every other port       Its own   ``func``   330 ps       330 ps
+   Every other port       Its own   ``func``   292 ps       292 ps
    Every port             Its own   ``shift``  4 ns         4 ns
    =====================  ========  =========  ===========  ============
 
@@ -355,8 +356,23 @@ time (section 4).
 ===================
 
 Release 1.1 is the same block, from the same RTL, netlist and tile, laid out in a smaller L (Skip Predictor
-Specification, section 8.5). Its ports, clocks, modes, budgets, scan chains and rates are those of the sections
-above, and the figures that differ are given here. The die is 365.904 x 375.840 um, a box of 137,521.4
+Specification, section 8.5). Its ports, modes, scan chains and rates are those of the sections above, and the
+figures that differ are given here. Like release 1.0, it runs ``clk`` at 1.06 GHz (943 ps), with the ``func``
+budgets below, which take the same shares of the period as those of section 5. The APB3 group and the ``shift`` mode
+keep the budgets of section 5.
+
+.. table:: Port budgets at 943 ps, releases 1.0 to 1.2
+
+   =====================  ========  =========  ===========  ============
+   Ports                  Clock     Mode       Input delay  Output delay
+   =====================  ========  =========  ===========  ============
+   ``pix_*``, ``desc_*``  ``clk``   ``func``   377 ps       377 ps
+   ``dec_*``, ``chk_*``   ``clk``   ``func``   472 ps       472 ps
+   ``rc_*``               ``clk``   ``func``   330 ps       330 ps
+   Every other port       Its own   ``func``   330 ps       330 ps
+   =====================  ========  =========  ===========  ============
+
+The die is 365.904 x 375.840 um, a box of 137,521.4
 um\ :sup:`2` against 173,528.6 um\ :sup:`2` in release 1.0, and the rate-control partition's notch is 146.448 x
 187.920 um from (219.456, 187.920) um. Its layout is drawn below.
 
@@ -486,29 +502,15 @@ inputs that the interface ignores.
 12. Release 1.3: the 1.2 GHz grade
 ==================================
 
-Release 1.3 runs the function of release 1.2 at 1.2 GHz, ``clk`` at 833 ps, in the outline, pins, power grid and
-bump sites of release 1.1 (Skip Predictor Specification, section 14). For the chip, the differences from release 1.2
-are the clock, the port budgets, the power and the timing views. The ports, the record format, the register map,
-the scan chains' structure and the modes stay. The latency stays 14 cycles from the last reference-row read to the
-decision write, the tile's ``res_valid`` still comes seven cycles after ``op_ctu_last`` at its pins, and a CTU still
-takes 1,024 cycles of search, so at 1.2 GHz the block searches 1.17 M CTUs per second alone and 1.156 M with one
-row-start preload in 40 CTUs (1,038.4 cycles per CTU).
+Release 1.3 runs the function of release 1.2 at 1.2 GHz (section 3) in the outline, pins, power grid and bump sites of
+release 1.1 (Skip Predictor Specification, section 14). For the chip, the differences from release 1.2 are the clock,
+the port budgets, the power and the timing views. The ports, the record format, the register map, the scan chains'
+structure and the modes stay. The latency stays 14 cycles from the last reference-row read to the decision write, the
+tile's ``res_valid`` still comes seven cycles after ``op_ctu_last`` at its pins, and a CTU still takes 1,024 cycles of
+search, so at 1.2 GHz the block searches 1.17 M CTUs per second alone and 1.156 M with one row-start preload in 40
+CTUs (1,038.4 cycles per CTU).
 
-The port budgets keep their share of the period, as the table below gives. Hold is still checked with a minimum
-external delay of 0 ps.
-
-.. table:: Port budgets at 833 ps
-
-   =====================  ========  =========  ===========  ============
-   Ports                  Clock     Mode       Input delay  Output delay
-   =====================  ========  =========  ===========  ============
-   ``pix_*``, ``desc_*``  ``clk``   ``func``   333 ps       333 ps
-   ``dec_*``, ``chk_*``   ``clk``   ``func``   417 ps       417 ps
-   ``rc_*``               ``clk``   ``func``   292 ps       292 ps
-   APB3 group             ``pclk``  ``func``   2.5 ns       2.5 ns
-   Every other port       Its own   ``func``   292 ps       292 ps
-   Every port             Its own   ``shift``  4 ns         4 ns
-   =====================  ========  =========  ===========  ============
+The port budgets keep their share of the period and are those of section 5.
 
 The clock trees of the routed top give the insertion delays below (``make skip_predictor.clock_report`` in the
 release 1.3 run). The port registers' arrivals are held within 41.7 ps of their mean, 5% of the period; sign-off
@@ -577,19 +579,20 @@ figures, the differences from release 1.3 are these.
 14. Source of the figures
 =========================
 
-Every figure of sections 1 to 9 comes from release 1.0's release run: ``make signoff`` and then ``make handoff`` in
-a fresh clone of commit 52d066a (Run record: closure of both levels), except the hand-off SDC figures of section 2,
+Every figure of sections 1 to 9 comes from release 1.0's release run: ``make signoff`` and then ``make handoff`` in a
+fresh clone of commit 52d066a (Run record: closure of both levels), except the hand-off SDC figures of section 2,
 which come from ``make handoff_sdc`` on the released layout rebuilt at commit 0135635, whose stages gave the figures
-of release 1.0 again. ``make signoff`` and ``make handoff`` in a fresh clone of commit 7528864 gave the same
-sign-off figures and the same hand-off SDC figures. The rates of section 9 are the sign-off bench figures of the release run; the release 1.1 run
-gave the same rates. The figures of section 10 come from the release 1.1 run: ``make signoff OUTLINE=compact`` and
-then ``make handoff OUTLINE=compact`` in a fresh clone of commit d0e05c8 (Run record: the compact derivative of
-the top). The figures of section 11 come from the release 1.2 run: ``make signoff ECO=boundary_flags``
-and then ``make handoff ECO=boundary_flags`` in a fresh clone of commit d29bc21 (Run record: the boundary flags ECO
-(1.2)). The figures of section 12 come from the release 1.3 run: ``make signoff`` in a fresh clone of commit
-f73b4d4 and then ``make handoff`` in the same clone at commit e367220 (Run record: the 1.2 GHz grade). The figures of section 13 come from the release 1.4 run: ``make signoff`` in a fresh
-clone of commit be69d17 (Run record: power recovery at 1.2 GHz). Sections 1 to 11 describe releases 1.0 to 1.2,
-whose commits build them (Skip Predictor Releases).
+of release 1.0 again. ``make signoff`` and ``make handoff`` in a fresh clone of commit 7528864 gave the same sign-off
+figures and the same hand-off SDC figures. The rates of section 9 are the sign-off bench figures of the release run;
+the release 1.1 run gave the same rates. The figures of section 10 come from the release 1.1 run: ``make signoff
+OUTLINE=compact`` and then ``make handoff OUTLINE=compact`` in a fresh clone of commit d0e05c8 (Run record: the
+compact derivative of the top). The figures of section 11 come from the release 1.2 run: ``make signoff
+ECO=boundary_flags`` and then ``make handoff ECO=boundary_flags`` in a fresh clone of commit d29bc21 (Run record: the
+boundary flags ECO (1.2)). The figures of section 12 come from the release 1.3 run: ``make signoff`` in a fresh clone
+of commit f73b4d4 and then ``make handoff`` in the same clone at commit e367220 (Run record: the 1.2 GHz grade). The
+figures of section 13 come from the release 1.4 run: ``make signoff`` in a fresh clone of commit be69d17 (Run record:
+power recovery at 1.2 GHz). Apart from the clock and port budgets of sections 1, 3 and 5, which are those of releases
+1.3 and 1.4, sections 1 to 11 describe releases 1.0 to 1.2, whose commits build them (Skip Predictor Releases).
 
 15. Open items
 ==============

@@ -23,6 +23,7 @@ module skip_predictor_tb;
   localparam int EVAL_LATENCY = 12;
   localparam int STALL_LIMIT  = 60000;
   localparam int STATUS_LAG   = 25 * PCLK_PS;
+  localparam int STATUS_ARRIVAL = 20;
   localparam int CONFIG_QUIET = 25 * PCLK_PS;
   localparam int SEARCH       = 1024;
   localparam int PRELOAD_LIMIT = 600;
@@ -43,6 +44,7 @@ module skip_predictor_tb;
   localparam int ACTION_CORE_RESET = 3;
   localparam int ACTION_APB_RESET  = 4;
   localparam int ACTION_KNOB       = 5;
+  localparam int ACTION_STATUS_RESET = 6;
 
   localparam int KNOB_DEC_READY   = 0;
   localparam int KNOB_DEC_STALL   = 1;
@@ -650,6 +652,105 @@ module skip_predictor_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Status across a register file reset
+  // ---------------------------------------------------------------------------
+  // The register file is held in reset from the pclk cycle after a frame start
+  // until hold cycles after that frame's evaluation, and the status registers
+  // are then read in turn from the first pready. Each read gives 0 or the
+  // core's present state, never the state from before the reset, and 0 no
+  // later than STATUS_ARRIVAL cycles after the first pready.
+  task automatic status_reset(input int hold, input int reads);
+    int          f;
+    int          count;
+    int          held;
+    int          arrival;
+    longint      rise_time;
+    longint      ready_time;
+    longint      lag;
+    logic [31:0] old_threshold;
+    logic [31:0] old_frame;
+    logic [31:0] expected;
+    logic [31:0] stale;
+    logic [31:0] value;
+    logic [7:0]  address;
+    logic        error;
+    bit          seen [2];
+
+    // Reset across the evaluation
+    f             = last_started_frame;
+    old_threshold = status_threshold_now;
+    old_frame     = status_frame_now;
+    presetn       = 1'b0;
+    apb_in_reset  = 1'b1;
+    $display("register file reset in the pclk cycle after frame %0d starts, status %08h/%08h", f,
+             old_threshold, old_frame);
+    count = 0;
+    held  = 0;
+    while (held < hold) begin
+      @(posedge pclk);
+      count++;
+      if (count >= 4 && pready !== 1'b0) begin
+        fail($sformatf("pready is %b while presetn is low", pready));
+      end
+      if (fr_evaluated[f]) begin
+        held++;
+      end
+    end
+    if (status_threshold_now == old_threshold && status_frame_now == old_frame) begin
+      fail($sformatf("status reset: the core's status %08h/%08h did not change during the register file reset",
+                     status_threshold_now, status_frame_now));
+    end
+    registers_to_reset();
+    status_after_apb_reset = 1'b0;
+    #1;
+    presetn = 1'b1;
+    rise_time = $time;
+    status_zero_until = $time + STATUS_LAG;
+
+    // Back-to-back reads
+    arrival = -1;
+    seen    = '{1'b0, 1'b0};
+    for (int k = 0; k < reads; k++) begin
+      address  = k % 2 == 0 ? ADDR_THRESHOLD_STATUS : ADDR_FRAME_STATUS;
+      expected = k % 2 == 0 ? status_threshold_now : status_frame_now;
+      stale    = k % 2 == 0 ? old_threshold : old_frame;
+      apb_transfer(1'b0, address, 32'h0, k == 0 ? 2 : 0, value, error);
+      apb_reads++;
+      if (k == 0) begin
+        ready_time   = $time - 1;
+        apb_in_reset = 1'b0;
+      end
+      lag = ($time - 1 - ready_time) / PCLK_PS;
+      if (error !== 1'b0) begin
+        fail($sformatf("status reset: read of %02h: pslverr %b", address, error));
+      end else if (value === expected) begin
+        seen[k % 2] = 1'b1;
+        if (arrival < 0) begin
+          arrival = int'(lag);
+        end
+      end else if (value === stale) begin
+        fail($sformatf("status reset: read of %02h = %08h %0d pclk cycles after the register file left reset, the core's state from before the reset (now %08h)",
+                       address, value, lag, expected));
+      end else if (value !== 32'h0) begin
+        fail($sformatf("status reset: read of %02h = %08h %0d pclk cycles after the register file left reset, neither 0 nor the core's state %08h",
+                       address, value, lag, expected));
+      end else if (seen[k % 2]) begin
+        fail($sformatf("status reset: read of %02h = 0 %0d pclk cycles after the register file left reset, after it showed %08h",
+                       address, lag, expected));
+      end else if (lag > STATUS_ARRIVAL) begin
+        fail($sformatf("status reset: read of %02h = 0 %0d pclk cycles after the register file left reset, the core's state %08h not shown within %0d",
+                       address, lag, expected, STATUS_ARRIVAL));
+      end
+    end
+    if (arrival < 0) begin
+      fail($sformatf("status reset: no read of %0d showed the core's state %08h/%08h", reads,
+                     status_threshold_now, status_frame_now));
+    end
+    $display("status reset: first pready %0d pclk cycles after presetn rose, status %08h/%08h read from %0d pclk cycles after it",
+             (ready_time - rise_time + 1) / PCLK_PS, status_threshold_now, status_frame_now, arrival);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Split threshold race
   // ---------------------------------------------------------------------------
   longint race_time  [MAX_RACE];
@@ -750,6 +851,12 @@ module skip_predictor_tb;
             presetn = 1'b1;
             apb_check_read(op.data[7:0], 2);
             apb_in_reset = 1'b0;
+            config_quiet_after = $time + CONFIG_QUIET;
+            apb_config_busy--;
+          end
+          ACTION_STATUS_RESET: begin
+            wait_frame_starts_settled();
+            status_reset(op.cycles, int'(op.data));
             config_quiet_after = $time + CONFIG_QUIET;
             apb_config_busy--;
           end
@@ -864,7 +971,7 @@ module skip_predictor_tb;
     param2 = int'(event_mem[e][55:48]);
     data   = event_mem[e][31:0];
     case (action)
-      ACTION_APB_WRITE, ACTION_APB_READ, ACTION_APB_RESET: begin
+      ACTION_APB_WRITE, ACTION_APB_READ, ACTION_APB_RESET, ACTION_STATUS_RESET: begin
         op.action   = action;
         op.address  = param[7:0];
         op.data     = data;

@@ -39,6 +39,7 @@ ACTION_APB_READ   = 2
 ACTION_CORE_RESET = 3
 ACTION_APB_RESET  = 4
 ACTION_KNOB       = 5
+ACTION_STATUS_RESET = 6
 
 KNOB_DEC_READY   = 0
 KNOB_DEC_STALL   = 1
@@ -223,6 +224,14 @@ class Run:
     def apb_reset(self, cycles, first_read, index=None):
         self.event(TRIGGER_DESC, self.next_desc if index is None else index,
                    ACTION_APB_RESET, cycles, 0, first_read)
+        self.pending_ops.append(("reset", 0, 0))
+
+    def status_reset(self, frame, hold, reads):
+        """Hold the register file in reset from the pclk cycle after the frame
+        starts until hold pclk cycles after its evaluation, then read the two
+        status registers in turn, reads in all, from the first pready."""
+        self.event(TRIGGER_BEAT, self.beat_index(frame.first_desc, 0), ACTION_STATUS_RESET, hold, 0,
+                   reads)
         self.pending_ops.append(("reset", 0, 0))
 
     def core_reset(self, beat_index, cycles):
@@ -636,8 +645,8 @@ def run_stress():
 # ----------------------------------------------------------------------------
 # Core reset in mid-traffic
 # ----------------------------------------------------------------------------
-def exact_ctu(run, quads=(0, 0, 0, 0)):
-    rng = run.rng
+def exact_ctu(run, quads=(0, 0, 0, 0), rng=None):
+    rng = run.rng if rng is None else rng
 
     def ctu(x, y, window, offset):
         dx, dy = (0, 0) if x == 0 else (int(rng.integers(-30, 30)), int(rng.integers(-20, 20)))
@@ -722,6 +731,18 @@ def run_apb_reset():
 
     def content(x, y, window, offset):
         return (split if x == 1 else skipped)(x, y, window, offset)
+
+    # Status after a register file reset in which a frame is evaluated. The
+    # frame draws from a generator of its own, so that the frames after it
+    # keep their content.
+    status_rng = np.random.default_rng(29)
+    run.write(ADDR_CHECK_INTERVAL, 8)
+    run.write(ADDR_CEILING, 0xFFFF)
+    run.write(ADDR_SKIP_THRESHOLD, 0x100)
+    frame = run.frame(2, 1, noise_picture(status_rng, 16, 32),
+                      lambda y: (int(status_rng.integers(-30, 30)), int(status_rng.integers(-30, 30))),
+                      exact_ctu(run, rng=status_rng))
+    run.status_reset(frame, 40, 16)
 
     run.write(ADDR_SKIP_THRESHOLD, 3000)
     run.write(ADDR_SPLIT_THRESHOLD, 200)

@@ -994,6 +994,10 @@ second buffer. Repair may resize a port buffer where an input's setup needs it. 
 delay of 0: each leaves a register through its port buffer, and the top's capture registers meet their hold at the
 top, which the top's timing and the flat timing read.
 
+The top's hold repair inserts one delay cell kind only, HB4xp67 in RVT. With the smallest buffers, which the repair
+otherwise takes, it strung about seven cells on each path that the global routes left short, mostly the results'
+return into the column merges, and the count moved by several hundred cells between layouts of one netlist.
+
 15.5 SRAM clock arrival
 -----------------------
 

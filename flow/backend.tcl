@@ -35,6 +35,22 @@ proc open_repair_stage {name} {
     set_routing_layers -signal $::routing_signal_layers -clock $::routing_clock_layers
 }
 
+# Hold repair, with only the settings' delay cells where they are given. The
+# repair otherwise takes the smallest buffers, of 4 to 6 ps each at FF, and
+# strings six of them on a path that misses by 25 ps.
+proc repair_hold {args} {
+    global hold_delay_cells
+    if {[info exists hold_delay_cells]} {
+        set_dont_use {BUFx*_ASAP7_75t_*}
+        unset_dont_use $hold_delay_cells
+    }
+    repair_timing -hold {*}$args
+    if {[info exists hold_delay_cells]} {
+        unset_dont_use {BUFx*_ASAP7_75t_*}
+        set_kit_dont_use
+    }
+}
+
 # Setup at the slow corner and hold at the fast one, then the worst of each
 # at every corner.
 proc report_corners {stage} {

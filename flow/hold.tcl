@@ -30,7 +30,7 @@ detailed_placement
 
 estimate_parasitics -placement
 report_corners 6_before_hold
-repair_timing -hold -hold_margin $hold_margin -max_utilization $place_max_utilization
+repair_hold -hold_margin $hold_margin -max_utilization $place_max_utilization
 detailed_placement
 check_placement -verbose
 

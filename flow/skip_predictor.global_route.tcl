@@ -31,7 +31,8 @@ estimate_parasitics -global_routing
 report_corners 7_before_repair
 global_route -start_incremental
 repair_design_scan_free
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -max_utilization $place_max_utilization
+repair_timing -setup -setup_margin $setup_margin -max_utilization $place_max_utilization
+repair_hold -setup_margin $setup_margin -hold_margin $hold_margin -max_utilization $place_max_utilization
 detailed_placement
 check_placement -verbose
 connect_supply

@@ -249,6 +249,11 @@ set cts_result_advance      0
 set repair_corners          {SS FF}
 set hold_margin             5
 
+# Hold repair takes the delay cell alone. With the smallest buffers it strung
+# about seven on each path that the global routes left short, 2,154 cells for
+# 312 endpoints, and the count swung by hundreds between layouts.
+set hold_delay_cells        {HB4xp67_ASAP7_75t_R}
+
 # ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------

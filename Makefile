@@ -278,6 +278,40 @@ endef
 skip_predictor.checks: $(TOP_NETLIST) $(TOP_DEF)
 	$(call top_checks,$(TOP_NETLIST),$(TOP_DEF))
 
+# Floorplan targets on the floorplan itself, ahead of the scan swap and
+# placement
+TOP_FLOORPLAN_DEF := $(TOP_BUILD)/1_floorplan.def
+
+$(TOP_FLOORPLAN_DEF): $(TOP_BUILD)/1_floorplan.odb flow/stage_def.tcl
+	$(call layout,$(TOP_ENV) STAGE=1_floorplan,flow/stage_def.tcl,$(TOP_BUILD)/logs/1_floorplan_def.log)
+
+.PHONY: skip_predictor.floorplan_checks
+skip_predictor.floorplan_checks: $(TOP_FLOORPLAN_DEF)
+	python3 scripts/check_floorplan.py --stage floorplan --settings $(TOP_SETTINGS) --def $< $(TOP_LEF_OPTIONS) \
+	    --pending tb/pending
+
+# Each case under tests/cases/floorplan is a sed edit of the floorplan's DEF,
+# whose first line names the item that must then fail.
+FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan/*.sed))
+
+.PHONY: skip_predictor.floorplan_cases
+skip_predictor.floorplan_cases: $(TOP_FLOORPLAN_DEF) scripts/check_floorplan.py $(FLOORPLAN_CASES)
+	@test -n "$(FLOORPLAN_CASES)" || { echo "floorplan cases: none in tests/cases/floorplan"; exit 1; }
+	@scratch=$$(mktemp -d) && trap 'rm -rf $$scratch' EXIT && \
+	for case in $(FLOORPLAN_CASES); do \
+	    item=$$(sed -n '1s/^# fails: //p' $$case); \
+	    test -n "$$item" || { echo "floorplan cases: $$case names no item on its first line"; exit 1; }; \
+	    sed -f $$case $< > $$scratch/case.def; \
+	    if cmp -s $< $$scratch/case.def; then echo "floorplan cases: $$case changed nothing"; exit 1; fi; \
+	    if python3 scripts/check_floorplan.py --stage floorplan --settings $(TOP_SETTINGS) --def $$scratch/case.def \
+	           $(TOP_LEF_OPTIONS) --pending tb/pending > $$scratch/check.txt; then \
+	        echo "floorplan cases: $$case was accepted"; exit 1; \
+	    fi; \
+	    grep -q "^$$item: FAIL, " $$scratch/check.txt || { echo "floorplan cases: $$case did not fail $$item"; \
+	        cat $$scratch/check.txt; exit 1; }; \
+	    echo "rejected $$case: $$(grep -m 1 "^$$item: FAIL, " $$scratch/check.txt)"; \
+	done
+
 # ---------------------------------------------------------------------------
 # Pictures
 # ---------------------------------------------------------------------------

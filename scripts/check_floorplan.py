@@ -1,15 +1,20 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
 # check_floorplan.py
-# Placed design and flow settings against the floorplan targets
+# Floorplan or placed layout against the floorplan targets
 # ----------------------------------------------------------------------------
-"""Usage: check_floorplan.py --settings FILE --def FILE [--scan-chains FILE] [--lef FILE..]
+"""Usage: check_floorplan.py --settings FILE --def FILE [--stage floorplan] [--scan-chains FILE] [--lef FILE..]
 
 Holds a placed DEF and the level's flow settings to the floorplan and scan
 targets: the outline and its channels, utilization, macro keep-outs, pin
 sides, macro orientation and the space before macros' pin edges, scan chains
 and routing layers. Every item prints its finding; any item that fails
 or cannot be checked fails the run.
+
+With --stage floorplan the DEF is the floorplan's, before the scan swap and
+placement, and only the items that it decides are held: outline, keep-outs
+(taps), pin sides, macro orientation, pin edges and routing layers.
+Utilization and scan chains are printed as left to the placed design.
 """
 
 import argparse
@@ -27,6 +32,12 @@ PASS_THROUGH = ("BUF", "HB") + INVERTERS
 # Coordinates are read in microns from database units; shapes that touch
 # differ by rounding only.
 EPSILON = 0.0005
+
+# Items that only a placed design decides, with the reason
+PLACED_ONLY = {
+    "utilization": "whose bound is on the placed cells, after the scan swap and repair",
+    "scan chains": "as the chains are stitched at placement",
+}
 
 # DEF names of the orientations that the settings give as OpenROAD's
 DEF_ORIENT = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S", "R90": "W", "R270": "E", "MXR90": "FW", "MYR90": "FE"}
@@ -498,7 +509,7 @@ def check_layers(settings, design, lef):
     used = sorted(pin_layers | design.wire_layers, key=lambda l: order.index(l) if l in order else -1)
     supply = sorted(design.special_layers | supply_pin_layers, key=lambda l: order.index(l) if l in order else -1)
     return [f"signal layers in use {', '.join(l for l in used if l in order) or 'none yet'}, limit {top}; "
-            f"supply layers {', '.join(l for l in supply if l in order)}, limit {supply_top}"], failures
+            f"supply layers {', '.join(l for l in supply if l in order) or 'none yet'}, limit {supply_top}"], failures
 
 
 # ---------------------------------------------------------------------------
@@ -512,6 +523,7 @@ def main():
     parser.add_argument("--scan-chains")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--pending")
+    parser.add_argument("--stage", choices=("placed", "floorplan"), default="placed")
     arguments = parser.parse_args()
     try:
         listed = check_utilization.listed_misses(arguments.pending)
@@ -535,6 +547,10 @@ def main():
         ("scan chains", lambda: check_scan(settings, design, lef, arguments.scan_chains)),
         ("routing layers", lambda: check_layers(settings, design, lef)),
     ]
+    if arguments.stage == "floorplan":
+        for name in PLACED_ONLY:
+            print(f"{name}: not held at the floorplan, {PLACED_ONLY[name]}")
+        items = [(name, item) for name, item in items if name not in PLACED_ONLY]
     failed = 0
     opened = 0
     for name, item in items:
@@ -553,7 +569,8 @@ def main():
         opened += verdict == "OPEN"
     passed = len(items) - failed - opened
     summary = "FAIL" if failed else "OPEN" if opened else "PASS"
-    print(f"check_floorplan: {summary} ({passed} of {len(items)} items pass, {opened} listed as open)")
+    stage = " at the floorplan" if arguments.stage == "floorplan" else ""
+    print(f"check_floorplan: {summary} ({passed} of {len(items)} items pass{stage}, {opened} listed as open)")
     return 1 if failed else 0
 
 

@@ -75,7 +75,13 @@ items are kept in Skip Predictor Releases, section 8. Release 1.4 is open:
   the outline. It is listed in `tb/pending`.
 - Top mutant 21 (`config_crossing` settled flag inverted) and control mutant 107 (`rc_frame_start` held at 1 for the
   split threshold's update) survive the locked bench, neither proved equivalent, and tile mutants 5 and 109 survive
-  as before. The bench is locked, so no test was added (Run record: the 1.2 GHz grade, section 5).
+  as before. The bench is locked, so no test was added (Run record: the 1.2 GHz grade, section 5). On the sources
+  of f31bff5 the top's mutants also leave mutant 16 (`status_crossing` taken flag inverted) alive, and the settled
+  flag's mutant is drawn as 22.
+- The top's mutants are not run in CI, because alone they take longer than CI's 20 minutes: 29 min 16 s with 4
+  cores and 27 min 34 s with 6, with up to 37.1 GB, of which building the proof model of the flat design takes
+  about 18 minutes on one core (on the sources of f31bff5). They run in the top's whole sign-off. It is listed in
+  `tb/pending` as `ci_top_mutants`.
 - The bench takes the expected flags and record from the same lookup of the descriptor (Run record: the boundary
   flags ECO (1.2), section 8).
 - The drc check runs the deck on a sample of the die's 10 um windows, and the rest go unchecked by it.
@@ -98,8 +104,13 @@ to a cache folder.
   the cell count's hold bounds, the top's insertion-delay bound and the tile input arrival. It took 91 min 29 s
   for the release 1.4 run.
 - `make handoff` then builds the hand-off views into `build/handoff/`.
-- `make ci` is the test command. CI runs it through `.ci/run`, and at be69d17 it passed 14 steps in 2 min 53 s
-  in a fresh clone with an empty HOME.
+- `make ci` is the test command, which CI runs through `.ci/run` with an empty HOME. It runs lock, design, bench,
+  mutants and coverage on the tile and lock, design, bench and coverage on the top, each level in a lane of two
+  cores. Beside them, on two more cores, it takes the tile through placement with its equivalence proof and
+  floorplan targets, judges the placed tile and the synthesized top early, runs the generators' cases, and builds
+  the top's floorplan, which it holds to the outline, keep-outs, pin sides, macro orientation, pin edges and routing
+  layers and checks on three bad cases. The top's mutants are left out (see the open items). In a fresh clone of
+  dfe9ce3 it passed 18 steps in 8 min 20 s (Run record: coverage, mutants and floorplan targets in CI).
 
 With more than one job, the top's sign-off needs more memory than a 47 GB machine holds. The release runs, 1.3's
 included, used a 32 GB swap file (Skip Predictor Releases, section 3).

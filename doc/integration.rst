@@ -7,7 +7,7 @@ Integration Notes
 
 The skip predictor (``skip_predictor``) searches each CTU of an encode pipe at quarter resolution and issues one
 64-bit decision record per CTU to the full-resolution search. It is a hardened block on ASAP7, built from twelve
-instances of the SAD tile (``sad_tile``) under a top that holds the SRAMs and the control, and in releases 1.3 and 1.4
+instances of the SAD tile (``sad_tile``) under a top that holds the SRAMs and the control, and in releases 1.3 to 1.5
 it runs at 1.2 GHz. The block is built with ``CANDIDATES`` = 10, which gives horizontal offsets -60 to +59 and eleven
 window banks, and it holds 13 SRAMs. The encoder chip carries two instances, one per encode pipe. Each instance has
 its own ports and is configured over its own APB3 select, and the two can share their clock and reset sources.
@@ -220,7 +220,7 @@ with (Skip Predictor Interface, section 11).
 5. Port budgets
 ===============
 
-The port budgets below are the specification's limits for releases 1.3 and 1.4. The input delay is the time that the
+The port budgets below are the specification's limits for releases 1.3 to 1.5. The input delay is the time that the
 chip's logic takes from the clock edge to the pin, and the output delay is the time that it needs from the pin to its
 capturing edge, both counted from the mean clock arrival at the block's port registers. The block takes the rest of
 the period. Hold is checked with a minimum external delay of 0 ps.
@@ -554,26 +554,29 @@ endpoints as the layout's own constraints: 16,579 setup and 16,576 hold endpoint
 ``pclk``, and the same 32 unconstrained endpoints, all inputs that the interface ignores. The Liberty models carry
 the 833 ps timing, and a chip that used release 1.2's models must take the new ones.
 
-13. Release 1.4: power recovery (not signed off)
-================================================
+13. Release 1.5: power recovery and the status crossing
+=======================================================
 
-Release 1.4 recovers power, clock insertion delay and hold repair cells of release 1.3 with the same function,
-ports, pins, outlines, budgets at the top's ports and limits (Skip Predictor Specification, section 15). Its top is
-not signed off: the release 1.4 run at commit be69d17 failed the static IR-drop check alone (2.18% on VDD and 2.36%
-on VSS against 2%), and release 1.3 remains the release to integrate. For a chip that plans with release 1.4's
-figures, the differences from release 1.3 are these.
+Release 1.5 recovers power, clock insertion delay and hold repair cells of release 1.3 with the same function,
+ports, pins, outlines, budgets at the top's ports and limits (Skip Predictor Specification, section 15), and repairs
+the status crossing. Release 1.4 carried the same recovery but was not signed off. For the chip, the differences from
+release 1.3 are these.
 
-- Timing models. Both levels' models change with the trees and must be taken from the release 1.4 run's views.
-  ``make handoff`` was not run for release 1.4, so no views of it are handed over.
-- Insertion delay. The top's ``clk`` reaches its registers at a mean of 381.1 ps at SS (220.7 to 396.4 ps), 298.5
-  ps at TT and 255.2 ps at FF, against 533.7, 381.3 and 295.3 ps in release 1.3. ``pclk`` reaches its 237 registers
-  at 149.0 to 157.2 ps at SS. The tile's 3,444 registers sit 150.9 to 166.7 ps behind its ``clk`` pin at SS (mean
-  157.0 ps), 119.6 ps at TT and 100.4 ps at FF, against 202.0, 142.2 and 109.4 ps.
-- Power. The workload at TT draws 265.6 mW at the top and 12.41 mW in each tile, against 282.9 and 12.87 mW. The
+- Status after a register file reset. The status registers read 0 until a status that the core sent after the reset
+  arrives, at most 20 ``pclk`` cycles after the register file leaves reset (Skip Predictor Interface, section 2.2).
+  Releases 1.0 to 1.4 showed the core's status from before the reset for 5 to 10 ``pclk`` cycles instead.
+- Timing models. Both levels' models change with the trees and must be taken from ``make handoff`` of release 1.5.
+- Insertion delay. The top's ``clk`` reaches its 5,219 registers at a mean of 386.0 ps at SS (220.3 to 406.2 ps),
+  302.0 ps at TT and 257.8 ps at FF, against 533.7, 381.3 and 295.3 ps in release 1.3. ``pclk`` reaches its 238
+  registers at 96.6 to 103.0 ps at SS (mean 101.5 ps), 74.7 ps at TT and 60.7 ps at FF. The tile's 3,444 registers
+  sit 150.9 to 166.7 ps behind its ``clk`` pin at SS (mean 157.0 ps), 119.6 ps at TT and 100.4 ps at FF, against
+  202.0, 142.2 and 109.4 ps.
+- Power. The workload at TT draws 264.8 mW at the top and 12.41 mW in each tile, against 282.9 and 12.87 mW. The
   SRAMs' clocks stop in the cycles in which they are not enabled, so the SRAMs' share falls most; it rests on their
-  typical-only views and is an estimate.
+  typical-only views and is an estimate. The static IR drop is 1.67% on VDD and 1.75% on VSS at the top and 0.32% and
+  0.34% in the tile.
 - Tile inputs. The tile takes each functional input as changing no earlier than 10 ps after its registers' mean
-  clock arrival. In the release run the top delivered at least 19.7 ps (``u_tile_5``) at FF.
+  clock arrival. In the release run the top delivered at least 17.8 ps (``u_tile_5``) at FF.
 - Scan. Each SRAM's gate has its test enable on ``scan_en``, so the shift mode clocks the SRAMs as in release 1.3.
 
 14. Source of the figures
@@ -590,9 +593,9 @@ compact derivative of the top). The figures of section 11 come from the release 
 ECO=boundary_flags`` and then ``make handoff ECO=boundary_flags`` in a fresh clone of commit d29bc21 (Run record: the
 boundary flags ECO (1.2)). The figures of section 12 come from the release 1.3 run: ``make signoff`` in a fresh clone
 of commit f73b4d4 and then ``make handoff`` in the same clone at commit e367220 (Run record: the 1.2 GHz grade). The
-figures of section 13 come from the release 1.4 run: ``make signoff`` in a fresh clone of commit be69d17 (Run record:
-power recovery at 1.2 GHz). Apart from the clock and port budgets of sections 1, 3 and 5, which are those of releases
-1.3 and 1.4, sections 1 to 11 describe releases 1.0 to 1.2, whose commits build them (Skip Predictor Releases).
+figures of section 13 come from the release 1.5 run: ``make signoff`` in a fresh clone of commit e316c6b and again
+in the same clone at commit 6d7ec1e, then ``make handoff`` there (Run record: the status crossing repair (release
+1.5)). Apart from the clock and port budgets of sections 1, 3 and 5, which are those of releases 1.3 to 1.5, sections 1 to 11 describe releases 1.0 to 1.2, whose commits build them (Skip Predictor Releases).
 
 15. Open items
 ==============

@@ -5,9 +5,9 @@ Skip Predictor Releases
 The skip predictor was released three times at 1.06 GHz (943 ps) at the SS corner, each time as twelve ``sad_tile``
 instances under ``skip_predictor`` with thirteen SRAMs. Release 1.0 lays out the top in the released outline, release
 1.1 lays out the same design in a compact L outline, and release 1.2 adds the boundary flags ECO to release 1.1. The
-grade at 1.2 GHz (833 ps) is release 1.3, and release 1.4 recovers its power. The Makefile at the head of the
-repository builds only release 1.4, so each earlier release rebuilds from its own commit with the command of section
-4.
+grade at 1.2 GHz (833 ps) is release 1.3, release 1.4 recovers its power, and release 1.5 repairs the status
+crossing on release 1.4. The Makefile at the head of the repository builds only release 1.5, so each earlier release
+rebuilds from its own commit with the command of section 4.
 
 1. Release 1.2
 ==============
@@ -407,6 +407,18 @@ Release 1.4 recovers the 1.2 GHz grade's power, clock insertion delay and hold r
 Specification, section 15). It is not signed off. ``make signoff`` in a fresh clone of be69d17 gave SIGNOFF PASS at
 ``sad_tile_fast`` and SIGNOFF FAIL at ``skip_predictor_fast``, whose static IR drop (2.18% and 2.36%) missed the
 2% limit, in 91 min 29 s; every other check and every project check but the listed utilization passed. Its figures
-and the drop's cause are in Run record: power recovery at 1.2 GHz, and the README's targets table. Release 1.3
-(e367220) remains the released grade.
+and the drop's cause are in Run record: power recovery at 1.2 GHz, and the README's targets table. Release 1.5 carries
+its changes.
+
+11. Release 1.5
+===============
+
+Release 1.5 is commit 6d7ec1e, whose design and flow are those of e316c6b: release 1.4 with the status crossing
+repaired and the top's hold repair held to the HB4xp67 delay cell (Run record: the status crossing repair (release 1.5)). Every release before it, 1.0 to 1.4,
+shows the core's status from before a register file reset in ``THRESHOLD_STATUS`` and ``FRAME_STATUS`` for 5 to 10
+``pclk`` cycles after the reset ends. ``make signoff`` in a fresh clone of e316c6b built both levels and passed the
+tile's sign-off and every project check but the listed utilization, and the top's ``ir`` check failed on the pending
+row of release 1.4's drop alone. With the row removed, ``make signoff`` in the same clone at 6d7ec1e rebuilt nothing
+and gave SIGNOFF PASS at ``sad_tile_fast`` and ``skip_predictor_fast`` in 76 min 18 s. Its figures are in the README's
+targets table.
 

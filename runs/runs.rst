@@ -13,7 +13,9 @@ between e913ef7 and 0135635 and not committed. Levels tile833 and top833 are the
 top; its rows named 833 t1, t2 and 833 p1 to p3 are trials of its record on uncommitted trees, and its sign-off rows
 marked FAIL failed only their record and level checks, before the grade had rows in ``runs/signoff.csv``. Rows
 named 1.4 t1 to t10 are trials of Run record: power recovery at 1.2 GHz on scratch builds; the release 1.4 run's top
-failed its IR-drop check alone. The
+failed its IR-drop check alone. Rows named 1.5 t1 to t3 are the layouts of Run record: the status crossing repair
+(release 1.5) on scratch builds; the release 1.5 run's first top sign-off at e316c6b failed on a stale pending row
+and was stopped. The
 records of releases 1.0 to 1.2 name scripts and settings as they stood at those releases' commits; the released
 outline's and the ECO's files are no longer at the head (Skip Predictor Releases, section 4).
 
@@ -120,4 +122,11 @@ outline's and the ECO's files are no longer at the head (Skip Predictor Releases
    1.4 t10     top833    detailed route  +0.8      0         +8.4     -         0     -           power_recovery
    be69d17     tile833   sign-off, PASS  +14.9     0         +0.2     -         0     2,975       power_recovery
    be69d17     top833    sign-off, FAIL  +13.1     0         +7.0     -         0     5,133       power_recovery
+   1.5 t1      top833    detailed route  +20.5     0         +8.5     -         0     -           status_crossing
+   1.5 t2      top833    global route    +31.7     0         +9.0     -         -     -           status_crossing
+   1.5 t3      top833    detailed route  +27.9     0         +10.4    -         0     -           status_crossing
+   e316c6b     tile833   sign-off, PASS  +14.9     0         +0.2     -         0     2,975       status_crossing
+   e316c6b     top833    sign-off part   +34.5     0         +9.2     -         -     5,004       status_crossing
+   6d7ec1e     tile833   sign-off, PASS  +14.9     0         +0.2     -         0     2,975       status_crossing
+   6d7ec1e     top833    sign-off, PASS  +34.5     0         +9.2     -         0     5,004       status_crossing
    ==========  ========  ==============  ========  ========  =======  ========  ====  ==========  ===================

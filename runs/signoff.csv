@@ -11,18 +11,18 @@ sad_tile,setup_slack_ns,0.006071
 sad_tile,synth_cells,16669
 sad_tile,timed_endpoints,14174
 sad_tile,wire_length_um,105996
-sad_tile_fast,cell_area_um2,3082.24
+sad_tile_fast,cell_area_um2,2975.03
 sad_tile_fast,core_area_um2,4781.77
 sad_tile_fast,die_area_um2,5088.3
 sad_tile_fast,excepted_endpoints,0
 sad_tile_fast,exceptions,2
-sad_tile_fast,hold_slack_ns,0.002091
+sad_tile_fast,hold_slack_ns,0.000164
 sad_tile_fast,period_ns,0.833
-sad_tile_fast,power_mw,12.8687
-sad_tile_fast,setup_slack_ns,0.004221
+sad_tile_fast,power_mw,12.409
+sad_tile_fast,setup_slack_ns,0.014892
 sad_tile_fast,synth_cells,16886
 sad_tile_fast,timed_endpoints,14174
-sad_tile_fast,wire_length_um,103368
+sad_tile_fast,wire_length_um,103079
 skip_predictor,bench_cycles_per_ctu,1038.4
 skip_predictor,bench_cycles_per_ctu_in_row,1024
 skip_predictor,bench_preload_cycles,576
@@ -74,16 +74,16 @@ skip_predictor_compact,wire_length_um,1.01235e+06
 skip_predictor_fast,bench_cycles_per_ctu,1038.4
 skip_predictor_fast,bench_cycles_per_ctu_in_row,1024
 skip_predictor_fast,bench_preload_cycles,576
-skip_predictor_fast,cell_area_um2,5326.38
+skip_predictor_fast,cell_area_um2,5004.16
 skip_predictor_fast,core_area_um2,135924
 skip_predictor_fast,die_area_um2,137521
 skip_predictor_fast,excepted_endpoints,516
 skip_predictor_fast,exceptions,16
-skip_predictor_fast,hold_slack_ns,0.011352
+skip_predictor_fast,hold_slack_ns,0.009199
 skip_predictor_fast,max_delays_ns,0.833
 skip_predictor_fast,period_ns,0.833
-skip_predictor_fast,power_mw,282.92
-skip_predictor_fast,setup_slack_ns,0.011335
+skip_predictor_fast,power_mw,264.787
+skip_predictor_fast,setup_slack_ns,0.034526
 skip_predictor_fast,synth_cells,24364
-skip_predictor_fast,timed_endpoints,34176
-skip_predictor_fast,wire_length_um,1.03285e+06
+skip_predictor_fast,timed_endpoints,34206
+skip_predictor_fast,wire_length_um,1.02838e+06

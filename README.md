@@ -6,89 +6,86 @@ sends one 64-bit decision record per CTU to the full-resolution search. It is bu
 one hardened SAD tile (`sad_tile`) under a top (`skip_predictor`) with thirteen SRAMs. This grade runs at 1.2 GHz
 (833 ps) at the SS corner. The earlier grade ran at 1.06 GHz (943 ps).
 
-<img src="doc/images/skip_predictor_fast.png" alt="Routed top level of release 1.3" width="320">
+<img src="doc/images/skip_predictor_fast.png" alt="Routed top level of release 1.5" width="320">
 
-Routed top level of release 1.3 in the compact outline.
+Routed top level of release 1.5 in the compact outline.
 
-**Release 1.3 (commit e367220) is the signed-off release of the 1.2 GHz grade. Release 1.4, which recovers its
-power, is not signed off: its top misses the static IR-drop limit.** One `make signoff` from a fresh clone of
-be69d17, with `build/` a link to an empty folder and alone on the machine, ran 91 min 29 s. It gave SIGNOFF PASS at
-`sad_tile_fast` (27 checks, `--record`) and SIGNOFF FAIL at `skip_predictor_fast`: 29 checks passed and `ir` failed,
-with a static drop of 2.18% on VDD and 2.36% on VSS against 2%. Every project check passed but the listed starting
-utilization of the top. Release 1.4 met its power target (265.6 mW against 268.7 mW), its insertion-delay target
-(381.1 ps against 430 ps) and both hold-cell bounds (558 and 2,069 cells against 808 and 2,329). The drop's cause, a
-cluster of SLVT leaf clock buffers at a poorly fed row end, and the trial after the run stand in Run record: power
-recovery at 1.2 GHz, sections 5 and 6.
+**Release 1.5 (commit 6d7ec1e) is the signed-off release of the 1.2 GHz grade.** It is release 1.4's power recovery
+with the status crossing repaired and the top's hold repair held to one delay cell. `make signoff` in a fresh clone
+of e316c6b, with `build/` a link to an empty folder, built both levels, gave SIGNOFF PASS at `sad_tile_fast` (27
+checks) and passed every project check, and the top's `ir` check then failed on the pending list's row of release
+1.4's IR-drop miss alone, which the new layout no longer needed. The run was stopped there. With the row removed
+(commit 6d7ec1e), `make signoff` in the same clone rebuilt nothing and gave SIGNOFF PASS at both levels
+(`sad_tile_fast` 27 checks, `skip_predictor_fast` 30 checks, `--record`) in 76 min 18 s. Every project check
+passed but the listed starting utilization of the top.
 
-Release 1.4 keeps release 1.3's function, clock, outlines, pins and limits (Skip Predictor Specification, section
-15). Its one RTL change is a clock gate on each SRAM, enabled by the SRAM's chip enable. The clock trees use SLVT
-buffers, the SRAMs are clocked 40 ps ahead of the registers, the tile's functional inputs take a 10 ps minimum input
-delay and a delay cell as their port buffer, and the gates of the registers that capture the tiles' results are
-moved to the registers' mean.
+Release 1.5 keeps release 1.3's function, clock, outlines, pins and limits. Against release 1.3 it gates each SRAM's
+clock with its chip enable, builds both clock trees in SLVT, clocks the SRAMs 40 ps ahead of the registers, gives the
+tile's functional inputs a 10 ps minimum input delay and a delay cell as their port buffer, and moves the gates of the
+registers that capture the tiles' results (Skip Predictor Specification, section 15). After a register file reset the
+status registers now read 0 until a status sent after the reset arrives, where every earlier release showed the
+core's state from before the reset for 5 to 10 `pclk` cycles (Run record: the status crossing repair (release 1.5)).
+Release 1.4 (be69d17) was not signed off, as its top missed the static IR-drop limit.
 
 ## Targets and results
 
 The table gives each target of the 1.2 GHz grade with release 1.3's figures (release 1.3 run, sign-off at f73b4d4)
-and release 1.4's (release 1.4 run at be69d17), by the levels' sign-off and the project's own checks. The 1.06 GHz
-grade's figures stand in Skip Predictor Releases, section 7.
+and release 1.5's (release 1.5 run, sign-off at 6d7ec1e), by the levels' sign-off and the project's own checks. The
+1.06 GHz grade's figures stand in Skip Predictor Releases, section 7, and release 1.4's in Run record: power recovery
+at 1.2 GHz.
 
-| Target | Limit | Release 1.3 | Release 1.4 |
+| Target | Limit | Release 1.3 | Release 1.5 |
 |---|---|---|---|
 | Setup at SS, tile | `clk` 833 ps | +4.2 ps | +14.9 ps |
-| Setup at SS, top | 833 ps, uncertainty 28 / 8 ps | +11.3 ps, +7.6 ps flat | +13.1 ps, +9.0 ps flat |
+| Setup at SS, top | 833 ps, uncertainty 28 / 8 ps | +11.3 ps, +7.6 ps flat | +34.5 ps, +21.1 ps flat |
 | Hold at SS / TT / FF, both modes, tile | >= 0 | +28.4 / +11.0 / +2.1 ps | +21.9 / +9.7 / +0.2 ps |
-| Hold at SS / TT / FF, both modes, top | >= 0 | +34.4 / +21.8 / +11.4 ps, flat +10.0 ps FF | +24.9 / +16.6 / +7.0 ps, flat +8.3 ps FF |
+| Hold at SS / TT / FF, both modes, top | >= 0 | +34.4 / +21.8 / +11.4 ps, flat +10.0 ps FF | +30.8 / +19.2 / +9.2 ps, flat +7.7 ps FF |
 | Loops in all twelve tiles, SS, flat | one cycle | accumulator +86.5 ps, best select +130.3 ps | accumulator +102.6 ps, best select +152.5 ps |
-| Port registers' clock arrival | within 41.7 ps of mean | `clk` 16.0 ps, `pclk` 2.4 ps | `clk` 11.3 ps, `pclk` 3.5 ps |
-| Power, workload, TT | top at most 268.7 mW in release 1.4 | top 282.9 mW, tile 12.87 mW | top 265.6 mW, tile 12.41 mW |
-| Mean `clk` insertion of the top's registers, SS | at most 430 ps in release 1.4 | 533.7 ps (tile 202.0 ps) | 381.1 ps (tile 157.0 ps) |
-| Hold repair cells | at most 808 (tile) and 2,329 (top) in release 1.4 | tile 1,617, top 4,659 | tile 558, top 2,069 |
-| SLVT share, each level | <= 35% | tile 13.9%, top 13.3% | tile 16.4%, top 13.1% |
-| Static IR drop, VDD / VSS | tile 1%, top 2% | tile 0.28% / 0.34%, top 1.73% / 1.73% | tile 0.32% / 0.34%, **top 2.18% / 2.36%, missed** |
+| Port registers' clock arrival | within 41.7 ps of mean | `clk` 16.0 ps, `pclk` 2.4 ps | `clk` 16.2 ps, `pclk` 3.3 ps |
+| Power, workload, TT | top at most 268.7 mW from release 1.4 on | top 282.9 mW, tile 12.87 mW | top 264.8 mW, tile 12.41 mW |
+| Mean `clk` insertion of the top's registers, SS | at most 430 ps from release 1.4 on | 533.7 ps (tile 202.0 ps) | 386.0 ps (tile 157.0 ps) |
+| Hold repair cells | at most 808 (tile) and 2,329 (top) from release 1.4 on | tile 1,617, top 4,659 | tile 558, top 1,371 |
+| SLVT share, each level | <= 35% | tile 13.9%, top 13.3% | tile 16.4%, top 13.5% |
+| Static IR drop, VDD / VSS | tile 1%, top 2% | tile 0.28% / 0.34%, top 1.73% / 1.73% | tile 0.32% / 0.34%, top 1.67% / 1.75% |
 | Latency | <= 16 cycles | 14 cycles | 14 cycles |
 | Cycles per CTU, 40 CTUs | <= 1,040 | 1,038.4 | 1,038.4 |
 | Row-start preload | < 600 cycles | 576 | 576 |
 | Scan shift | every chain shifts | tile 4 chains, top 17, no bit wrong | tile 4 chains, top 17, no bit wrong |
 | Four-state reset | outputs known after each reset | 8 control outputs known | 8 control outputs known |
-| Starting utilization | tile 58%, top 52% | tile 58.6%, **top 22.6%, missed** | tile 58.6%, **top 21.8%, missed** |
+| Starting utilization | tile 58%, top 52% | tile 58.6%, **top 22.6%, missed** | tile 58.6%, **top 21.3%, missed** |
 | Die area | tile 5,089, top 137,522 um2 | tile 5,088.3, top 137,521.4 um2 | tile 5,088.3, top 137,521.4 um2 |
-| Coverage, lines and branches | 90% | 100% and 100% | 100% and 100% |
+| Coverage, lines and branches | 90% | 100% and 100% | 100% and 100% at both levels |
 | Mutants, all and control | 85% and 70% | 96.7% and 95.0% at both levels | 96.7% and 95.0% at both levels |
 | DRC | clean | 0 markers on 282 of 1,406 windows | 0 markers (top and tile drc checks pass) |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS (27), top PASS (30) | tile PASS (27), **top FAIL (29 passed, ir failed)** |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS (27), top PASS (30) | tile PASS (27), top PASS (30) |
 
 ## What is closed and what is open
 
-Release 1.3 is signed off at both levels of the 1.2 GHz grade (SIGNOFF PASS at `sad_tile_fast` and
-`skip_predictor_fast`) and is the release to integrate. Releases 1.0, 1.1 and 1.2 are closed, and their own open
-items are kept in Skip Predictor Releases, section 8. Release 1.4 is open:
+Release 1.5 is signed off at both levels of the 1.2 GHz grade (SIGNOFF PASS at `sad_tile_fast` and
+`skip_predictor_fast`) and is the release to integrate. Releases 1.0 to 1.3 are closed, and the open items of
+releases 1.0 to 1.2 are kept in Skip Predictor Releases, section 8. Release 1.4 was not signed off. Open or listed
+at release 1.5:
 
-- The top's static IR drop is 2.18% (VDD) and 2.36% (VSS) against 2% in the release 1.4 run, where release 1.3 read
-  1.73%. It is listed in `tb/pending` as `skip_predictor_fast:ir`. A padding of 20 sites on each side of every clock
-  buffer (trial 10) still read 2.04% and 2.32%, and it raised the top's hold cells to 2,969, so it is not
-  committed; head builds the release 1.4 run's databases.
-- The hold-cell counts of the top's trials move by several hundred cells with any change ahead of the global route,
-  so the top's bound of 2,329 is met by the release run (2,069) without margin.
-- The tile's hold at FF in the shift mode is +0.2 ps, on an input held at a minimum delay of 0 by the shift mode's
-  budget; the functional mode's inputs take 10 ps.
-- The top's starting utilization misses 52% (21.8% in release 1.4), because the tiles, SRAMs and pin channels set
+- The top's starting utilization misses 52% (21.3% in release 1.5), because the tiles, SRAMs and pin channels set
   the outline. It is listed in `tb/pending`.
-- Top mutant 21 (`config_crossing` settled flag inverted) and control mutant 107 (`rc_frame_start` held at 1 for the
-  split threshold's update) survive the locked bench, neither proved equivalent, and tile mutants 5 and 109 survive
-  as before. The bench is locked, so no test was added (Run record: the 1.2 GHz grade, section 5). On the sources
-  of f31bff5 the top's mutants also leave mutant 16 (`status_crossing` taken flag inverted) alive, and the settled
-  flag's mutant is drawn as 22.
 - The top's mutants are not run in CI, because alone they take longer than CI's 20 minutes: 29 min 16 s with 4
   cores and 27 min 34 s with 6, with up to 37.1 GB, of which building the proof model of the flat design takes
   about 18 minutes on one core (on the sources of f31bff5). They run in the top's whole sign-off. It is listed in
   `tb/pending` as `ci_top_mutants`.
+- Top mutant 22 (`config_crossing` settled flag inverted) and control mutant 107 (`rc_frame_start` held at 1 for the
+  split threshold's update) survive the top bench, neither proved equivalent, and tile mutants 5 and 109 survive the
+  tile bench, as in release 1.3 (Run record: the 1.2 GHz grade, section 5). The top bench, now outside the lock, has
+  no test for the two top mutants yet; the tile bench stays locked.
+- The tile's hold at FF in the shift mode is +0.2 ps, on an input held at a minimum delay of 0 by the shift mode's
+  budget; the functional mode's inputs take 10 ps.
 - The bench takes the expected flags and record from the same lookup of the descriptor (Run record: the boundary
   flags ECO (1.2), section 8).
 - The drc check runs the deck on a sample of the die's 10 um windows, and the rest go unchecked by it.
 - SRAM timing, power and IR figures are estimates, since the SRAMs have typical-only views (Skip Predictor
   Specification, section 6). The SRAM gates' saving rests on the views' clock-pin energy.
-- The release 1.4 run's rows of `runs/signoff.csv` are not committed, as the top did not pass; the rows are
-  release 1.3's.
+- The top's worst VSS drop stays at the end of rows 302 and 303 by the block buffer column, where release 1.4 read
+  2.18% and 2.36%. Release 1.5 reads 1.75% there with the same grid, so the margin depends on where the layout puts
+  the clock buffers (Run record: power recovery at 1.2 GHz, section 5).
 - At the commits of releases 1.0 to 1.2 the sign-off's lock check fails, because the lock holds this grade's files
   (Skip Predictor Releases, section 4).
 
@@ -101,8 +98,8 @@ to a cache folder.
 
 - `make signoff` builds both levels from RTL to GDS and signs them off with `--record` under
   `signoff/sad_tile_fast.toml` and `signoff/skip_predictor_fast.toml`, with the project's own checks, among them
-  the cell count's hold bounds, the top's insertion-delay bound and the tile input arrival. It took 91 min 29 s
-  for the release 1.4 run.
+  the cell count's hold bounds, the top's insertion-delay bound and the tile input arrival. In the release 1.5
+  run it took about 30 minutes to the start of the top's sign-off, and 76 min 18 s with nothing to build.
 - `make handoff` then builds the hand-off views into `build/handoff/`.
 - `make ci` is the test command, which CI runs through `.ci/run` with an empty HOME. It runs lock, design, bench,
   mutants and coverage on the tile and lock, design, bench and coverage on the top, each level in a lane of two
@@ -115,7 +112,7 @@ to a cache folder.
 With more than one job, the top's sign-off needs more memory than a 47 GB machine holds. The release runs, 1.3's
 included, used a 32 GB swap file (Skip Predictor Releases, section 3).
 
-Head's Makefile builds only release 1.4 of the 1.2 GHz grade. Each release rebuilds from its own commit, in a fresh
+Head's Makefile builds only release 1.5 of the 1.2 GHz grade. Each release rebuilds from its own commit, in a fresh
 clone with `build/` a link to an empty folder:
 
 | Release | Commit | Commands |
@@ -124,10 +121,13 @@ clone with `build/` a link to an empty folder:
 | 1.1, compact outline, 1.06 GHz | d0e05c8 | `make signoff OUTLINE=compact`, then `make handoff OUTLINE=compact` |
 | 1.2, boundary flags ECO on 1.1 | d29bc21 | `make signoff ECO=boundary_flags`, then `make handoff ECO=boundary_flags` |
 | 1.3, 1.2 GHz grade | e367220 | `make signoff`, then `make handoff` |
-| 1.4 candidate, power recovery (not signed off) | be69d17 | `make signoff` |
+| 1.4, power recovery (not signed off) | be69d17 | `make signoff` |
+| 1.5, status crossing repair on 1.4 | 6d7ec1e | `make signoff`, then `make handoff` |
 
-After the release 1.4 run, `make skip_predictor.backend` in a fresh clone of e367220 rebuilt release 1.3's tile
-and top in 321 s, both final DEF files byte for byte the release 1.3 run's.
+Release 1.5's design and flow are those of e316c6b, whose pending list still carries the row of release 1.4's IR-drop
+miss, so that its top fails `ir` on the row alone. After the release
+1.4 run, `make skip_predictor.backend` in a fresh clone of e367220 rebuilt release 1.3's tile and top in 321 s, both
+final DEF files byte for byte the release 1.3 run's.
 
 The layouts of releases 1.0 to 1.2 were rebuilt byte for byte at their commits after the release 1.3 run, and their
 sign-off's lock check now fails there (Skip Predictor Releases, section 4).

@@ -7,7 +7,7 @@ Run record: coverage, mutants and floorplan targets in CI
 
 CI now runs coverage at both levels and holds the top's floorplan, as CI builds it, to its floorplan targets. The
 top's mutants are not run in CI, because they alone take longer than the whole of CI may, and they are listed in
-``tb/pending`` as ``ci_top_mutants``. A fresh clone of dfe9ce3, with ``build/`` a link to an empty folder and an
+``tb/pending`` as ``ci_top_mutants``. A fresh clone of 9926ef9, with ``build/`` a link to an empty folder and an
 empty HOME, ran ``.ci/run`` in 8 min 20 s on the shared machine and passed 18 of 18 steps.
 
 2. Measurements
@@ -42,7 +42,7 @@ CI's six cores brings the check under 20 minutes. Both runs passed the bars, wit
 The floorplan check judged a placed DEF only. With ``--stage floorplan`` it now reads the DEF of the top's
 ``1_floorplan.odb`` (``make skip_predictor.floorplan_checks``) and holds the outline, keep-outs, pin sides, macro
 orientation, pin edges and routing layers. Utilization and scan chains need the placed design and are printed as not
-held. The whole check still runs on the final top in ``make signoff``. On the top's floorplan at 634ee5f:
+held. The whole check still runs on the final top in ``make signoff``. On the top's floorplan at 609813d:
 
 ::
 
@@ -68,7 +68,7 @@ target failed, and one that changes nothing failed the target too.
 
 The steps of the fresh-clone run that this work added or changed are listed below with their times.
 
-.. table:: Added steps in the run of dfe9ce3
+.. table:: Added steps in the run of 9926ef9
 
    ====================================  ========
    Step                                  Time
@@ -88,7 +88,8 @@ of the synthesized top (196 s) and of the placed tile (118 s), and the tile's vi
 =================================
 
 - The top's mutants are not run in CI (section 2).
-- Mutant 16 of the top survives on the sources of f31bff5 and has no test yet.
+- Mutant 16 of the top survived on the sources of f31bff5, which lacked the status test of commit 14057cf. In the
+  release 1.5 run that test catches it (Run record: the status crossing repair (release 1.5), section 5).
 - CI does not place the top, so its utilization and scan chains are held only in ``make signoff``.
 - The floorplan cases name ``u_tile_0``, ``clk`` and the first tap cell of the DEF. A floorplan change that moves
   them away leaves a case that changes nothing, which fails the step.

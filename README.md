@@ -16,8 +16,9 @@ of e316c6b, with `build/` a link to an empty folder, built both levels, gave SIG
 checks) and passed every project check, and the top's `ir` check then failed on the pending list's row of release
 1.4's IR-drop miss alone, which the new layout no longer needed. The run was stopped there. With the row removed
 (commit 6d7ec1e), `make signoff` in the same clone rebuilt nothing and gave SIGNOFF PASS at both levels
-(`sad_tile_fast` 27 checks, `skip_predictor_fast` 30 checks, `--record`) in 76 min 18 s. Every project check
-passed but the listed starting utilization of the top.
+(`sad_tile_fast` 27 checks, `skip_predictor_fast` 30 checks, `--record`) in 76 min 18 s, and `make handoff` then
+built the hand-off views there. Every project check passed but the listed starting utilization of the top. The
+commits after 6d7ec1e change documents and CI only.
 
 Release 1.5 keeps release 1.3's function, clock, outlines, pins and limits. Against release 1.3 it gates each SRAM's
 clock with its chip enable, builds both clock trees in SLVT, clocks the SRAMs 40 ps ahead of the registers, gives the

@@ -31,6 +31,9 @@ module skip_predictor_tb;
   localparam int MAX_RACE      = 32768;
   localparam int RACE_VALUES   = 12;
   localparam int RACE_STEP     = 4;
+  localparam int STEP_LEAD     = 300;
+  localparam int STEP_SPACING  = 841;
+  localparam int STEP_LATENCY  = 1;     // rc_frame_start after the edge that takes the last beat
 
   localparam int ROW_START_BEATS = skip_pkg::WINDOW_COLUMNS * skip_pkg::WINDOW_ROWS + skip_pkg::BLOCK_ROWS;
   localparam int SLIDE_BEATS     = skip_pkg::WINDOW_ROWS + skip_pkg::BLOCK_ROWS;
@@ -45,6 +48,8 @@ module skip_predictor_tb;
   localparam int ACTION_APB_RESET  = 4;
   localparam int ACTION_KNOB       = 5;
   localparam int ACTION_STATUS_RESET = 6;
+  localparam int ACTION_CORE_STATUS  = 7;
+  localparam int ACTION_SPLIT_STEP   = 8;
 
   localparam int KNOB_DEC_READY   = 0;
   localparam int KNOB_DEC_STALL   = 1;
@@ -751,6 +756,110 @@ module skip_predictor_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Status across a core reset
+  // ---------------------------------------------------------------------------
+  longint core_fall_time;
+  longint core_rise_time;
+
+  // A status that the register file showed before the core reset fell: any
+  // state of the core in the STATUS_LAG before the fall. Entries that the
+  // bench leaves open (mask 0) name no state and are passed over.
+  function automatic bit status_before_reset(input logic [7:0] address, input logic [31:0] value);
+    longint      valid_until;
+    int          first;
+    int          slot;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    first = hist_count > MAX_HISTORY ? hist_count - MAX_HISTORY : 0;
+    for (int i = hist_count - 1; i >= first; i--) begin
+      slot = i % MAX_HISTORY;
+      valid_until = (i == hist_count - 1) ? $time : hist_time[(i + 1) % MAX_HISTORY];
+      if (valid_until < core_fall_time - STATUS_LAG) begin
+        break;
+      end
+      expected = (address == ADDR_THRESHOLD_STATUS) ? hist_threshold[slot] : hist_frame[slot];
+      mask     = (address == ADDR_THRESHOLD_STATUS) ? hist_threshold_mask[slot] : hist_frame_mask[slot];
+      if (hist_time[slot] <= core_fall_time && mask != 32'h0 && ((value ^ expected) & mask) == 32'h0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // The status registers are read in turn from the fall of rst_n until after
+  // pclk cycles past its rise. Each read gives a status from before the reset
+  // or the core's state once it has taken its configuration (configured, no
+  // frame evaluated, SKIP_THRESHOLD as active and pending), never anything in
+  // between, and the later state from STATUS_ARRIVAL cycles after rst_n rises.
+  task automatic core_reset_status(input int after);
+    int          arrival;
+    int          reads;
+    longint      fall_time;
+    longint      sample;
+    longint      lag;
+    bit          rose;
+    bit          fresh;
+    bit          stale;
+    logic [31:0] value;
+    logic [7:0]  address;
+    logic        error;
+    bit          seen [2];
+
+    if (rst_n !== 1'b0) begin
+      fail("core status: rst_n is not low when the reads begin");
+      return;
+    end
+    fall_time = core_fall_time;
+    $display("core status: reads from %0d pclk cycles after rst_n fell, status %08h/%08h", ($time - fall_time) / PCLK_PS,
+             status_threshold_now, status_frame_now);
+
+    // Back-to-back reads
+    arrival = -1;
+    reads   = 0;
+    seen    = '{1'b0, 1'b0};
+    while (core_rise_time <= fall_time || $time - core_rise_time < longint'(after) * PCLK_PS) begin
+      address = reads % 2 == 0 ? ADDR_FRAME_STATUS : ADDR_THRESHOLD_STATUS;
+      apb_transfer(1'b0, address, 32'h0, 0, value, error);
+      apb_reads++;
+      sample = $time - 1;
+      rose   = core_rise_time > fall_time && core_rise_time < sample;
+      lag    = rose ? (sample - core_rise_time) / PCLK_PS : 0;
+      fresh  = address == ADDR_FRAME_STATUS ? (value & 32'hFFFC_FFFF) === 32'h8000_0000
+                                            : value === {reg_skip, reg_skip};
+      stale  = status_before_reset(address, value);
+      if (error !== 1'b0) begin
+        fail($sformatf("core status: read of %02h: pslverr %b", address, error));
+      end else if (fresh && rose) begin
+        seen[reads % 2] = 1'b1;
+        if (arrival < 0) begin
+          arrival = int'(lag);
+        end
+      end else if (!stale) begin
+        fail($sformatf("core status: read of %02h = %08h %s, neither a status from before the reset nor the configured core's %08h",
+                       address, value,
+                       rose ? $sformatf("%0d pclk cycles after rst_n rose", lag) : "while rst_n is low",
+                       address == ADDR_FRAME_STATUS ? 32'h8000_0000 : {reg_skip, reg_skip}));
+      end else if (seen[reads % 2]) begin
+        fail($sformatf("core status: read of %02h = %08h %0d pclk cycles after rst_n rose, the status from before the reset after the new one",
+                       address, value, lag));
+      end else if (lag > STATUS_ARRIVAL) begin
+        fail($sformatf("core status: read of %02h = %08h %0d pclk cycles after rst_n rose, still the status from before the reset",
+                       address, value, lag));
+      end
+      reads++;
+      if (reads > 4 * (after + 255)) begin
+        fail("core status: rst_n never rose");
+        break;
+      end
+    end
+    if (arrival < 0) begin
+      fail($sformatf("core status: no read of %0d showed the configured core's state", reads));
+    end
+    $display("core status: %0d reads, rst_n low for %0d pclk cycles, the configured core's state read from %0d pclk cycles after its rise",
+             reads, (core_rise_time - fall_time) / PCLK_PS, arrival);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Split threshold race
   // ---------------------------------------------------------------------------
   longint race_time  [MAX_RACE];
@@ -788,6 +897,69 @@ module skip_predictor_tb;
     return k < 0 ? race_split_before : race_split[k];
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // Split threshold written just after a frame start
+  // ---------------------------------------------------------------------------
+  // The last beat of a stepped frame's first CTU is held until its search can
+  // start two core cycles before a chosen pclk edge, at which a write of
+  // SPLIT_THRESHOLD completes. The frame must keep the old value and the next
+  // frame must take the new one. The configuration crossing re-sends the
+  // registers in a loop of a few pclk cycles that the bench cannot see.
+  // Successive writes are STEP_SPACING cycles apart, one more than a multiple
+  // of every loop length from 5 to 8 cycles, so that eight stepped frames
+  // meet the loop in every phase.
+  longint      pclk_count;
+  longint      pclk_time;
+  int          step_desc = -1;
+  int          step_frame;
+  logic [31:0] step_value;
+  int          step_desc_q [$];
+  logic [31:0] step_value_q [$];
+  bit          step_holding;
+  bit          step_released;
+  longint      step_edge = -1;
+  longint      step_last_edge = -1;
+  longint      step_time;
+  longint      step_rise;
+
+  always @(posedge pclk) begin
+    pclk_count++;
+    pclk_time = $time;
+  end
+
+  task automatic split_step_write();
+    logic [31:0] read_data;
+    logic        error;
+    apb_transfer(1'b1, ADDR_SPLIT_THRESHOLD, step_value, 0, read_data, error);
+    apb_writes++;
+    if (error !== 1'b0) begin
+      fail($sformatf("split step: write of %08h to %02h: pslverr %b", step_value, ADDR_SPLIT_THRESHOLD, error));
+    end
+    if ($time - 1 != step_time) begin
+      fail($sformatf("split step: write of frame %0d completed at %0t ps, not at %0t ps", step_frame,
+                     $time - 1, step_time));
+    end
+    register_write(ADDR_SPLIT_THRESHOLD, step_value);
+    config_quiet_after = $time + CONFIG_QUIET;
+    $display("split step: frame %0d started with SPLIT_THRESHOLD %0d, %0d written %0d ps after its rc_frame_start rose",
+             step_frame, fr_split[step_frame], step_value, $time - 1 - step_rise);
+    step_last_edge = step_edge;
+    step_edge      = -1;
+    step_holding   = 1'b0;
+    step_next();
+  endtask
+
+  // Stepped frames are taken one at a time, in order
+  task automatic step_next();
+    step_desc     = -1;
+    step_released = 1'b0;
+    if (step_desc_q.size() != 0) begin
+      step_desc  = step_desc_q.pop_front();
+      step_value = step_value_q.pop_front();
+      step_frame = desc_frame[step_desc];
+    end
+  endtask
+
   // Writes and resets of the register file wait for every offered frame start,
   // and frame-start descriptors wait for them, so that no write lands within
   // the 20-cycle window in which the specification leaves its frame free.
@@ -819,7 +991,18 @@ module skip_predictor_tb;
     forever begin
       @(posedge pclk);
       #1;
-      if (apb_first_access_request) begin
+      if (step_holding && step_edge < 0) begin
+        step_edge = step_last_edge < 0 ? pclk_count + STEP_LEAD : step_last_edge + STEP_SPACING;
+        step_time = pclk_time + (step_edge - pclk_count) * PCLK_PS;
+        if (step_edge < pclk_count + 8) begin
+          fail($sformatf("split step: frame %0d held too late for pclk edge %0d", step_frame, step_edge));
+        end
+      end
+      if (step_edge >= 0 && pclk_count >= step_edge - 2) begin
+        split_step_write();
+      end else if (step_edge >= 0 && pclk_count >= step_edge - 6) begin
+        // Bus kept free for the write
+      end else if (apb_first_access_request) begin
         apb_first_access_request = 1'b0;
         apb_check_read(ADDR_FRAME_STATUS, 0);
       end else if (apb_q.size() != 0) begin
@@ -859,6 +1042,9 @@ module skip_predictor_tb;
             status_reset(op.cycles, int'(op.data));
             config_quiet_after = $time + CONFIG_QUIET;
             apb_config_busy--;
+          end
+          ACTION_CORE_STATUS: begin
+            core_reset_status(op.cycles);
           end
           default: ;
         endcase
@@ -971,7 +1157,7 @@ module skip_predictor_tb;
     param2 = int'(event_mem[e][55:48]);
     data   = event_mem[e][31:0];
     case (action)
-      ACTION_APB_WRITE, ACTION_APB_READ, ACTION_APB_RESET, ACTION_STATUS_RESET: begin
+      ACTION_APB_WRITE, ACTION_APB_READ, ACTION_APB_RESET, ACTION_STATUS_RESET, ACTION_CORE_STATUS: begin
         op.action   = action;
         op.address  = param[7:0];
         op.data     = data;
@@ -980,13 +1166,20 @@ module skip_predictor_tb;
         if (op.blocking) begin
           apb_blocking++;
         end
-        if (action != ACTION_APB_READ) begin
+        if (action != ACTION_APB_READ && action != ACTION_CORE_STATUS) begin
           apb_config_busy++;
         end
         apb_q.push_back(op);
       end
       ACTION_KNOB: begin
         knob[param] = int'(data);
+      end
+      ACTION_SPLIT_STEP: begin
+        step_desc_q.push_back(desc_index);
+        step_value_q.push_back(data);
+        if (step_desc < 0) begin
+          step_next();
+        end
       end
       ACTION_CORE_RESET: begin
         core_reset_length = param;
@@ -1013,7 +1206,7 @@ module skip_predictor_tb;
   // Monitors, scoreboard and drivers on the core clock
   // ---------------------------------------------------------------------------
   function automatic bit frame_start_allowed();
-    return apb_config_busy == 0 && $time >= config_quiet_after;
+    return apb_config_busy == 0 && $time >= config_quiet_after && (step_desc < 0 || step_desc == desc_index);
   endfunction
 
   function automatic bit descriptor_is_frame_start(input int k);
@@ -1075,6 +1268,13 @@ module skip_predictor_tb;
     end
     fr_started[f] = 1'b1;
     fr_tag[f]     = frames_started[1:0];
+    if (step_desc >= 0 && f == step_frame) begin
+      step_rise = $time - longint'(clk_high_ps + clk_low_ps);
+      if (step_edge < 0 || step_time - step_rise <= 0 || step_time - step_rise > 4 * longint'(clk_high_ps + clk_low_ps)) begin
+        fail($sformatf("split step: frame %0d started at %0t ps, not 1 to 4 core cycles before the write at %0t ps",
+                       f, step_rise, step_time));
+      end
+    end
     frames_started++;
     frame_start_events++;
     if (fr_snap_written[f]) begin
@@ -1320,6 +1520,32 @@ module skip_predictor_tb;
   // ---------------------------------------------------------------------------
   // Search start
   // ---------------------------------------------------------------------------
+  // A stepped frame's last beat leaves at the one edge from which
+  // rc_frame_start rises 1.5 to 2.5 core cycles before the write completes
+  function automatic bit step_held();
+    longint period;
+    longint rise;
+    if (step_desc < 0 || step_released || beat_index != beat_start[step_desc + 1] - 1) begin
+      return 1'b0;
+    end
+    step_holding = 1'b1;
+    if (step_edge < 0) begin
+      return 1'b1;
+    end
+    period = longint'(clk_high_ps + clk_low_ps);
+    rise   = $time + (1 + STEP_LATENCY) * period;
+    if (step_time - rise >= period + period / 2 && step_time - rise < 2 * period + period / 2) begin
+      step_released = 1'b1;
+      return 1'b0;
+    end
+    if (step_time - rise < period + period / 2) begin
+      fail($sformatf("split step: last beat of CTU %0d still held past its release", step_desc));
+      step_released = 1'b1;
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   // KNOB_LAST_BEAT holds a CTU's last beat, and KNOB_RELEASE holds its
   // record, until that many cycles after the start of the search before the
   // CTU named. For the record that CTU is the next one on its decision entry.
@@ -1538,7 +1764,7 @@ module skip_predictor_tb;
     if (pix_beat_shown != beat_index) begin
       if (beat_index < beat_start[desc_limit] && !core_resetting
           && (knob[KNOB_EARLY_BEATS] != 0 || desc_transfer_cycle[beat_ctu] >= 0)
-          && !last_beat_held() && !roll(knob[KNOB_PIX_GAP])) begin
+          && !last_beat_held() && !step_held() && !roll(knob[KNOB_PIX_GAP])) begin
         pix_tvalid     <= 1'b1;
         pix_tdata      <= beat_mem[beat_index];
         pix_tlast      <= knob[KNOB_TLAST_NOISE] != 0 ? random_clk() % 8 == 0
@@ -1613,6 +1839,7 @@ module skip_predictor_tb;
     cycle++;
     if (cycle == 20 && !core_resetting && core_rise_cycle < 0) begin
       rst_n <= 1'b1;
+      core_rise_time = $time;
     end
 
     // Reset windows
@@ -1791,6 +2018,7 @@ module skip_predictor_tb;
       $display("core reset at cycle %0d: %0d records checked, dec_valid %b, %0d check results outstanding",
                cycle, record_index, dec_valid, pool_count);
       rst_n        <= 1'b0;
+      core_fall_time = $time;
       desc_valid   <= 1'b0;
       pix_tvalid   <= 1'b0;
       chk_valid    <= 1'b0;
@@ -1812,6 +2040,7 @@ module skip_predictor_tb;
     if (core_reset_count == core_reset_length) begin
       rst_n <= 1'b1;
       core_resetting = 1'b0;
+      core_rise_time = $time;
       drive_inputs();
       dec_ready <= 1'b1;
       if (!chk_spurious && chk_slot < 0) begin

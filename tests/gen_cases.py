@@ -40,6 +40,8 @@ ACTION_CORE_RESET = 3
 ACTION_APB_RESET  = 4
 ACTION_KNOB       = 5
 ACTION_STATUS_RESET = 6
+ACTION_CORE_STATUS  = 7
+ACTION_SPLIT_STEP   = 8
 
 KNOB_DEC_READY   = 0
 KNOB_DEC_STALL   = 1
@@ -242,6 +244,17 @@ class Run:
         self.segment += 1
         self.event(TRIGGER_BEAT, beat_index, ACTION_CORE_RESET, cycles, self.segment, 0)
         self.reset_event = len(self.events) - 1
+
+    def core_status(self, beat_index, after):
+        """Read the two status registers in turn from a core reset that falls
+        when beat_index is accepted until after pclk cycles past its end."""
+        self.event(TRIGGER_BEAT, beat_index, ACTION_CORE_STATUS, after, 0, 0)
+
+    def split_step(self, frame, value):
+        """Write SPLIT_THRESHOLD just after the frame starts; the next frame
+        added takes the value."""
+        self.event(TRIGGER_DESC, frame.first_desc, ACTION_SPLIT_STEP, 0, 0, value)
+        self.pending_ops.append(("write", ADDR_SPLIT_THRESHOLD, value))
 
     def write_at_beat(self, beat_index, address, data):
         """Write when beat_index is accepted, also during a core reset."""
@@ -713,6 +726,7 @@ def run_reset_copy():
     reset_beat = run.beat_index(frame.first_desc + 1, 40)
     run.core_reset(reset_beat, 200)
     run.write_at_beat(reset_beat, ADDR_SKIP_THRESHOLD, 1600)
+    run.core_status(reset_beat, 30)
     run.knob(KNOB_STATUS_READ, 7)
     run.frame(4, 1, noise_picture(rng, 16, 64), row_pred, exact_ctu(run, (1599, 1600, 1601, 1610)))
     run.build()
@@ -1067,6 +1081,20 @@ def run_split_race():
     run.knobs_changed = True
     for _ in range(24):
         run.frame(3, 1, noise_picture(rng, 16, 48), row_pred, ladder)
+
+    # SPLIT_THRESHOLD, 3000 at first, is written just after each of eight
+    # frame starts, to 2000 and 3000 in turn. A quadrant best of 2500 is
+    # class 2 under 3000 and class 3 under 2000.
+    step_rng = np.random.default_rng(107)
+    run.knob(KNOB_SPLIT_RACE, 0)
+    run.knob(KNOB_PIX_GAP, 0)
+    run.write(ADDR_SPLIT_THRESHOLD, 3000)
+    stepped = exact_ctu(run, (2500, 1000, 3500, 2500), rng=step_rng)
+    step_pred = lambda y: (int(step_rng.integers(-30, 30)), int(step_rng.integers(-30, 30)))
+    for k in range(8):
+        frame = run.frame(1, 1, noise_picture(step_rng, 16, 16), step_pred, stepped)
+        run.split_step(frame, 2000 if k % 2 == 0 else 3000)
+    run.frame(1, 1, noise_picture(step_rng, 16, 16), step_pred, stepped)
     run.build()
     return run
 

@@ -267,3 +267,42 @@ simulator, and ``start_timing`` also in Verilator. The same sign-off command aga
 loaded machine. The edges run now has 160 records in 175,155 cycles. The whole sign-off of the release run at
 52d066a then ran the mutation check with these frames: it caught mutant 6 with run ``test=edges`` (29 of 30 and 20 of
 20 caught), and mutant 21 survives (Run record: closure of both levels).
+
+9. Mutants 22 and 107 after release 1.5
+=======================================
+
+In the release 1.5 run (Run record: the status crossing repair (release 1.5)) the top's mutants left mutant 22
+(``rtl/config_crossing.sv:90``, the settled flag inverted, numbered 21 above) and control mutant 107 alive, as the
+1.2 GHz grade had. The top bench left the lock with issue 29's test, so both got a test of their own (commit
+4fab522). Each sequence opens or extends an existing run, as the bench holds the twelve runs that sign-off allows.
+
+- ``test=reset_copy`` reads ``FRAME_STATUS`` and ``THRESHOLD_STATUS`` in turn from the fall of ``rst_n`` in its
+  200-cycle core reset until 30 ``pclk`` cycles after the rise. Each read must give a status from before the reset
+  or the configured core's state after it (``THRESHOLD_STATUS`` 0x0640_0640), and the old state may not show more
+  than 20 ``pclk`` cycles after ``rst_n`` rises. On the RTL the configured state is read 10 ``pclk`` cycles after the
+  rise. The inverted settled flag lets the status crossing launch before the core has its configuration, and the
+  registers read 0 from 4 to 14 ``pclk`` cycles after the rise.
+- ``test=split_race`` gains eight one-CTU frames in which ``SPLIT_THRESHOLD`` is rewritten, between 3000 and 2000,
+  1.5 to 2.5 core cycles after ``rc_frame_start`` rises. Each frame's records must keep the old split threshold and
+  the next frame's take the new one. The classifier takes the split threshold 14 core cycles after the frame start,
+  so a write later in the frame cannot tell the mutant apart: a trial write 30 cycles after each start passed on it.
+  The writes are spaced 841 ``pclk`` cycles apart, so the eight frames meet the configuration crossing's loop in
+  every phase while that loop lasts 8 ``pclk`` cycles or fewer, and one phase catches the mutant.
+
+.. table:: The new checks on the hand-made mutants and on the RTL (bench check, fast configuration)
+
+   ==========================  ===========  ===============================================================
+   RTL                         Bench        First failure
+   ==========================  ===========  ===============================================================
+   Mutant 22 by hand           15 of 16     ``core status: read of 18 = 00000000 4 pclk cycles after rst_n
+                                            rose``, in ``test=reset_copy``
+   Mutant 107 by hand          15 of 16     record 74 (frame 26) of ``test=split_race``, class 3233 against
+                                            2232 under split 3000
+   RTL at 4fab522              16 of 16     -
+   ==========================  ===========  ===============================================================
+
+``split_race`` grew from 92,180 to 132,517 core cycles. The bench's own check of the write's timing against
+``rc_frame_start`` stops the run if the frame start ever moves, so the sweep cannot pass unseen. The sign-off's
+mutation check at 4fab522 (lock, design, bench and mutants) caught every mutant drawn: 30 of 30 and 20 of 20, with
+mutants 9 and 26 proved equivalent and 3, 18 and 104 set aside by the check's rule. Its gate-level simulation of the release 1.5 netlist with the new bench passed
+24 of 24 items.

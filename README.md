@@ -73,10 +73,12 @@ at release 1.5:
   cores and 27 min 34 s with 6, with up to 37.1 GB, of which building the proof model of the flat design takes
   about 18 minutes on one core (on the sources of f31bff5). They run in the top's whole sign-off. It is listed in
   `tb/pending` as `ci_top_mutants`.
-- Top mutant 22 (`config_crossing` settled flag inverted) and control mutant 107 (`rc_frame_start` held at 1 for the
-  split threshold's update) survive the top bench, neither proved equivalent, and tile mutants 5 and 109 survive the
-  tile bench, as in release 1.3 (Run record: the 1.2 GHz grade, section 5). The top bench, now outside the lock, has
-  no test for the two top mutants yet; the tile bench stays locked.
+- Tile mutants 5 and 109 survive the locked tile bench, as in release 1.3 (Run record: the 1.2 GHz grade, section
+  5). In the release run top mutant 22 (`config_crossing` settled flag inverted) and control mutant 107
+  (`rc_frame_start` held at 1 for the split threshold's update) survived too. The top bench, now outside the lock,
+  has a test for each from 4fab522, where the top's mutation check caught 30 of 30 and 20 of 20 and the gate-level
+  simulation of the release 1.5 netlist passed (Run record: surviving mutants of the top, section 9). Release 1.5's sign-off
+  record is that of the bench before these tests.
 - The tile's hold at FF in the shift mode is +0.2 ps, on an input held at a minimum delay of 0 by the shift mode's
   budget; the functional mode's inputs take 10 ps.
 - The bench takes the expected flags and record from the same lookup of the descriptor (Run record: the boundary

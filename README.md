@@ -110,8 +110,8 @@ to a cache folder.
   floorplan targets, judges the placed tile and the synthesized top early, runs the generators' cases, and builds
   the top's floorplan, which it holds to the outline, keep-outs, pin sides, macro orientation, pin edges and routing
   layers and checks on three bad cases. The top's mutants are left out (see the open items). In a fresh clone of
-  9926ef9 it passed 18 steps in 8 min 20 s beside other runs, and in one of 7b48979, alone on the machine, in 4
-  min 21 s (Run record: coverage, mutants and floorplan targets in CI).
+  9926ef9 it passed 18 steps in 8 min 20 s beside other runs, in one of 7b48979, alone on the machine, in 4 min
+  21 s, and in one of 32aee50 in 5 min 8 s (Run record: coverage, mutants and floorplan targets in CI).
 
 With more than one job, the top's sign-off needs more memory than a 47 GB machine holds. The release runs, 1.3's
 included, used a 32 GB swap file (Skip Predictor Releases, section 3).
